@@ -1,0 +1,574 @@
+# ----------------------------------------------------------------------------
+# floorplan.py  Outline, pins, macros and power grid from the database
+# ----------------------------------------------------------------------------
+# Run inside OpenROAD: openroad -python -exit floorplan.py STEP LEVEL DB [OUT]
+# STEP is outline, pins, macros or grid. Every object is found in the database
+# by query. The Tcl that it writes is sourced by the flow's hooks.
+
+import argparse
+import math
+import re
+import sys
+
+import odb
+
+# ============================================================================
+# Kit grid
+# ============================================================================
+
+ROW = 0.27
+SITE = 0.054
+PLACEMENT_GRID = 0.432       # common multiple of the site, M3 and M5 pitches
+TRACKS = {"M3": (0.009, 0.036), "M5": (0.012, 0.048)}
+PIN_DEPTH = 0.192
+PIN_WIDTH = {"M3": 0.018, "M5": 0.024}
+
+# Supply straps: width, spacing between VDD and VSS, pitch, offset from the core
+RAILS = (0.018, 0.54)
+STRAPS = {
+    "M5": (0.12, 0.072, 5.4, 0.3),
+    "M6": (0.288, 0.096, 5.4, 0.513),
+    "M7": (0.544, 4.856, 10.8, 2.0),
+    "M8": (1.6, 8.4, 20.0, 4.0),
+}
+STRAP_CLEARANCE = 0.1
+
+# ============================================================================
+# Partition rx_phy
+# ============================================================================
+
+UTILIZATION = 0.52
+ASPECT = 1.5                 # width over height
+OUTLINE_HEIGHT_STEP = 2.16   # rows and M4 pin tracks of a north-flush memory
+MEMORY_CHANNEL = 10.8        # port and read registers between a facing pair
+LANES = 20
+
+# ============================================================================
+# Top rx_group
+# ============================================================================
+
+PARTITION_CHANNEL = 10.8     # at most 12 um
+SOUTH_BAND = 2.16            # rows for the port buffers under the partitions
+EDGE_MARGIN = 2.16
+PARTITION_HALO = 1.08
+BELOW_MEMORIES = 4.32        # input registers between a partition and its memories
+ABOVE_MEMORIES = 8.64        # packer and output registers under the north pins
+BUMP_PITCH = 50.0
+BUMP_PAD = 16.0
+M9_STRAP = 1.6
+
+
+def snap(value, step):
+    return round(round(value / step) * step, 4)
+
+
+def snap_down(value, step):
+    return round(math.floor(value / step + 1e-6) * step, 4)
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def bit_index(name):
+    found = re.search(r"\[(\d+)\]$", name)
+    return int(found.group(1)) if found else 0
+
+
+def base_name(name):
+    return re.sub(r"\[\d+\]$", "", name)
+
+
+class Design:
+    def __init__(self, path):
+        self.db = odb.dbDatabase.create()
+        odb.read_db(self.db, path)
+        self.block = self.db.getChip().getBlock()
+        self.dbu = self.block.getDbUnitsPerMicron()
+
+    def um(self, value):
+        return value / self.dbu
+
+    def die(self):
+        box = self.block.getDieArea()
+        return [self.um(v) for v in (box.xMin(), box.yMin(), box.xMax(), box.yMax())]
+
+    def core(self):
+        box = self.block.getCoreArea()
+        return [self.um(v) for v in (box.xMin(), box.yMin(), box.xMax(), box.yMax())]
+
+    def macros(self):
+        found = [inst for inst in self.block.getInsts() if inst.getMaster().isBlock()]
+        return sorted(found, key=lambda inst: natural(inst.getName()))
+
+    def ports(self):
+        return sorted(self.block.getBTerms(), key=lambda bterm: natural(bterm.getName()))
+
+    def signal_ports(self):
+        return [port for port in self.ports() if port.getSigType() not in ("POWER", "GROUND")]
+
+    def cell_area(self):
+        area = 0.0
+        for inst in self.block.getInsts():
+            master = inst.getMaster()
+            area += self.um(master.getWidth()) * self.um(master.getHeight())
+        return area
+
+
+# ============================================================================
+# Pin tracks
+# ============================================================================
+
+class Edge:
+    """Free pin tracks along one edge, with the supply straps kept clear."""
+
+    def __init__(self, layer, low, high, straps=()):
+        self.layer = layer
+        self.offset, self.pitch = TRACKS[layer]
+        self.low, self.high = low, high
+        self.straps = straps
+        self.used = set()
+
+    def track(self, x):
+        return round((x - self.offset) / self.pitch)
+
+    def x_of(self, track):
+        return round(self.offset + track * self.pitch, 4)
+
+    def free(self, track):
+        x = self.x_of(track)
+        if x < self.low + 0.2 or x > self.high - 0.2:
+            return False
+        if any(track + step in self.used for step in (-1, 0, 1)):
+            return False
+        return not any(left - STRAP_CLEARANCE < x < right + STRAP_CLEARANCE for left, right in self.straps)
+
+    def take(self, x):
+        start = self.track(x)
+        for step in range(0, 4000):
+            for track in (start + step, start - step):
+                if self.free(track):
+                    self.used.add(track)
+                    return self.x_of(track)
+        raise SystemExit(f"no free {self.layer} track near x={x:.3f}")
+
+
+def strap_spans(layer, low, high, origin=0.0):
+    width, spacing, pitch, offset = STRAPS[layer]
+    spans = []
+    x = origin + offset
+    while x < high:
+        for left in (x, x + width + spacing):
+            if left + width > low:
+                spans.append((left, left + width))
+        x += pitch
+    return spans
+
+
+def place_pin(lines, name, layer, x, y):
+    """A pin whose outer end lies on the edge at y, and the rest inside the die."""
+    size = f"{PIN_WIDTH[layer]} {PIN_DEPTH}"
+    y = y + PIN_DEPTH / 2 if y < PIN_DEPTH else y - PIN_DEPTH / 2
+    lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.4f} {y:.4f}}} -pin_size {{{size}}}")
+
+
+def spread(names, centre, pitch):
+    start = centre - pitch * (len(names) - 1) / 2
+    return [(name, start + index * pitch) for index, name in enumerate(names)]
+
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+def outline_partition(design):
+    area = design.cell_area()
+    height = math.sqrt(area / UTILIZATION / ASPECT)
+    height = snap(height, OUTLINE_HEIGHT_STEP)
+    width = snap(height * ASPECT, SITE)
+    print(f"cell and macro area   {area:10.1f} um2")
+    print(f"outline               {width:.3f} x {height:.3f} um")
+    print(f"utilization           {100 * area / (width * height):10.1f} %")
+    print(f"export DIE_AREA  = 0 0 {width:.3f} {height:.3f}")
+    print(f"export CORE_AREA = 0 0 {width:.3f} {height:.3f}")
+
+
+def partition_master(design):
+    masters = {inst.getMaster().getName(): inst.getMaster() for inst in design.macros()}
+    named = [master for master in masters.values() if master.findMTerm("pma_valid[0]")]
+    if not named:
+        raise SystemExit("no partition macro with pma_valid[0] found")
+    return named[0]
+
+
+def top_geometry(design):
+    master = partition_master(design)
+    width = design.um(master.getWidth())
+    height = design.um(master.getHeight())
+    memory = [inst.getMaster() for inst in design.macros() if inst.getMaster() != master][0]
+    memory_height = design.um(memory.getHeight())
+    row_width = 4 * width + 3 * PARTITION_CHANNEL
+    die_width = snap(row_width + 2 * EDGE_MARGIN, PLACEMENT_GRID)
+    band = SOUTH_BAND + height + PARTITION_HALO
+    die_height = snap(band + BELOW_MEMORIES + memory_height + ABOVE_MEMORIES, OUTLINE_HEIGHT_STEP)
+    return master, width, height, die_width, die_height
+
+
+def outline_top(design):
+    master, width, height, die_width, die_height = top_geometry(design)
+    print(f"partition {master.getName()}    {width:.3f} x {height:.3f} um")
+    print(f"export DIE_AREA  = 0 0 {die_width:.3f} {die_height:.3f}")
+    print(f"export CORE_AREA = 0 0 {die_width:.3f} {die_height:.3f}")
+
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+def pins_partition(design, lines):
+    x0, y0, x1, y1 = design.die()
+    straps = strap_spans("M5", x0, x1)
+    south = Edge("M5", x0, x1, straps)
+    north = Edge("M5", x0, x1, straps)
+    ports = {port.getName(): port for port in design.signal_ports()}
+    placed = set()
+
+    # PMA lanes in lane order, lane 0 at the west end
+    slot = (x1 - x0) / LANES
+    for lane in range(LANES):
+        names = [f"pma_data[{8 * lane + bit}]" for bit in range(8)] + [f"pma_valid[{lane}]"]
+        for index, name in enumerate(names):
+            if name not in ports:
+                raise SystemExit(f"port {name} not found")
+            x = south.take(x0 + slot * lane + slot * (index + 0.5) / len(names))
+            place_pin(lines, name, "M5", x, y0)
+            placed.add(name)
+
+    # Clock and reset at the centre, the block output west of it, control east of it
+    centre = (x0 + x1) / 2
+    for name, x in (("core_clk", centre), ("core_rst_n", centre + 0.5)):
+        place_pin(lines, name, "M5", north.take(x), y1)
+        placed.add(name)
+    block_names = [name for name in ports if name.startswith("blk_")]
+    block_names.sort(key=lambda name: (base_name(name) != "blk_data", natural(name)))
+    pitch = 0.192
+    start = centre - 1.0 - pitch * len(block_names)
+    for index, name in enumerate(block_names):
+        place_pin(lines, name, "M5", north.take(start + index * pitch), y1)
+        placed.add(name)
+    control_names = [name for name in ports if re.match(r"(cfg|sts|bist)_|test_mode|scan_en$", name)]
+    for index, name in enumerate(control_names):
+        place_pin(lines, name, "M5", north.take(centre + 1.5 + index * pitch), y1)
+        placed.add(name)
+
+    # Scan pins above the stripe of the chain that they start and end
+    chains = sorted({bit_index(name) for name in ports if name.startswith("scan_in")})
+    for chain in chains:
+        x = x0 + (x1 - x0) * (chain + 0.5) / len(chains)
+        for name in (f"scan_in[{chain}]", f"scan_out[{chain}]"):
+            place_pin(lines, name, "M5", north.take(x), y1)
+            placed.add(name)
+
+    missing = sorted(set(ports) - placed, key=natural)
+    if missing:
+        raise SystemExit(f"ports without a side: {' '.join(missing)}")
+
+
+def partition_origins(design):
+    """Lower-left corner of each partition, west to east by PHY, all at R0."""
+    x0, y0, x1, y1 = design.core()
+    width = design.um(partition_master(design).getWidth())
+    start = snap((x0 + x1 - 4 * width - 3 * PARTITION_CHANNEL) / 2, PLACEMENT_GRID)
+    step = snap(width + PARTITION_CHANNEL, PLACEMENT_GRID)
+    return [(inst, start + phy * step, y0 + SOUTH_BAND) for phy, inst in enumerate(partitions_by_index(design))]
+
+
+def pin_centre(design, iterm, origin):
+    box = iterm.getMTerm().getBBox()
+    return origin[0] + design.um((box.xMin() + box.xMax()) / 2), origin[1] + design.um((box.yMin() + box.yMax()) / 2)
+
+
+def partition_of_port(port):
+    net = port.getNet()
+    if net is None:
+        return None
+    for iterm in net.getITerms():
+        if iterm.getInst().getMaster().isBlock():
+            return iterm
+    return None
+
+
+def partitions_by_index(design):
+    master = partition_master(design)
+    found = {}
+    for inst in design.macros():
+        if inst.getMaster() != master:
+            continue
+        net = inst.findITerm("pma_data[0]").getNet()
+        ports = [bterm.getName() for bterm in net.getBTerms()] if net else []
+        if not ports:
+            raise SystemExit(f"{inst.getName()}: pma_data[0] meets no top port")
+        found[bit_index(ports[0]) // 160] = inst
+    return [found[index] for index in sorted(found)]
+
+
+def pins_top(design, lines):
+    x0, y0, x1, y1 = design.die()
+    ports = {port.getName(): port for port in design.signal_ports()}
+    placed = set()
+
+    # PMA pins directly below the partition pins that they feed, on M3, clear of the M5 straps
+    origins = {inst.getName(): (x, y) for inst, x, y in partition_origins(design)}
+    south = Edge("M3", x0, x1)
+    for name, port in ports.items():
+        if not name.startswith("pma_"):
+            continue
+        iterm = partition_of_port(port)
+        if iterm is None:
+            raise SystemExit(f"{name} feeds no partition pin")
+        x, _ = pin_centre(design, iterm, origins[iterm.getInst().getName()])
+        place_pin(lines, name, "M3", south.take(x), y0)
+        placed.add(name)
+
+    north = Edge("M5", x0, x1, strap_spans("M5", x0, x1))
+    pitch = 0.192
+
+    # Group output above the partition that each block comes from
+    width = design.um(partition_master(design).getWidth())
+    for phy, (inst, left, bottom) in enumerate(partition_origins(design)):
+        centre = left + width / 2
+        names = [name for name in ports if base_name(name) == "grp_data" and bit_index(name) // 132 == phy]
+        names += [name for name in ports if base_name(name) == "grp_type" and bit_index(name) // 4 == phy]
+        for name, x in spread(names, centre, pitch):
+            place_pin(lines, name, "M5", north.take(x), y1)
+            placed.add(name)
+
+    # Clocks, resets and the group valid at the centre
+    centre = (x0 + x1) / 2
+    names = [name for name in ("core_clk", "fabric_clk", "core_rst_n", "fabric_rst_n", "grp_valid") if name in ports]
+    for name, x in spread(names, centre, 1.0):
+        place_pin(lines, name, "M5", north.take(x), y1)
+        placed.add(name)
+
+    # Scan and test ports from the west end
+    names = [name for name in ("scan_en", "test_mode") if name in ports]
+    names += [name for name in ports if base_name(name) == "scan_in"]
+    names += [name for name in ports if base_name(name) == "scan_out"]
+    for index, name in enumerate(names):
+        place_pin(lines, name, "M5", north.take(x0 + 1.0 + index * 0.144), y1)
+        placed.add(name)
+
+    # Bus slave from the east end
+    names = [name for name in ports if name.startswith("ahb_")]
+    for index, name in enumerate(names):
+        place_pin(lines, name, "M5", north.take(x1 - 1.0 - index * pitch), y1)
+        placed.add(name)
+
+    missing = sorted(set(ports) - placed, key=natural)
+    if missing:
+        raise SystemExit(f"ports without a side: {' '.join(missing)}")
+
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+def place_macro(lines, design, inst, x, y, orientation):
+    lines.append(f"place_macro -macro_name {{{inst.getName()}}} -location {{{x:.4f} {y:.4f}}} -orientation {orientation}")
+
+
+def facing_pair(lines, design, pair, centre, y):
+    width = design.um(pair[0].getMaster().getWidth())
+    left = snap(centre - MEMORY_CHANNEL / 2 - width, SITE)
+    right = snap(centre + MEMORY_CHANNEL / 2, SITE)
+    place_macro(lines, design, pair[0], left, y, "MY")
+    place_macro(lines, design, pair[1], right, y, "R0")
+
+
+def macros_partition(design, lines):
+    x0, y0, x1, y1 = design.core()
+    memories = design.macros()
+    if len(memories) != 4:
+        raise SystemExit(f"expected four memories, found {len(memories)}")
+    height = design.um(memories[0].getMaster().getHeight())
+    y = y1 - height
+
+    # Memories 0 and 1 are read together, as are 2 and 3
+    facing_pair(lines, design, memories[0:2], x0 + (x1 - x0) / 4, y)
+    facing_pair(lines, design, memories[2:4], x0 + 3 * (x1 - x0) / 4, y)
+
+
+def memory_phy(inst, count):
+    """The PHY of a top memory: the first index in its name."""
+    numbers = [int(number) for number in re.findall(r"\d+", inst.getName())]
+    if numbers and numbers[0] < count:
+        return numbers[0]
+    raise SystemExit(f"{inst.getName()}: no PHY index in the name")
+
+
+def macros_top(design, lines):
+    x0, y0, x1, y1 = design.core()
+    master = partition_master(design)
+    partitions = [inst for inst in design.macros() if inst.getMaster() == master]
+    memories = [inst for inst in design.macros() if inst.getMaster() != master]
+    width = design.um(master.getWidth())
+    height = design.um(master.getHeight())
+
+    # Partitions by the PMA bits that they take, west to east
+    origins = partition_origins(design)
+    for inst, x, y in origins:
+        place_macro(lines, design, inst, x, y, "R0")
+
+    # Each PHY's two memories as a facing pair above its partition
+    memory_y = snap(y0 + SOUTH_BAND + height + PARTITION_HALO + BELOW_MEMORIES, 0.048)
+    groups = {}
+    for inst in memories:
+        groups.setdefault(memory_phy(inst, len(origins)), []).append(inst)
+    for phy, pair in sorted(groups.items()):
+        if len(pair) != 2:
+            raise SystemExit(f"PHY {phy} has {len(pair)} memories")
+        centre = origins[phy][1] + width / 2
+        facing_pair(lines, design, pair, centre, memory_y)
+
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+def grid_common(lines, pin_layer):
+    lines += [
+        "add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power",
+        "add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground",
+        "global_connect",
+        "set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}",
+        "",
+        "# Standard cell grid",
+        f"define_pdn_grid -name {{core}} -voltage_domains {{CORE}} -pins {{{pin_layer}}}",
+    ]
+    width, pitch = RAILS
+    for layer in ("M1", "M2"):
+        lines.append(f"add_pdn_stripe -grid {{core}} -layer {{{layer}}} -width {{{width}}} -pitch {{{pitch}}} -offset {{0}} -followpins")
+
+
+def stripe(lines, grid, layer, values=None):
+    width, spacing, pitch, offset = values or STRAPS[layer]
+    lines.append(f"add_pdn_stripe -grid {{{grid}}} -layer {{{layer}}} -width {{{width}}} -spacing {{{spacing:.3f}}} "
+                 f"-pitch {{{pitch}}} -offset {{{offset:.3f}}}")
+
+
+def memory_grid(lines, design, exclude=None):
+    names = sorted({inst.getMaster().getName() for inst in design.macros() if inst.getMaster() != exclude})
+    lines += [
+        "",
+        "# Memories: their M4 supply pins meet the M5 straps",
+        f"define_pdn_grid -name {{memories}} -voltage_domains {{CORE}} -macro -cells {{{' '.join(names)}}} -halo {{1.0 1.0 1.0 1.0}}",
+        "add_pdn_connect -grid {memories} -layers {M4 M5}",
+    ]
+
+
+def grid_partition(design, lines):
+    grid_common(lines, "M6")
+    stripe(lines, "core", "M5")
+    stripe(lines, "core", "M6")
+    lines += [
+        "add_pdn_connect -grid {core} -layers {M1 M2}",
+        "add_pdn_connect -grid {core} -layers {M2 M5}",
+        "add_pdn_connect -grid {core} -layers {M5 M6}",
+    ]
+    memory_grid(lines, design)
+
+
+def bumps(design):
+    x0, y0, x1, y1 = design.die()
+    found = []
+    column = 0
+    x = x0 + BUMP_PITCH / 2
+    while x < x1:
+        y = y0 + BUMP_PITCH / 2
+        while y < y1:
+            found.append(("VDD" if column % 2 == 0 else "VSS", round(x, 3), round(y, 3)))
+            y += BUMP_PITCH
+        x += BUMP_PITCH
+        column += 1
+    return found
+
+
+def grid_top(design, lines, sources):
+    x0, y0, x1, y1 = design.die()
+    master = partition_master(design)
+    grid_common(lines, "M9")
+    stripe(lines, "core", "M5")
+    stripe(lines, "core", "M6")
+    stripe(lines, "core", "M7")
+    stripe(lines, "core", "M8")
+
+    # One wide M9 strap under each bump column, VDD and VSS in turn
+    m9 = (M9_STRAP, BUMP_PITCH - M9_STRAP, 2 * BUMP_PITCH, BUMP_PITCH / 2 - M9_STRAP / 2)
+    stripe(lines, "core", "M9", m9)
+    lines += [
+        "add_pdn_connect -grid {core} -layers {M1 M2}",
+        "add_pdn_connect -grid {core} -layers {M2 M5}",
+        "add_pdn_connect -grid {core} -layers {M5 M6}",
+        "add_pdn_connect -grid {core} -layers {M6 M7} -cut_pitch {0.078}",
+        "add_pdn_connect -grid {core} -layers {M7 M8}",
+        "add_pdn_connect -grid {core} -layers {M8 M9} -cut_pitch {0.114}",
+    ]
+    memory_grid(lines, design, exclude=master)
+    lines += [
+        "",
+        "# Partitions: the M7 straps land on their M6 supply pins",
+        f"define_pdn_grid -name {{partitions}} -voltage_domains {{CORE}} -macro -cells {{{master.getName()}}} -halo {{0.5 0.5 0.5 0.5}}",
+        "add_pdn_connect -grid {partitions} -layers {M6 M7} -cut_pitch {0.078}",
+    ]
+
+    # Drop analysis sources: points along the M9 strap under each pad
+    with open(sources, "w") as handle:
+        points = {"VDD": [], "VSS": []}
+        for net, x, y in bumps(design):
+            for offset in (-6.0, -2.0, 2.0, 6.0):
+                if y0 < y + offset < y1:
+                    points[net].append(f'["M9", {x:.3f}, {y + offset:.3f}]')
+        for net, entries in points.items():
+            handle.write(f"sources.{net} = [{', '.join(entries)}]\n")
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+STEPS = {
+    ("outline", "rx_phy"): outline_partition,
+    ("outline", "rx_group"): outline_top,
+    ("pins", "rx_phy"): pins_partition,
+    ("pins", "rx_group"): pins_top,
+    ("macros", "rx_phy"): macros_partition,
+    ("macros", "rx_group"): macros_top,
+    ("grid", "rx_phy"): grid_partition,
+    ("grid", "rx_group"): grid_top,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("step", choices=["outline", "pins", "macros", "grid"])
+    parser.add_argument("level", choices=["rx_phy", "rx_group"])
+    parser.add_argument("database")
+    parser.add_argument("output", nargs="?")
+    parser.add_argument("--sources", help="bump source points for the drop analysis (top only)")
+    arguments = parser.parse_args(sys.argv[1:])
+
+    design = Design(arguments.database)
+    step = STEPS[(arguments.step, arguments.level)]
+    if arguments.step == "outline":
+        step(design)
+        return
+    lines = [f"# {arguments.step} for {arguments.level}, written by floorplan.py"]
+    if (arguments.step, arguments.level) == ("grid", "rx_group"):
+        step(design, lines, arguments.sources)
+    else:
+        step(design, lines)
+    with open(arguments.output, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+main()

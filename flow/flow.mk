@@ -1,0 +1,93 @@
+# ----------------------------------------------------------------------------
+# flow.mk  OpenROAD-flow-scripts targets for both levels
+# ----------------------------------------------------------------------------
+# Targets (LEVEL is rx_phy or rx_group):
+#   flow-LEVEL-synth  flow-LEVEL-floorplan  flow-LEVEL-gp  flow-LEVEL-place
+#   flow-LEVEL-report  flow-LEVEL-outline  flow-rx_phy-abstract  flow-ci
+# Each ORFS stage saves its database, so a target restarts from the first
+# stage whose inputs changed.
+
+FLOW_HOME     ?= /opt/orfs/flow
+FLOW_PROJECT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_WORK     ?= $(FLOW_PROJECT)/build/flow
+FLOW_VARIANT  ?= base
+FLOW_CORES    ?= 8
+FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/$(1)/$(FLOW_VARIANT)
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS with '=', so
+# only the command line can add to it.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_PROJECT)/flow/$(1)/config.mk \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+.PHONY: flow-%-synth flow-%-floorplan flow-%-gp flow-%-place flow-%-report flow-%-outline
+
+flow-%-synth:
+	$(call flow_orfs,$*) synth
+
+flow-%-floorplan:
+	$(call flow_orfs,$*) floorplan
+
+flow-%-gp:
+	$(call flow_orfs,$*) 3_3_place_gp
+
+flow-%-place:
+	$(call flow_orfs,$*) place
+
+flow-%-report: flow-%-place
+	$(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report
+
+# Outline from the first synthesis, for the level's DIE_AREA and CORE_AREA
+flow-%-outline:
+	openroad -python -no_splash -exit $(FLOW_PROJECT)/flow/floorplan/floorplan.py outline $* \
+	  $(call FLOW_RESULTS,$*)/1_synth.odb
+
+# ============================================================================
+# Partition views for the top
+# ============================================================================
+
+.PHONY: flow-rx_phy-abstract
+
+flow-rx_phy-abstract: flow-rx_phy-place
+	$(call flow_orfs,rx_phy) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_CORNER=slow
+	$(call flow_orfs,rx_phy) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_CORNER=fast
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# rx_phy through global placement, held to its constraints, macros, supplies
+# and floorplan targets. The placement is neither timing nor routability
+# driven here, which takes the stage from about 8 minutes to about 2, and
+# none of these checks depends on it.
+CI_VARIANT ?= ci
+CI_ARGS     = FLOW_VARIANT=$(CI_VARIANT) FLOW_ARGS="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 $(FLOW_ARGS)"
+
+.PHONY: flow-ci
+
+flow-ci:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-rx_phy-gp $(CI_ARGS)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-rx_phy-orfs $(CI_ARGS) \
+	  ORFS_TARGET="run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=3_ci_checks"
+	openroad -python -no_splash -exit $(FLOW_PROJECT)/scripts/check_floorplan.py \
+	  --level rx_phy --config $(FLOW_PROJECT)/flow/rx_phy/config.mk \
+	  --limits $(FLOW_PROJECT)/signoff/rx_phy.limits.toml \
+	  $(FLOW_WORK)/results/asap7/rx_phy/$(CI_VARIANT)/3_3_place_gp.odb
+
+# ============================================================================
+# Any other ORFS target, for a restart from one stage (ORFS_TARGET=clean_place)
+# ============================================================================
+
+.PHONY: flow-%-orfs
+
+flow-%-orfs:
+	$(call flow_orfs,$*) $(ORFS_TARGET)

@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------------
+# config.mk  rx_phy partition flow settings
+# ----------------------------------------------------------------------------
+
+export PROJECT_DIR     := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_DIR        := $(PROJECT_DIR)/flow
+RTL_DIR                ?= $(PROJECT_DIR)/rtl
+
+export DESIGN_NAME      = rx_phy
+export DESIGN_NICKNAME  = rx_phy
+export PLATFORM         = asap7
+
+export VERILOG_FILES    = $(sort $(wildcard $(RTL_DIR)/*.sv))
+export SDC_FILE         = $(FLOW_DIR)/rx_phy/flow.sdc
+export FLOW_SDC_FILE    = $(SDC_FILE)
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+
+# LVT first: it gives the registers and the clock buffers
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export SYNTH_HDL_FRONTEND        = slang
+export SYNTH_SCRIPT              = $(FLOW_DIR)/scripts/synth.tcl
+export SYNTH_ARGS                = -noabc
+export ADDER_MAP_FILE            =
+export ABC_CLOCK_PERIOD_IN_PS    = 941
+export CLOCK_GATE_MIN_REGISTERS  = 4
+export SYNTH_MEMORY_MAX_BITS     = 4096
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Outline from the first synthesis at 52% utilization and 3:2, see the plan
+export DIE_AREA          = 0 0 178.2 118.8
+export CORE_AREA         = 0 0 178.2 118.8
+export FLOORPLAN_LEVEL   = rx_phy
+export FOOTPRINT_TCL     = $(FLOW_DIR)/scripts/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
+export PDN_TCL           = $(FLOW_DIR)/scripts/grid.tcl
+export POST_PDN_TCL      = $(FLOW_DIR)/scripts/supply_pins.tcl
+export SUPPLY_PIN_LAYER  = M6
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 0
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export SCAN_CHAIN_CLOCKS              = core_clk 32
+export SCAN_CHAIN_LIMIT               = 350
+export INPUT_REGISTER_PORTS           = pma_data* pma_valid*
+export INPUT_REGISTER_DISTANCE        = 10
+export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/scripts/place_prepare.tcl
+export POST_DETAIL_PLACE_TCL          = $(FLOW_DIR)/scripts/post_detail_place.tcl
+export PLACE_DENSITY                  = 0.62
+export MIN_ROUTING_LAYER              = M2
+export MAX_ROUTING_LAYER              = M5
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl

@@ -1,0 +1,27 @@
+# ----------------------------------------------------------------------------
+# abstract.tcl  Partition LEF and Liberty for the top
+# ----------------------------------------------------------------------------
+# One corner a session (ABSTRACT_CORNER), because with several corners loaded
+# every view gets the slow clock-to-output. The SDC is read without drivers,
+# so the top's own port buffers are not counted twice.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set corner $::env(ABSTRACT_CORNER)
+set source_stage [expr {[env_var_exists_and_non_empty ABSTRACT_SOURCE] ? $::env(ABSTRACT_SOURCE) : "3_place"}]
+
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/$source_stage.odb
+
+set ::abstract_view 1
+read_sdc $::env(FLOW_DIR)/rx_phy/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name rx_phy_$corner $::env(RESULTS_DIR)/rx_phy_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/rx_phy.lef
+}

@@ -1,0 +1,330 @@
+// ----------------------------------------------------------------------------
+// grp_scoreboard.sv  Group output checker, throughput and latency
+// ----------------------------------------------------------------------------
+
+module grp_scoreboard
+  import rx_group_tb_pkg::*;
+(
+  input logic         core_clk,
+  input int           cycle,
+  input logic [527:0] grp_data,
+  input logic [15:0]  grp_type,
+  input logic         grp_valid
+);
+
+  // --------------------------------------------------------------------------
+  // Controls and results
+  // --------------------------------------------------------------------------
+
+  bit  allow_restart;
+  bit  allow_frame_slip;
+  bit  expect_silent;
+  bit  synced;
+  bit  ever_synced;
+  int  next_index  [PHYS];
+  int  last_index  [PHYS];
+  int  words;
+  int  restarts;
+  int  errors;
+  int  last_word_cycle;
+  int  sync_cycle;
+
+  // Latency over the words whose blocks were all offered inside the window
+  int  window_start;
+  int  window_end;
+  int  latency_words;
+  int  latency_max;
+  int  latency_min;
+
+  localparam int ERRORS_SHOWN = 12;
+
+  // Held in a variable so that the search loop is not unrolled
+  int  search_span;
+
+  initial begin
+    search_span     = 96;
+    allow_restart   = 1'b0;
+    allow_frame_slip = 1'b0;
+    expect_silent   = 1'b0;
+    synced          = 1'b0;
+    ever_synced     = 1'b0;
+    words           = 0;
+    restarts        = 0;
+    errors          = 0;
+    last_word_cycle = -1;
+    sync_cycle      = -1;
+    window_start    = -1;
+    window_end      = -1;
+    latency_words   = 0;
+    latency_max     = -1;
+    latency_min     = 1 << 30;
+    for (int phy = 0; phy < PHYS; phy++) begin
+      next_index[phy] = 0;
+      last_index[phy] = -1;
+    end
+  end
+
+  function automatic void complain(string text);
+    errors++;
+    if (errors <= ERRORS_SHOWN) begin
+      $display("BENCH FAIL: cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  // Forget earlier words, for a new stream from the transmit model
+  function automatic void restart_stream();
+    synced      = 1'b0;
+    ever_synced = 1'b0;
+    for (int phy = 0; phy < PHYS; phy++) begin
+      next_index[phy] = 0;
+      last_index[phy] = -1;
+    end
+  endfunction
+
+  function automatic void open_window(int first_cycle, int last_cycle);
+    window_start  = first_cycle;
+    window_end    = last_cycle;
+    latency_words = 0;
+    latency_max   = -1;
+    latency_min   = 1 << 30;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // One block against the store
+  // --------------------------------------------------------------------------
+
+  function automatic bit block_matches(int phy, int index, logic [65:0] block, logic [1:0] kind);
+    int slot;
+    if (index < 0 || index >= generated[phy]) begin
+      return 1'b0;
+    end
+    slot = index % STORE;
+    return stored_index[phy][slot] == index && last_bit_cycle[phy][slot] >= 0 &&
+           expected_block[phy][slot] == block && expected_type[phy][slot] == kind;
+  endfunction
+
+  function automatic string describe(int phy, int index, logic [65:0] block, logic [1:0] kind);
+    int slot;
+    slot = index % STORE;
+    if (index < 0 || index >= generated[phy] || stored_index[phy][slot] != index) begin
+      return $sformatf("PHY %0d block %0d: got %017h type %0d, never generated or overwritten", phy, index, block, kind);
+    end
+    if (last_bit_cycle[phy][slot] < 0) begin
+      return $sformatf("PHY %0d block %0d: delivered but never offered at pma", phy, index);
+    end
+    return $sformatf("PHY %0d block %0d: got %017h type %0d, expected %017h type %0d", phy, index, block, kind,
+                     expected_block[phy][slot], expected_type[phy][slot]);
+  endfunction
+
+  // Overhead block of a PHY that starts a word after (re)alignment
+  function automatic int find_overhead(int phy, logic [65:0] block, logic [1:0] kind);
+    int candidate;
+    if (kind != TYPE_OVERHEAD) begin
+      return -1;
+    end
+    candidate = oh_offset;
+    if (last_index[phy] >= oh_offset) begin
+      candidate = oh_offset + ((last_index[phy] - oh_offset) / oh_period + 1) * oh_period;
+    end
+    while (candidate < generated[phy]) begin
+      if (block_matches(phy, candidate, block, kind)) begin
+        return candidate;
+      end
+      candidate += oh_period;
+    end
+    return -1;
+  endfunction
+
+  // Position of a delivered pair near where it was expected, or -1
+  function automatic int locate(int phy, int expected, logic [65:0] first, logic [1:0] first_kind,
+                                logic [65:0] second, logic [1:0] second_kind);
+    for (int distance = 0; distance <= search_span; distance++) begin
+      if (block_matches(phy, expected + distance, first, first_kind) &&
+          block_matches(phy, expected + distance + 1, second, second_kind)) begin
+        return expected + distance;
+      end
+      if (distance > 0 && block_matches(phy, expected - distance, first, first_kind) &&
+          block_matches(phy, expected - distance + 1, second, second_kind)) begin
+        return expected - distance;
+      end
+    end
+    return -1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Word check
+  // --------------------------------------------------------------------------
+
+  always @(posedge core_clk) begin
+    logic [65:0] block [8];
+    logic [1:0]  kind  [8];
+    int          start [PHYS];
+    bit          in_order;
+    bit          aligned_start;
+    int          newest;
+    int          latency;
+    int          slot;
+    int          found;
+    bit          skewed_start;
+
+    if (grp_valid === 1'b1) begin
+      for (int position = 0; position < 8; position++) begin
+        block[position] = grp_data[66 * position +: 66];
+        kind[position]  = grp_type[2 * position +: 2];
+      end
+      words++;
+      last_word_cycle = cycle;
+      if (expect_silent) begin
+        complain("grp_valid is high while the group must be silent");
+      end
+
+      // Next blocks of every PHY in order
+      in_order = synced;
+      for (int phy = 0; phy < PHYS && in_order; phy++) begin
+        in_order = block_matches(phy, next_index[phy], block[2 * phy], kind[2 * phy]) &&
+                   block_matches(phy, next_index[phy] + 1, block[2 * phy + 1], kind[2 * phy + 1]);
+      end
+
+      // Otherwise a start at the overhead blocks, equal in every PHY. A start
+      // on overhead blocks of different frames is named once, and each PHY is
+      // then followed from its own block.
+      aligned_start = 1'b0;
+      if (!in_order) begin
+        aligned_start = 1'b1;
+        skewed_start  = 1'b0;
+        for (int phy = 0; phy < PHYS; phy++) begin
+          start[phy] = find_overhead(phy, block[2 * phy], kind[2 * phy]);
+          if (start[phy] < 0 || !block_matches(phy, start[phy] + 1, block[2 * phy + 1], kind[2 * phy + 1])) begin
+            aligned_start = 1'b0;
+          end else if (start[phy] != start[0]) begin
+            skewed_start = 1'b1;
+          end
+        end
+        if (aligned_start && skewed_start && !allow_frame_slip) begin
+          complain($sformatf("group started on overhead blocks of different frames: blocks %0d %0d %0d %0d in one word",
+                             start[0], start[1], start[2], start[3]));
+        end
+      end
+
+      if (in_order) begin
+        for (int phy = 0; phy < PHYS; phy++) begin
+          start[phy] = next_index[phy];
+        end
+      end else if (aligned_start) begin
+        if (ever_synced && !allow_restart) begin
+          complain($sformatf("unexpected group restart: PHY 0 jumps from block %0d to %0d",
+                             next_index[0], start[0]));
+        end
+        if (ever_synced) begin
+          restarts++;
+        end
+        synced      = 1'b1;
+        ever_synced = 1'b1;
+        sync_cycle  = cycle;
+      end else if (synced) begin
+        // Name the fault, then follow the stream from where it really is
+        for (int phy = 0; phy < PHYS; phy++) begin
+          found = locate(phy, next_index[phy], block[2 * phy], kind[2 * phy], block[2 * phy + 1], kind[2 * phy + 1]);
+          if (found >= 0 && found != next_index[phy]) begin
+            complain($sformatf("PHY %0d: expected block %0d, got block %0d (%0d blocks %s)", phy, next_index[phy], found,
+                               found > next_index[phy] ? found - next_index[phy] : next_index[phy] - found,
+                               found > next_index[phy] ? "lost" : "repeated"));
+            // A repeated block no longer counts as delivered in order
+            for (int index = found; index < next_index[phy]; index++) begin
+              delivered[phy][index % STORE] = 1'b0;
+            end
+            next_index[phy] = found + 2;
+          end else if (found < 0) begin
+            if (!block_matches(phy, next_index[phy], block[2 * phy], kind[2 * phy])) begin
+              complain({"corrupted block: ", describe(phy, next_index[phy], block[2 * phy], kind[2 * phy])});
+            end else begin
+              complain({"corrupted block: ", describe(phy, next_index[phy] + 1, block[2 * phy + 1], kind[2 * phy + 1])});
+            end
+            next_index[phy] += 2;
+          end else begin
+            next_index[phy] += 2;
+          end
+          last_index[phy] = next_index[phy] - 1;
+        end
+      end else begin
+        complain($sformatf("word after alignment does not start at one overhead block in every PHY (types %0d %0d %0d %0d, found %0d %0d %0d %0d)",
+                           kind[0], kind[2], kind[4], kind[6], start[0], start[1], start[2], start[3]));
+        if (errors <= 2) begin
+          for (int phy = 0; phy < PHYS; phy++) begin
+            found = locate(phy, last_index[phy] + 1 + search_span, block[2 * phy], kind[2 * phy],
+                           block[2 * phy + 1], kind[2 * phy + 1]);
+            $display("  PHY %0d: %017h type %0d, %017h type %0d, stream position %0d", phy,
+                     block[2 * phy], kind[2 * phy], block[2 * phy + 1], kind[2 * phy + 1], found);
+          end
+        end
+      end
+
+      // Bookkeeping of delivered blocks and latency
+      if (in_order || aligned_start) begin
+        newest = -1;
+        for (int phy = 0; phy < PHYS; phy++) begin
+          for (int half = 0; half < 2; half++) begin
+            slot                 = (start[phy] + half) % STORE;
+            delivered[phy][slot] = 1'b1;
+            if (last_bit_cycle[phy][slot] > newest) begin
+              newest = last_bit_cycle[phy][slot];
+            end
+          end
+          last_index[phy] = start[phy] + 1;
+          next_index[phy] = start[phy] + 2;
+        end
+        latency = cycle - newest;
+        if (latency < 0) begin
+          complain($sformatf("word delivered %0d cycles before its last block was offered", -latency));
+        end
+        if (window_start >= 0 && newest > window_start && newest <= window_end &&
+            cycle - sync_cycle > 0) begin
+          latency_words++;
+          if (latency > latency_max) begin
+            latency_max = latency;
+          end
+          if (latency < latency_min) begin
+            latency_min = latency;
+          end
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Throughput of one PHY over input cycles (first, last]
+  // --------------------------------------------------------------------------
+
+  // Blocks delivered intact and in order, and markers removed between two
+  // delivered blocks, times 66 bits, over the time in which they were offered
+  function automatic real phy_gbps(int phy, int first, int last, real period_ns);
+    longint counted;
+    int     slot;
+    int     lowest;
+    int     row;
+    int     preceding;
+    int     following;
+    counted = 0;
+    lowest  = generated[phy] - STORE + 1;
+    if (lowest < 0) begin
+      lowest = 0;
+    end
+    for (int index = lowest; index < generated[phy]; index++) begin
+      slot = index % STORE;
+      if (last_bit_cycle[phy][slot] > first && last_bit_cycle[phy][slot] <= last && delivered[phy][slot]) begin
+        counted++;
+      end
+    end
+    for (row = 0; row < ROW_STORE; row++) begin
+      if (marker_cycle[phy][row] > first && marker_cycle[phy][row] <= last) begin
+        following  = marker_next_index(row);
+        preceding = following - 1;
+        if (preceding >= 0 && following < generated[phy] && delivered[phy][preceding % STORE] && delivered[phy][following % STORE]) begin
+          counted += LANES;
+        end
+      end
+    end
+    return real'(counted) * 66.0 / (real'(last - first) * period_ns);
+  endfunction
+
+endmodule

@@ -1,0 +1,229 @@
+// ----------------------------------------------------------------------------
+// rx_group_tb_pkg.sv  Testbench constants, block coding and shared stores
+// ----------------------------------------------------------------------------
+
+package rx_group_tb_pkg;
+
+  // --------------------------------------------------------------------------
+  // Sizes
+  // --------------------------------------------------------------------------
+
+  localparam int LANES      = 20;
+  localparam int PHYS       = 4;
+  localparam int STORE_BITS = 17;
+  localparam int STORE      = 1 << STORE_BITS;
+  localparam int ROW_STORE  = 4096;
+
+  // --------------------------------------------------------------------------
+  // Specification figures used by the checks
+  // --------------------------------------------------------------------------
+
+  // Line rate: pma_valid high 165 cycles in every 272 on a lane
+  localparam int LINE_VALID  = 165;
+  localparam int LINE_PERIOD = 272;
+
+  // Lane and inter-PHY skew tolerance, loss of signal, store depths
+  localparam int    LANE_SKEW_TOLERANCE_BITS = 928;
+  localparam int    LANE_FIFO_BLOCKS         = 24;
+  localparam real   PHY_SKEW_TOLERANCE_NS    = 156.0;
+  localparam int    GROUP_STORE_BLOCKS       = 256;
+  localparam int    LOSS_OF_SIGNAL_CYCLES    = 128;
+
+  // Latency budgets at zero skew, used to split the measured end-to-end latency
+  localparam int PHY_LATENCY_BUDGET = 20;
+  localparam int TOP_LATENCY_BUDGET = 6;
+
+  // Reset lengths and the end of each reset
+  localparam int CORE_RESET_MIN_CYCLES   = 16;
+  localparam int FABRIC_RESET_MIN_CYCLES = 8;
+  localparam int CORE_RESET_END_CYCLES   = 8;
+  localparam int FABRIC_RESET_END_CYCLES = 3;
+
+  // MBIST run time bound in core cycles
+  localparam int MBIST_MAX_CYCLES = 6000;
+
+  // --------------------------------------------------------------------------
+  // Register map (byte addresses)
+  // --------------------------------------------------------------------------
+
+  localparam logic [15:0] ADDR_ID          = 16'h0000;
+  localparam logic [15:0] ADDR_SCRATCH     = 16'h0004;
+  localparam logic [15:0] ADDR_BUS_STATUS  = 16'h0008;
+  localparam logic [15:0] ADDR_GRP_CTRL    = 16'h0100;
+  localparam logic [15:0] ADDR_OH_PERIOD   = 16'h0104;
+  localparam logic [15:0] ADDR_GRP_STATUS  = 16'h0108;
+  localparam logic [15:0] ADDR_GRP_ERRORS  = 16'h010C;
+  localparam logic [15:0] ADDR_BIST_CTRL   = 16'h0110;
+  localparam logic [15:0] ADDR_BIST_STATUS = 16'h0114;
+
+  localparam logic [31:0] ID_VALUE         = 32'h5250_4353;
+  localparam logic [31:0] OH_PERIOD_RESET  = 32'd20461;
+  localparam logic [31:0] AM_PERIOD_RESET  = 32'd16384;
+
+  localparam int REG_PHY_CTRL    = 8'h00;
+  localparam int REG_AM_PERIOD   = 8'h01;
+  localparam int REG_PHY_STATUS  = 8'h02;
+  localparam int REG_BLOCK_LOCK  = 8'h03;
+  localparam int REG_AM_LOCK     = 8'h04;
+  localparam int REG_ALIGN_LOSS  = 8'h05;
+  localparam int REG_OVERFLOW    = 8'h06;
+  localparam int REG_LANE_MAP    = 8'h20;
+  localparam int REG_BIP_ERRORS  = 8'h40;
+
+  function automatic logic [15:0] phy_address(int phy, int register);
+    return 16'h1000 + 16'(phy * 16'h400) + 16'(register * 4);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Block coding
+  // --------------------------------------------------------------------------
+
+  localparam logic [1:0] HEADER_DATA    = 2'b10;
+  localparam logic [1:0] HEADER_CONTROL = 2'b01;
+  localparam logic [1:0] HEADER_INVALID = 2'b00;
+
+  localparam logic [1:0] TYPE_DATA      = 2'b00;
+  localparam logic [1:0] TYPE_CONTROL   = 2'b01;
+  localparam logic [1:0] TYPE_OVERHEAD  = 2'b10;
+  localparam logic [1:0] TYPE_INVALID   = 2'b11;
+
+  // Lane codes M0, M1, M2 of the 20 PCS lanes
+  localparam logic [23:0] LANE_CODE [LANES] = '{
+    24'hC16821, 24'h9D718E, 24'h594BE8, 24'h4D957B, 24'hF50709,
+    24'hDD14C2, 24'h9A4A26, 24'h7B4566, 24'hA02476, 24'h68C9FB,
+    24'hFD6C99, 24'hB99155, 24'h5CB9B2, 24'h1AF8BD, 24'h83C7CA,
+    24'h3536CD, 24'hC4314C, 24'hADD6B7, 24'h5F662A, 24'hC0F0E5
+  };
+
+  // Control block types that are never taken for the overhead block
+  localparam logic [7:0] CONTROL_TYPES [8] = '{
+    8'h1E, 8'h2D, 8'h33, 8'h55, 8'h66, 8'h78, 8'h87, 8'hFF
+  };
+
+  // BIP-8 bit i covers block bits i + 2 + 8j, bit 3 also bit 0, bit 4 also bit 1
+  function automatic logic [65:0] bip_mask(int parity_bit);
+    logic [65:0] mask;
+    mask = '0;
+    for (int position = 2; position < 66; position++) begin
+      if ((position - 2) % 8 == parity_bit) begin
+        mask[position] = 1'b1;
+      end
+    end
+    if (parity_bit == 3) begin
+      mask[0] = 1'b1;
+    end
+    if (parity_bit == 4) begin
+      mask[1] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  localparam logic [65:0] BIP_MASK [8] = '{
+    bip_mask(0), bip_mask(1), bip_mask(2), bip_mask(3),
+    bip_mask(4), bip_mask(5), bip_mask(6), bip_mask(7)
+  };
+
+  function automatic logic [7:0] bip8(logic [65:0] block);
+    logic [7:0] parity;
+    parity[0] = ^(block & BIP_MASK[0]);
+    parity[1] = ^(block & BIP_MASK[1]);
+    parity[2] = ^(block & BIP_MASK[2]);
+    parity[3] = ^(block & BIP_MASK[3]);
+    parity[4] = ^(block & BIP_MASK[4]);
+    parity[5] = ^(block & BIP_MASK[5]);
+    parity[6] = ^(block & BIP_MASK[6]);
+    parity[7] = ^(block & BIP_MASK[7]);
+    return parity;
+  endfunction
+
+  function automatic logic [65:0] marker_block(int lane, logic [7:0] bip);
+    logic [63:0] payload;
+    logic [7:0]  m0;
+    logic [7:0]  m1;
+    logic [7:0]  m2;
+    m0 = LANE_CODE[lane][23:16];
+    m1 = LANE_CODE[lane][15:8];
+    m2 = LANE_CODE[lane][7:0];
+    payload = {~bip, ~m2, ~m1, ~m0, bip, m2, m1, m0};
+    return {payload, HEADER_CONTROL};
+  endfunction
+
+  function automatic logic [63:0] next_random(ref logic [63:0] state);
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    return state;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Shared expected-block store, indexed by a PHY's data block number
+  // --------------------------------------------------------------------------
+
+  // Written by the transmit model, read by the scoreboard
+  logic [65:0] expected_block   [PHYS][STORE];
+  logic [63:0] scrambled_payload[PHYS][STORE];
+  logic [1:0]  expected_type    [PHYS][STORE];
+  int          stored_index     [PHYS][STORE];
+  int          last_bit_cycle   [PHYS][STORE];
+  bit          delivered        [PHYS][STORE];
+  int          generated        [PHYS];
+
+  // Marker rows: cycle in which a lane's marker completed, by row number
+  int          marker_cycle     [PHYS][ROW_STORE];
+
+  // --------------------------------------------------------------------------
+  // Transmit controls, one set per PHY
+  // --------------------------------------------------------------------------
+
+  localparam int PATTERN_LINE  = 0;
+  localparam int PATTERN_MAX   = 1;
+  localparam int PATTERN_BURST = 2;
+
+  // Down and lane_down drop the bits, so the stream keeps its place in time.
+  // A pause holds the stream and adds its length to the PHY's delay. A lane
+  // hold skips that many valid cycles of one lane and adds to its skew.
+  bit          tx_start_request [PHYS];
+  logic [63:0] tx_seed          [PHYS];
+  bit          tx_running       [PHYS];
+  bit          tx_down          [PHYS];
+  bit          tx_lane_down     [PHYS][LANES];
+  int          tx_pause         [PHYS];
+  int          tx_pattern       [PHYS];
+  int          tx_fast_cycles   [PHYS];
+  int          tx_lane_phase    [PHYS][LANES];
+  int          tx_lane_map      [PHYS][LANES];
+  int          tx_lane_skew     [PHYS][LANES];
+  int          tx_lane_advance  [PHYS][LANES];
+  int          tx_lane_hold     [PHYS][LANES];
+  bit          tx_corrupt       [PHYS][LANES];
+  int          tx_corrupted     [PHYS];
+  int          tx_corrupted_last[PHYS];
+
+  // Coding shared by all four PHYs. Markers sit at lane positions
+  // am_phase + m * am_period, and every other lane position is a data row.
+  int          am_period;
+  int          am_phase;
+  int          oh_period;
+  int          oh_offset;
+
+  function automatic bit is_overhead_index(int index);
+    return index >= oh_offset && ((index - oh_offset) % oh_period) == 0;
+  endfunction
+
+  function automatic bit is_marker_position(int position);
+    return position >= am_phase && ((position - am_phase) % am_period) == 0;
+  endfunction
+
+  function automatic int data_row(int position);
+    if (position <= am_phase) begin
+      return position;
+    end
+    return position - ((position - am_phase - 1) / am_period + 1);
+  endfunction
+
+  // First data block number after marker m
+  function automatic int marker_next_index(int marker);
+    return (am_phase + marker * (am_period - 1)) * LANES;
+  endfunction
+
+endpackage
