@@ -47,8 +47,10 @@ EARLY_rx_group = $(call FLOW_RESULTS,rx_group)/1_synth.v
 # Own checks
 # ============================================================================
 
-checks:
-	$(PYTHON) scripts/check_floorplan.py --self-test
+checks: flow-rx_phy-place
+	openroad -python -no_splash -exit scripts/check_floorplan.py --level rx_phy \
+	  --config flow/rx_phy/config.mk --limits signoff/rx_phy.limits.toml \
+	  $(call FLOW_RESULTS,rx_phy)/3_place.odb
 
 # ============================================================================
 # Continuous integration and full sign-off

@@ -75,7 +75,9 @@ port                 dir    width            function
 -------------
 
 The partition registers are reached through ``cfg_*`` (and over AHB at the
-top, section 3.3). Unlisted addresses read as 0 and ignore writes. A read of
+top, section 3.3). Unlisted addresses read as 0 and ignore writes. A write whose 32-bit value
+lies outside a field's legal range, reserved bits included, is ignored whole.
+A read of
 an RC register returns the count and clears it in the same cycle. An event
 in that cycle is kept, so the counter then holds 1 and no event is lost.
 Counters saturate at their maximum.
@@ -182,7 +184,8 @@ unaligned address gets an ERROR response. Fabric-side registers answer with
 no wait state. Core-side registers cross to the core domain and answer after
 the wait states given in the spec (section 6.4). While the core domain is in
 reset, a core-side access gets an ERROR response. Unmapped addresses read as
-0 and ignore writes.
+0 and ignore writes. A write whose 32-bit value lies outside a field's legal
+range, reserved bits included, is ignored whole.
 
 ==========================  ================  ======  ==========  ======================================
 address                     name              access  reset       fields
@@ -192,7 +195,7 @@ address                     name              access  reset       fields
 ``0x0008``                  ``BUS_STATUS``    RO      0           [0] core domain in reset
 ``0x0100``                  ``GRP_CTRL``      RW      ``0x1``     [0] group enable
 ``0x0104``                  ``OH_PERIOD``     RW      ``20461``   [14:0] overhead period in blocks,
-                                                                  legal 64 to 32767
+                                                                  legal 1024 to 32767
 ``0x0108``                  ``GRP_STATUS``    RO      0           [3:0] member aligned, [7:4] overhead
                                                                   lock, [8] group aligned
 ``0x010C``                  ``GRP_ERRORS``    RC      0           [15:0] group restarts

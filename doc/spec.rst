@@ -57,7 +57,9 @@ At ``pma_valid`` always high a PHY receives 2.42 blocks a cycle, more than
 its output capacity, so that input rate holds only in bursts that the lane
 stores absorb (section 3.4).
 
-@@RATES@@
+The testbench clock runs at 941 ps, which is 0.02% faster than 1.0625 GHz,
+so the line-rate pattern offers 103.144 Gb/s a PHY and 412.58 Gb/s a group
+there. The marker overhead at the default spacing is one block in 16,384.
 
 3. Partition ``rx_phy``
 =======================
@@ -83,7 +85,7 @@ a lane running at line rate never reaches the limit.
 -----------------
 
 A marker engine serves ``LANES_PER_MATCHER`` lanes (1 to 4, set to
-@@LPM@@). Its matcher compares each block of a locked lane with the 20 lane
+4, the value nearest the planned partition size (section 10)). Its matcher compares each block of a locked lane with the 20 lane
 codes of Clause 82 (Table 82-2), and its BIP-8 tree folds each block into the
 lane's parity (Table 82-3). A marker matches lane n when its bytes M0, M1, M2,
 M4, M5 and M6 equal the code of lane n and its complement exactly.
@@ -94,6 +96,16 @@ match the same code for lock. Once locked, a mismatch at an expected marker
 place is counted, four in a row lose lock, and a good marker clears the
 count. Loss of block lock also loses marker lock. A marker whose BIP3 differs
 from the computed parity counts one BIP error.
+
+Once a lane is locked, the block at each expected marker place is passed on
+as a marker whatever its content, so one damaged marker neither splits its
+row nor loses lock. The fourth mismatch in a row is still passed on, and the
+lane's flush follows one cycle later, so a flush covers every block of its
+tag sent before it. After a failed candidate or a loss of lock the search
+starts again at the next marker, so a relock under a new number takes five
+to six marker periods. BIP-8 is compared at every marker from the one that
+gives lock, and not at the one that loses it. A change of ``AM_PERIOD``
+restarts marker lock on every lane and flushes the locked ones.
 
 Each block leaves the engine with its logical lane number as a tag, so the
 crossbar never reads the live lane map for a block in flight. Blocks of a lane
@@ -117,7 +129,27 @@ the memory pins.
 
 The store holds 20 logical FIFOs of 24 blocks each in four memories of 128
 words. The payload goes to the memory, and the 2-bit kind of every entry is
-held in flops (20 x 24 x 2 bits). @@LANESKEW@@
+held in flops (20 x 24 x 2 bits). A block is counted in its FIFO from the cycle in which
+the crossbar chooses it. While the PHY aligns, a marker that waits at a FIFO
+head is dropped once the FIFO holds 23 entries, so that alignment restarts
+on a later marker row. The lane skew that each store tolerates, with no block
+lost and no overflow, is given in the following table (measured in the
+partition's unit testbench and held by the top testbench).
+
+==================================================  =========  ========
+input pattern                                       blocks     ns
+==================================================  =========  ========
+evenly spread line rate, ``blk_ready`` high         21         268.8
+bursty line rate (165 cycles high, 107 low)         19         243.2
+bursty line rate with ``blk_ready`` held low        17         217.6
+for 20 cycles (two blocks a lane)
+==================================================  =========  ========
+
+The stated tolerance is the last row, 17 blocks (217.6 ns), which covers the
+180 ns of lane skew that Clause 80 allows at the PCS input. The store depth
+and the skew must stay below ``AM_PERIOD``, so that alignment is made on
+markers of one period. Beyond the tolerance the PHY either never aligns or
+overflows and realigns, and it never delivers a block out of place.
 
 3.5 Read side
 -------------
@@ -136,7 +168,9 @@ stream order, two blocks a cycle, and carries its 58 bits of state across
 rows and marker rows. The first pair after alignment only seeds that state
 and is not delivered. Setting ``PHY_CTRL[0]`` to 0 bypasses it.
 
-A new pair is read only while ``blk_ready`` is high. @@INFLIGHT@@
+A new pair is read only while ``blk_ready`` is high. ``blk_ready`` is used unregistered in the read decision.
+If it is low in cycle c, at most ``BLK_INFLIGHT`` = 5 pairs appear at
+``blk_*``, in cycles c to c + 4, and the top must accept them.
 
 3.6 Loss of lock, overflow and lane map errors
 ----------------------------------------------
@@ -157,7 +191,22 @@ Latency is counted from the cycle that carries a block's last bit at
 ``pma_*`` to the cycle that presents the block at ``blk_*``, at zero skew.
 The budget is given in the following table.
 
-@@PHYLAT@@
+================================================  =============
+stage                                             cycles
+================================================  =============
+input register, gearbox                           2
+marker engine, including sharing                  1 + (L - 1)
+crossbar (staging, port register)                 2
+port queue, hidden under the read wait            0 to 4
+memory write, read, read register                 3
+descrambler, output register                      2
+wait for the read of the last lane pair           up to 9
+total                                             18 + L
+================================================  =============
+
+At ``LANES_PER_MATCHER`` = 4 the total is 22 cycles, against a limit of 22.
+Because each write port is granted in read order, the worst lane map of the
+design review (logical lane 0 on a matcher's last lane) costs no cycle.
 
 4. Top ``rx_group``
 ===================
@@ -181,7 +230,25 @@ one address of both memories. The group aligns once every member is aligned
 and holds overhead lock. Each member's read position then starts at its
 overhead block, and the packer reads two blocks of every member in one cycle
 whenever every member has two. The overhead blocks of all members must then
-leave in one word at one position, or the group realigns. @@GRPSKEW@@
+leave in one word at one position, or the group realigns. 
+
+The skew between members is measured between the cycles in which the first
+and the last member present their overhead block at ``blk_*``. The group
+stores alone hold 156 cycles (146.8 ns, about 229 blocks) while keeping
+``RESERVE`` free. Up to 224 cycles (210.8 ns) the group still aligns with no
+block lost, because ``blk_ready`` then holds the early members in their lane
+stores (up to 5 blocks a lane). This is the stated inter-PHY skew tolerance,
+at zero lane skew. Beyond 224 cycles the group never aligns and delivers
+nothing. The two tolerances are not additive. Lane skew in a member reduces
+the room left in its lane stores for inter-PHY skew, and the combination has
+not been characterized.
+
+A member's store discards blocks until its overhead block while the group is
+not aligned. A member whose overhead block arrives more than 224 cycles after
+the first member's restarts the alignment. Because a wrong pairing of
+overhead blocks of different frames must be impossible, ``OH_PERIOD`` is
+limited to at least 1,024 blocks (696 cycles), more than twice the 224-cycle
+window.
 
 4.3 Packer and ``blk_ready``
 ----------------------------
@@ -191,7 +258,10 @@ The packer emits eight blocks with their types and one valid. It drives
 that can still arrive after the fall, so that no store overflows. A PHY whose
 partners are in a marker gap is held in its own lane stores in this way,
 which absorbs marker removal and row bursts (one or two blocks a lane).
-@@RESERVE@@
+``RESERVE`` is 18 blocks, so ``blk_ready`` to PHY p is
+high while its store holds at most 238 blocks. It covers the pair in the
+first low cycle, the four pairs of ``BLK_INFLIGHT`` after it, the pair whose
+ready is being computed and the pair in the top's input register.
 
 4.4 Group restart
 -----------------
@@ -208,7 +278,9 @@ new blocks joined to old ones.
 
 Top latency is counted from the cycle in which the last member presents its
 part of a word at ``blk_*`` to the cycle in which the word is at ``grp_*``.
-@@TOPLAT@@
+The top's pipeline is fixed at 5 cycles: input
+register, memory write, memory read, read register, and the packer logic in
+front of the output register. The limit is 8 cycles.
 
 5. Memories
 ===========
@@ -248,7 +320,43 @@ top's core root ahead of the group clock gate.
 6.2 Resets
 ----------
 
-@@RESETS@@
+``core_rst_n`` and ``fabric_rst_n`` are asserted
+asynchronously and released through a two-stage synchronizer in each domain
+at the top, followed by a pipelined reset tree. ASAP7 scan flops have no
+asynchronous reset, so every flop but the synchronizers resets synchronously.
+The partitions receive the top's synchronized core reset on their own
+``core_rst_n``. The timing of each reset is given in the following table, in
+edges of its own clock counted after the pin moves.
+
+====================================  ================================  ===============================
+event                                 core reset                        fabric reset
+====================================  ================================  ===============================
+minimum length                        8 core cycles                     4 fabric cycles
+covers                                2 synchronizer stages, 4 tree     2 synchronizer stages, 1 tree
+                                      stages, the enable register,      stage, one edge
+                                      one gated edge
+after the pin falls                   edge 5: ungated flops reset and   edge 2 on: ``ahb_hreadyout``
+                                      every gate enable open; edge 6:   high, no transfer taken
+                                      gated regions reset
+end, after the pin rises              edge 7 is the first normal edge   the first address phase is
+                                      of the partitions and the top     taken at edge 11
+bus side                              core-side registers answer        not applicable
+                                      ERROR until edge 19, then within
+                                      2 fabric cycles normal service
+====================================  ================================  ===============================
+
+A core reset alone clears every core register, counter and store, and every
+PHY and the group realign. The bus slave answers core-side accesses with
+ERROR while the core domain is in reset and for the settle time after it
+(``BUS_STATUS[0]`` is high for exactly that time), and fabric-side accesses
+normally. A fabric reset alone leaves the core configuration and traffic as
+they were. A request that is crossing when either reset hits is either done
+once or not at all, and is never repeated. Each domain's reset-active state
+is synchronized into the other. While either domain is in reset or settling,
+each side loads its copy of the other side's toggle from the synchronized
+value without acting on it, so a toggle left over from before the reset is
+never taken as a new request. The synchronizers of the toggles and of the
+reset-active flags are never reset.
 
 6.3 Clock gating
 ----------------
@@ -271,7 +379,28 @@ never taken twice.
 6.4 Bus and crossings
 ---------------------
 
-@@BUS@@
+The AHB-Lite slave runs on ``fabric_clk`` and accepts
+single 32-bit transfers. Fabric-side registers (``ID``, ``SCRATCH``,
+``BUS_STATUS``) answer with no wait state. A core-side access is carried by
+a toggle handshake: the request toggle and the held address and write data
+cross through ``cdc_sync2``, and the response toggle and held read data come
+back the same way. Held data is taken only after its toggle has been
+synchronized. The wait states are given in the following table (one more is
+possible where a synchronizer resolves late).
+
+========================================  ===========
+access                                    wait states
+========================================  ===========
+fabric-side register or unmapped address  0
+ERROR (size, alignment, core in reset)    1, then the ERROR cycle
+core group register (``0x0100`` to        5
+``0x0114``)
+partition register                        6
+========================================  ===========
+
+A write whose 32-bit value lies outside a field's legal range, reserved bits
+included, is ignored whole. Crossings are constrained with
+``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``.
 
 6.5 Modes
 ---------
@@ -288,16 +417,46 @@ Flops are swapped to SDFH scan flops after synthesis and stitched by
 location into chains of at most 350 flops. Each chain has one clock, and
 partition and top chains are separate. No chain ends on the first stage of a
 synchronizer. Every clock gate takes ``test_mode`` or ``scan_en`` on its test
-pin. @@SCAN@@
+pin. The chain counts follow the first synthesis. The
+partition declares 32 chains (about 360 flops a chain before the count is
+reduced) and the top 16 chains, and the top carries the partitions' chains
+to its own ports.
 
 MBIST runs March C- on all 24 memories in parallel, started by a write to
 ``BIST_CTRL``. The elements are (w0), up (r0, w1), up (r1, w0), down (r0, w1),
-down (r1, w0), (r0), on all-zero and all-one words. @@MBIST@@
+down (r1, w0), (r0), on all-zero and all-one words. Each controller takes 1,283 cycles, and MBIST on all 24
+memories ends 1,327 core cycles after the start is written. Each
+read-and-write element takes two cycles a word, so every write lands before
+the next word is read.
 
 8. Floorplan and power
 ======================
 
-@@FLOORPLAN@@
+The partition is a 3:2 rectangle at 52% utilization,
+taken as cell and macro area over core area from the first synthesis. The
+four memories stand in a row flush with the north core edge as two facing
+pairs (MY and R0), so each pair's pins face a shared channel that holds its
+port and read registers. ``pma_data`` and ``pma_valid`` are on the south edge
+in lane order, lane 0 at the west, and every other port is on the north edge.
+The lane front ends form the south band with each input register within
+10 um of its pin. Signals route on M1 to M5. The grid is M1 and M2 rails with
+M5 and M6 straps, and the M6 straps are the block's supply pins.
+
+The top places the four partitions at R0 in a row along the south edge with
+channels of at most 12 um. Each top ``pma_*`` pin lies directly below its
+partition pin. Above each partition sit that PHY's overhead lock, deskew
+control and two memories, with its ``grp_*`` pins on the north edge above it.
+The bus slave and ``ahb_*`` pins are at the east end of the north edge, the
+clocks and resets at its centre and the scan ports at its west end. Signals
+route on M1 to M7, and M8 and M9 carry only supply in a mesh with M7 straps
+down to the partitions' M6 pins. Bumps stand on a 50 um grid with VDD and VSS
+in alternate columns, and each bump is fed to the drop analysis as points
+along the straps under its pad.
+
+The static drop limit is 3% at 1.25 times full-load power, which is 2.4% at
+full load. It is shared as 0.4% inside a partition and 2.0% at the top.
+Full-load power is the standard-cell power of the workload run plus 4 mW for
+each macro, an estimate.
 
 9. Figures
 ==========
@@ -317,12 +476,31 @@ zero skew, and prints four figures, defined as follows.
     The same count over all four PHYs, taken at ``grp_*``.
 
 ``phy_latency_cycles``
-    @@PHYLATDEF@@
+    The largest end-to-end latency of any block, from the
+cycle that carries its last bit at ``pma_*`` to the cycle in which its word is
+at ``grp_*``, less the top's fixed pipeline of 5 cycles (section 4.5). The
+partition's ``blk_*`` is not visible at the top's ports. The top figure is
+the same end-to-end latency less the partition's depth of 22 cycles, so an
+excess in either level raises both figures.
 
 ``top_latency_cycles``
-    The largest number of cycles from the cycle in which the last member
-    presents its part of a word at ``blk_*`` to the cycle in which the word
-    is at ``grp_*``.
+    The largest end-to-end latency less the partition's depth of 22 cycles
+    (section 3.7). It stands for the cycles from the last member's part of a
+    word at ``blk_*`` to the word at ``grp_*``.
 
 The limits are at least 103.125 Gb/s and 412.5 Gb/s, and at most 22 and 8
 cycles.
+
+10. Model checking
+==================
+
+The lane map and relock rules were model-checked in Murphi before the marker
+engine, crossbar and deskew store were written. The models, their sizes, what
+they leave out and the rules they settled (M1 to M10) are given in the
+protocol models document (Teramo-PCS receive group: lane map protocol
+models). The rules that bind the design are the following. A flush of a lane
+stops the grant of its staging register in the same cycle (M1). A flush of
+a FIFO takes priority over a write to it at the same edge (M2). The read side
+starts no read in a cycle that carries a flush or an overflow (M3). The
+checker showed that under these rules no block outlives its lane's lock, so
+the carried tag and the live map always agree (M4).

@@ -1,11 +1,6 @@
 # ----------------------------------------------------------------------------
 # flow.mk  OpenROAD-flow-scripts targets for both levels
 # ----------------------------------------------------------------------------
-# Targets (LEVEL is rx_phy or rx_group):
-#   flow-LEVEL-synth  flow-LEVEL-floorplan  flow-LEVEL-gp  flow-LEVEL-place
-#   flow-LEVEL-report  flow-LEVEL-outline  flow-rx_phy-abstract  flow-ci
-# Each ORFS stage saves its database, so a target restarts from the first
-# stage whose inputs changed.
 
 FLOW_HOME     ?= /opt/orfs/flow
 FLOW_PROJECT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -24,8 +19,12 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
 # ============================================================================
-# Stages
+# Stages, for LEVEL rx_phy or rx_group
 # ============================================================================
+
+# Every stage saves its database, and make restarts from the first stage
+# whose inputs changed. A changed hook script is no input of make's: restart
+# with flow-LEVEL-orfs ORFS_TARGET=clean_floorplan (or clean_place).
 
 .PHONY: flow-%-synth flow-%-floorplan flow-%-gp flow-%-place flow-%-report flow-%-outline
 
@@ -55,11 +54,15 @@ flow-%-outline:
 
 .PHONY: flow-rx_phy-abstract
 
+# One session a corner: with several corners loaded, every view gets the slow
+# clock-to-output
 flow-rx_phy-abstract: flow-rx_phy-place
 	$(call flow_orfs,rx_phy) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_CORNER=slow
 	$(call flow_orfs,rx_phy) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_CORNER=fast
+	$(call flow_orfs,rx_phy) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_CORNER=typical
 
 # ============================================================================
 # Continuous integration

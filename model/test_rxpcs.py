@@ -19,6 +19,7 @@ SMOKE_DIR = os.path.join(ROOT, "tests", "cases", "model_vectors", "smoke")
 
 AM_PERIOD = 64
 OH_PERIOD = 101
+SMOKE_OH_PERIOD = 1024
 
 
 def small_config(**changes):
@@ -443,15 +444,16 @@ class RatesTest(unittest.TestCase):
 
     def test_measured_figures(self):
         case = vectors.run_case("smoke")
-        start = case["phys"][0].align_cycles[0] + 272
-        stop = start + 272 * 18
+        aligned = case["phys"][0].align_cycles[0] + 272
+        start = case["group"].words[0].cycle + 272
+        stop = start + 272 * 16
         for transmitter, phy in zip(case["transmitters"], case["phys"]):
             self.assertAlmostEqual(rates.phy_gbps(transmitter, phy, start, stop), 103.1443, places=3)
         group_gbps = rates.group_gbps(case["transmitters"], case["phys"], case["group"], start, stop)
         self.assertAlmostEqual(group_gbps, 412.577, places=2)
 
         # A window across the alignment counts only what was delivered
-        early = rates.phy_gbps(case["transmitters"][0], case["phys"][0], start - 272 * 4, start + 272 * 4)
+        early = rates.phy_gbps(case["transmitters"][0], case["phys"][0], aligned - 272 * 4, aligned + 272 * 4)
         self.assertLess(early, 103.0)
 
     def test_store_estimates(self):
@@ -477,7 +479,7 @@ class VectorTest(unittest.TestCase):
             lines = self.read_lines(os.path.join(directory, "settings.hex"))[1:]
             settings = [int(line.split()[0], 16) for line in lines]
             cycles, am_period, oh_period, words = settings[:4]
-            self.assertEqual((cycles, am_period, oh_period), (8000, AM_PERIOD, OH_PERIOD))
+            self.assertEqual((cycles, am_period, oh_period), (8000, AM_PERIOD, SMOKE_OH_PERIOD))
             self.assertEqual(settings[9], 0x1FF)
             self.assertEqual(settings[10:14], [1, 1, 1, 1])
             self.assertEqual(settings[14:26], [0] * 12)
@@ -547,10 +549,10 @@ class VectorTest(unittest.TestCase):
                     block = (word >> (66 * slot)) & blocks.BLOCK_MASK
                     received.append((block, (word >> (528 + 2 * slot)) & 3))
             start = rebuilt.index(received[0][0])
-            self.assertEqual(start % OH_PERIOD, phase)
+            self.assertEqual(start % SMOKE_OH_PERIOD, phase)
             self.assertEqual([block for block, _ in received], rebuilt[start:start + len(received)])
             for index, (block, block_type) in enumerate(received, start):
-                overhead = index % OH_PERIOD == phase
+                overhead = index % SMOKE_OH_PERIOD == phase
                 self.assertEqual(block_type, blocks.TYPE_OVERHEAD if overhead else header_types[block & 3])
 
             # Partition pairs: consecutive blocks from the third one after the alignment row

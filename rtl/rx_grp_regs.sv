@@ -46,7 +46,7 @@ module rx_grp_regs (
 
   localparam int          PIPELINE_DEPTH = 8;
   localparam logic [14:0] OH_PERIOD_RESET = 15'd20461;
-  localparam logic [31:0] OH_PERIOD_MIN   = 32'd64;
+  localparam logic [31:0] OH_PERIOD_MIN   = 32'd1024;
   localparam logic [31:0] OH_PERIOD_MAX   = 32'd32767;
 
   // ==========================================================================
@@ -109,6 +109,9 @@ module rx_grp_regs (
   assign select_bist_ctrl   = (command_addr[9:0] == 10'h044);
   assign select_bist_status = (command_addr[9:0] == 10'h045);
 
+  // Periods under 1024 blocks are refused. The group start window of 224
+  // cycles pairs overhead blocks of one frame only while the period exceeds
+  // that window plus the tolerated skew of 224 cycles (448 cycles, 659 blocks).
   assign oh_period_legal = (command_wdata >= OH_PERIOD_MIN) & (command_wdata <= OH_PERIOD_MAX);
   assign bist_start      = write & select_bist_ctrl & command_wdata[0];
 

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module rx_phy #(
-  parameter int LANES_PER_MATCHER = 2,
+  parameter int LANES_PER_MATCHER = 4,
   parameter int SCAN_CHAINS       = 32
 ) (
   input  logic                   core_clk,
@@ -36,7 +36,7 @@ module rx_phy #(
 );
 
   localparam int LANES    = 20;
-  localparam int MATCHERS = LANES / LANES_PER_MATCHER;
+  localparam int MATCHERS = (LANES + LANES_PER_MATCHER - 1) / LANES_PER_MATCHER;
 
   // Chains are stitched after synthesis.
   assign scan_out = '0;
@@ -153,24 +153,27 @@ module rx_phy #(
   for (genvar e = 0; e < MATCHERS; e++) begin : g_matcher
     localparam int FIRST = e * LANES_PER_MATCHER;
 
+    // The last matcher takes the lanes left over when 20 is not a multiple
+    localparam int SHARED = (LANES - FIRST < LANES_PER_MATCHER) ? LANES - FIRST : LANES_PER_MATCHER;
+
     rx_am_engine #(
-      .LANES_PER_MATCHER (LANES_PER_MATCHER)
+      .LANES_PER_MATCHER (SHARED)
     ) u_am_engine (
       .clk            (phy_gclk),
       .rst            (rst),
       .am_period      (am_period),
-      .fe_valid       (fe_valid[FIRST +: LANES_PER_MATCHER]),
-      .fe_block       (fe_block[66*FIRST +: 66*LANES_PER_MATCHER]),
-      .fe_lock        (fe_lock[FIRST +: LANES_PER_MATCHER]),
-      .lane_valid     (lane_valid[FIRST +: LANES_PER_MATCHER]),
-      .lane_payload   (lane_payload[64*FIRST +: 64*LANES_PER_MATCHER]),
-      .lane_kind      (lane_kind[2*FIRST +: 2*LANES_PER_MATCHER]),
-      .lane_tag       (lane_tag[5*FIRST +: 5*LANES_PER_MATCHER]),
-      .lane_am_lock   (lane_am_lock[FIRST +: LANES_PER_MATCHER]),
-      .lane_number    (lane_number[5*FIRST +: 5*LANES_PER_MATCHER]),
-      .lane_flush     (lane_flush[FIRST +: LANES_PER_MATCHER]),
-      .lane_flush_tag (lane_flush_tag[5*FIRST +: 5*LANES_PER_MATCHER]),
-      .bip_error      (bip_error[FIRST +: LANES_PER_MATCHER])
+      .fe_valid       (fe_valid[FIRST +: SHARED]),
+      .fe_block       (fe_block[66*FIRST +: 66*SHARED]),
+      .fe_lock        (fe_lock[FIRST +: SHARED]),
+      .lane_valid     (lane_valid[FIRST +: SHARED]),
+      .lane_payload   (lane_payload[64*FIRST +: 64*SHARED]),
+      .lane_kind      (lane_kind[2*FIRST +: 2*SHARED]),
+      .lane_tag       (lane_tag[5*FIRST +: 5*SHARED]),
+      .lane_am_lock   (lane_am_lock[FIRST +: SHARED]),
+      .lane_number    (lane_number[5*FIRST +: 5*SHARED]),
+      .lane_flush     (lane_flush[FIRST +: SHARED]),
+      .lane_flush_tag (lane_flush_tag[5*FIRST +: 5*SHARED]),
+      .bip_error      (bip_error[FIRST +: SHARED])
     );
   end
 

@@ -22,6 +22,7 @@ UTILIZATION_RANGE = (0.45, 0.72)   # cells and macros over the core, after place
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.02
 PARTITION_CHANNEL_MAX = 12.0
+FLUSH_TOLERANCE = 0.048            # one M4 track, to which the memory pins are snapped
 INPUT_REGISTER_PORTS = ("pma_data", "pma_valid")
 SYNCHRONIZER_FIRST_STAGE = "sync_meta"
 LANES = 20
@@ -129,7 +130,7 @@ def check_macros_partition(layout, core):
         fail(f"memory orientations west to east are {' '.join(orientations)}, expected MY R0 MY R0")
     for inst in placed:
         box = layout.box(inst.getBBox())
-        if abs(box[3] - core[3]) > 0.001:
+        if abs(box[3] - core[3]) > FLUSH_TOLERANCE:
             fail(f"{inst.getName()} is not flush with the north core edge ({box[3]:.3f} against {core[3]:.3f})")
     # Each pair shares one channel, with the pins facing it
     for left, right in (placed[0:2], placed[2:4]):

@@ -18,6 +18,12 @@ module ahb_master (
   input  logic        ahb_hresp
 );
 
+  // Slave outputs as they were just before each fabric_clk edge
+  clocking sample @(posedge fabric_clk);
+    default input #1step;
+    input ahb_hrdata, ahb_hreadyout, ahb_hresp;
+  endclocking
+
   localparam logic [1:0] TRANS_IDLE    = 2'b00;
   localparam logic [1:0] TRANS_NONSEQ  = 2'b10;
   localparam int         WAIT_LIMIT    = 4000;
@@ -64,7 +70,7 @@ module ahb_master (
     error       = 1'b1;
 
     // Address phase
-    @(posedge fabric_clk);
+    @(sample);
     ahb_hsel         <= 1'b1;
     ahb_haddr        <= address;
     ahb_htrans       <= TRANS_NONSEQ;
@@ -73,11 +79,11 @@ module ahb_master (
     in_address_phase  = 1'b1;
     accepted          = 1'b0;
     while (!accepted) begin
-      @(posedge fabric_clk);
+      @(sample);
       if (fabric_rst_n !== 1'b1 && abort_on_reset) begin
         aborted = 1'b1;
       end else begin
-        accepted = ahb_hreadyout === 1'b1;
+        accepted = sample.ahb_hreadyout === 1'b1;
       end
       if (aborted) begin
         break;
@@ -96,19 +102,19 @@ module ahb_master (
     in_data_phase = 1'b1;
     transfers++;
     forever begin
-      @(posedge fabric_clk);
+      @(sample);
       wait_cycles++;
       if (fabric_rst_n !== 1'b1 && abort_on_reset) begin
         aborted = 1'b1;
         break;
       end
-      if (ahb_hreadyout === 1'b1) begin
-        rdata = ahb_hrdata;
-        error = ahb_hresp === 1'b1;
+      if (sample.ahb_hreadyout === 1'b1) begin
+        rdata = sample.ahb_hrdata;
+        error = sample.ahb_hresp === 1'b1;
         two_cycle_error &= error;
         break;
       end
-      if (ahb_hresp === 1'b1) begin
+      if (sample.ahb_hresp === 1'b1) begin
         // First cycle of a two-cycle ERROR response
         two_cycle_error = 1'b1;
       end
@@ -122,17 +128,17 @@ module ahb_master (
 
   // Idle transfer with the slave selected: must change nothing
   task automatic idle_transfer(input logic [15:0] address, input bit write);
-    @(posedge fabric_clk);
+    @(sample);
     ahb_hsel   <= 1'b1;
     ahb_haddr  <= address;
     ahb_htrans <= TRANS_IDLE;
     ahb_hwrite <= write;
     ahb_hsize  <= 3'd2;
-    @(posedge fabric_clk);
+    @(sample);
     ahb_hsel   <= 1'b0;
     ahb_hwrite <= 1'b0;
     ahb_hwdata <= 32'hDEAD_BEEF;
-    @(posedge fabric_clk);
+    @(sample);
   endtask
 
 endmodule

@@ -17,7 +17,6 @@ module grp_scoreboard
   // --------------------------------------------------------------------------
 
   bit  allow_restart;
-  bit  allow_frame_slip;
   bit  expect_silent;
   bit  synced;
   bit  ever_synced;
@@ -29,7 +28,11 @@ module grp_scoreboard
   int  last_word_cycle;
   int  sync_cycle;
 
-  // Latency over the words whose blocks were all offered inside the window
+  // Latency over the words whose blocks were all offered inside the window.
+  // A word is counted from the cycle by which every block of every member
+  // up to and including its own had been offered. At zero skew that is its
+  // newest block; under lane or inter-PHY skew it is the late lane's block.
+  int  stream_ready [PHYS];
   int  window_start;
   int  window_end;
   int  latency_words;
@@ -44,7 +47,6 @@ module grp_scoreboard
   initial begin
     search_span     = 96;
     allow_restart   = 1'b0;
-    allow_frame_slip = 1'b0;
     expect_silent   = 1'b0;
     synced          = 1'b0;
     ever_synced     = 1'b0;
@@ -59,8 +61,9 @@ module grp_scoreboard
     latency_max     = -1;
     latency_min     = 1 << 30;
     for (int phy = 0; phy < PHYS; phy++) begin
-      next_index[phy] = 0;
-      last_index[phy] = -1;
+      next_index[phy]   = 0;
+      last_index[phy]   = -1;
+      stream_ready[phy] = -1;
     end
   end
 
@@ -162,6 +165,7 @@ module grp_scoreboard
     bit          in_order;
     bit          aligned_start;
     int          newest;
+    int          ready;
     int          latency;
     int          slot;
     int          found;
@@ -200,7 +204,7 @@ module grp_scoreboard
             skewed_start = 1'b1;
           end
         end
-        if (aligned_start && skewed_start && !allow_frame_slip) begin
+        if (aligned_start && skewed_start) begin
           complain($sformatf("group started on overhead blocks of different frames: blocks %0d %0d %0d %0d in one word",
                              start[0], start[1], start[2], start[3]));
         end
@@ -262,22 +266,32 @@ module grp_scoreboard
       // Bookkeeping of delivered blocks and latency
       if (in_order || aligned_start) begin
         newest = -1;
+        ready  = -1;
         for (int phy = 0; phy < PHYS; phy++) begin
+          if (aligned_start) begin
+            stream_ready[phy] = offered_before(phy, start[phy]);
+          end
           for (int half = 0; half < 2; half++) begin
             slot                 = (start[phy] + half) % STORE;
             delivered[phy][slot] = 1'b1;
             if (last_bit_cycle[phy][slot] > newest) begin
               newest = last_bit_cycle[phy][slot];
             end
+            if (last_bit_cycle[phy][slot] > stream_ready[phy]) begin
+              stream_ready[phy] = last_bit_cycle[phy][slot];
+            end
+          end
+          if (stream_ready[phy] > ready) begin
+            ready = stream_ready[phy];
           end
           last_index[phy] = start[phy] + 1;
           next_index[phy] = start[phy] + 2;
         end
-        latency = cycle - newest;
-        if (latency < 0) begin
-          complain($sformatf("word delivered %0d cycles before its last block was offered", -latency));
+        if (cycle < newest) begin
+          complain($sformatf("word delivered %0d cycles before its last block was offered", newest - cycle));
         end
-        if (window_start >= 0 && newest > window_start && newest <= window_end &&
+        latency = cycle - ready;
+        if (window_start >= 0 && ready > window_start && ready <= window_end &&
             cycle - sync_cycle > 0) begin
           latency_words++;
           if (latency > latency_max) begin
@@ -290,6 +304,21 @@ module grp_scoreboard
       end
     end
   end
+
+  // Latest offer among the blocks that precede a start, as far back as a
+  // lane store and the largest lane skew reach
+  function automatic int offered_before(int phy, int index);
+    int latest;
+    int slot;
+    latest = -1;
+    for (int earlier = index - 1; earlier >= 0 && earlier >= index - LANES * search_span; earlier--) begin
+      slot = earlier % STORE;
+      if (stored_index[phy][slot] == earlier && last_bit_cycle[phy][slot] > latest) begin
+        latest = last_bit_cycle[phy][slot];
+      end
+    end
+    return latest;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Throughput of one PHY over input cycles (first, last]

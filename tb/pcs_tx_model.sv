@@ -65,7 +65,7 @@ module pcs_tx_model
       tx_lane_skew[PHY][lane]    = 0;
       tx_lane_advance[PHY][lane] = 0;
       tx_lane_hold[PHY][lane]    = 0;
-      tx_corrupt[PHY][lane]      = 1'b0;
+      tx_corrupt[PHY][lane]      = 0;
       lane_generated[lane]       = 0;
       lane_bip[lane]             = '0;
       lane_position[lane]        = 0;
@@ -180,12 +180,12 @@ module pcs_tx_model
       lane_bip[logical] ^= bip8(block);
 
       // Line error on the header, after the BIP: delivered as invalid
-      if (tx_corrupt[PHY][logical] && expected_type[PHY][slot] != TYPE_OVERHEAD) begin
+      if (tx_corrupt[PHY][logical] > 0 && expected_type[PHY][slot] != TYPE_OVERHEAD) begin
         block[1:0]                     = corrupt_polarity ? 2'b11 : 2'b00;
         corrupt_polarity               = !corrupt_polarity;
         expected_block[PHY][slot][1:0] = HEADER_INVALID;
         expected_type[PHY][slot]       = TYPE_INVALID;
-        tx_corrupt[PHY][logical]       = 1'b0;
+        tx_corrupt[PHY][logical]--;
         tx_corrupted[PHY]++;
         tx_corrupted_last[PHY] = index;
       end

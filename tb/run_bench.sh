@@ -3,13 +3,18 @@
 # run_bench.sh  Build the top testbench once and run every run
 # ----------------------------------------------------------------------------
 #
-# Usage: tb/run_bench.sh [run name ...]
-# RTL_FILES and BENCH_FILES may replace the file lists, BUILD the build folder.
+# Usage: tb/run_bench.sh [build folder] [run name ...]
+# A first argument with a slash is the build folder (default build/tb).
+# RTL_FILES and BENCH_FILES may replace the file lists.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build/tb}
+if [[ $# -gt 0 && "$1" == */* ]]; then
+  BUILD=$1
+  shift
+fi
 JOBS=${JOBS:-2}
 PERIOD_NS=${PERIOD_NS:-0.941}
 mkdir -p "$BUILD"

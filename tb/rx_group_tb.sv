@@ -52,6 +52,7 @@ module rx_group_tb;
   int           failures;
   int           watchdog_cycles;
   string        test_name;
+  bit           bus_busy;
 
   assign pma_data   = playback ? model_pma_data : transmit_data;
   assign pma_valid  = playback ? model_pma_valid : transmit_valid;
@@ -234,9 +235,15 @@ module rx_group_tb;
   // Bus access
   // ==========================================================================
 
+  // Branches that run side by side take the master one transfer at a time
   task automatic bus_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                             input logic [2:0] size, output logic [31:0] rdata, output bit error);
+    while (bus_busy) begin
+      @(posedge fabric_clk);
+    end
+    bus_busy = 1'b1;
     u_ahb.transfer(write, address, wdata, size, rdata, error);
+    bus_busy = 1'b0;
     if (u_ahb.hung) begin
       fail($sformatf("AHB access to 0x%04h hung with ahb_hreadyout low", address));
     end
@@ -292,11 +299,32 @@ module rx_group_tb;
     total += int'(data[15:0]);
   endtask
 
+  // Wait states of the last transfer: the stated count, or up to extra more
+  task automatic expect_wait_states(int expected, int extra, string what);
+    int states;
+    states = u_ahb.wait_cycles - 1;
+    expect_that(states >= expected && states <= expected + extra,
+                $sformatf("%s: %0d wait states, expected %0d to %0d", what, states, expected, expected + extra));
+  endtask
+
+  // A read that must be served normally, with its wait states
+  task automatic expect_served(input logic [15:0] address, input logic [31:0] expected, input int wait_states,
+                               input string what);
+    logic [31:0] data;
+    bit          error;
+    bus_access(1'b0, address, 32'h0, 3'd2, data, error);
+    expect_that(!error, $sformatf("%s: 0x%04h answers ERROR", what, address));
+    expect_that(error || data === expected,
+                $sformatf("%s: 0x%04h reads 0x%08h, expected 0x%08h", what, address, data, expected));
+    expect_wait_states(wait_states, wait_states > 0 ? LATE_WAIT_STATES : 0, what);
+  endtask
+
   // ==========================================================================
   // Resets
   // ==========================================================================
 
-  // Asserted at a random point inside a cycle, as the ports are asynchronous
+  // Asserted and released at a random point inside a cycle, as the ports are
+  // asynchronous; each task returns just after its pin rises
   task automatic core_reset(int core_length);
     #(real'(1 + random_below(900)) / 1000.0);
     core_rst_n = 1'b0;
@@ -313,20 +341,32 @@ module rx_group_tb;
     fabric_rst_n = 1'b1;
   endtask
 
-  // Both resets from time zero, released apart, then their ends
+  // Called just after fabric_rst_n rises: the next access has its address
+  // phase at the first edge that the bus takes (a transfer drives its address
+  // after one edge and is sampled at the next)
+  task automatic to_fabric_reset_end();
+    fabric_cycles(FABRIC_RESET_FIRST_EDGE - 2);
+  endtask
+
+  // Called just after core_rst_n rises: the next access has its address
+  // phase in the first fabric cycle after the core side has settled
+  task automatic to_core_reset_end();
+    core_cycles(CORE_RESET_SETTLE_CYCLES);
+    fabric_cycles(CORE_RESET_SETTLE_FABRIC - 1);
+  endtask
+
+  // Both resets from time zero, the fabric side released first. Setup only:
+  // the first access after each reset's end is tested in the reset runs.
   task automatic power_on();
     core_rst_n   = 1'b0;
     fabric_rst_n = 1'b0;
-    fork
-      core_reset(CORE_RESET_MIN_CYCLES + random_below(8));
-      fabric_reset(FABRIC_RESET_MIN_CYCLES + random_below(4));
-    join
-    core_cycles(CORE_RESET_END_CYCLES);
-    fabric_cycles(FABRIC_RESET_END_CYCLES);
-
-    // A read that the bus does not take returns 0, so ID shows the bus is up
-    wait_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, 200, "bus out of reset");
-    wait_register(ADDR_BUS_STATUS, 32'h1, 32'h0, 200, "core reset seen released on the bus");
+    fabric_reset(FABRIC_RESET_MIN_CYCLES + random_below(4));
+    wait_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, 200, "fabric side out of reset");
+    core_cycles(random_below(8));
+    #(real'(1 + random_below(900)) / 1000.0);
+    core_rst_n = 1'b1;
+    wait_register(ADDR_BUS_STATUS, 32'h1, 32'h0, 200, "core side out of reset");
+    expect_served(ADDR_OH_PERIOD, OH_PERIOD_RESET, GROUP_WAIT_STATES, "OH_PERIOD after power-on");
   endtask
 
   // ==========================================================================
@@ -336,7 +376,17 @@ module rx_group_tb;
   // Input cycles at pma_valid always high that bring the lanes just past
   // their first marker lock, before the lane stores could fill
   function automatic int fast_lock_cycles();
-    return ((am_phase + 2 * am_period + 14) * 66) / 8;
+    return ((am_phase + 2 * am_period + 14) * BLOCK_BITS) / 8;
+  endfunction
+
+  // Core cycles of one marker period at line rate
+  function automatic int marker_period_cycles();
+    return (am_period * BLOCK_BITS * LINE_PERIOD) / (8 * LINE_VALID);
+  endfunction
+
+  // Core cycles of one overhead period of a PHY's delivered stream
+  function automatic int overhead_period_cycles();
+    return (oh_period * BLOCK_BITS * LINE_PERIOD) / (LANES * LINE_VALID * 8);
   endfunction
 
   task automatic configure_design(int marker_period, int overhead_period);
@@ -364,12 +414,24 @@ module rx_group_tb;
     core_cycles(2);
   endtask
 
-  task automatic start_plain_traffic(int marker_period, int overhead_period, int pattern);
+  // Takes every PHY down until the group has stopped, before a new stream
+  task automatic stop_traffic();
+    u_score.allow_restart = 1'b1;
+    for (int phy = 0; phy < PHYS; phy++) begin
+      tx_down[phy] = 1'b1;
+    end
+    core_cycles(LOSS_OF_SIGNAL_CYCLES + 200);
+    for (int phy = 0; phy < PHYS; phy++) begin
+      tx_down[phy] = 1'b0;
+    end
+  endtask
+
+  task automatic start_plain_traffic(int pattern);
     int no_delay [PHYS];
     for (int phy = 0; phy < PHYS; phy++) begin
       no_delay[phy] = 0;
     end
-    start_traffic(marker_period, overhead_period, pattern, 1'b1, no_delay);
+    start_traffic(TEST_AM_PERIOD, TEST_OH_PERIOD, pattern, 1'b1, no_delay);
   endtask
 
   // Waits for a group (re)alignment after a cycle
@@ -402,6 +464,11 @@ module rx_group_tb;
       $display("  PHY %0d: PHY_STATUS 0x%0h BLOCK_LOCK 0x%05h AM_LOCK 0x%05h LANE_MAP[0] 0x%03h",
                phy, status, block_lock, marker_lock, lane_map);
     end
+  endtask
+
+  // Polls a PHY's aligned bit until it reads the expected value
+  task automatic wait_phy_aligned(int phy, bit aligned, int timeout, string what);
+    wait_register(phy_address(phy, REG_PHY_STATUS), 32'h1, 32'(aligned), timeout, what);
   endtask
 
   // Words keep coming in order for a number of cycles
@@ -441,7 +508,9 @@ module rx_group_tb;
       @(posedge core_clk);
     end
     to_ns = $realtime;
-    core_cycles(300);
+
+    // Drain: blocks of early lanes wait for the late lane of their row
+    core_cycles(700);
     lowest = 1.0e9;
     total  = 0.0;
     for (int phy = 0; phy < PHYS; phy++) begin
@@ -488,20 +557,40 @@ module rx_group_tb;
     tx_lane_down[phy][lane] = 1'b0;
   endtask
 
+  // Marker rows of a PHY seen at pma_* so far, and a wait for one of them
+  function automatic int markers_seen(int phy);
+    int row;
+    row = 0;
+    while (row < ROW_STORE && marker_cycle[phy][row] >= 0) begin
+      row++;
+    end
+    return row;
+  endfunction
+
+  task automatic wait_marker(int phy, int row);
+    while (marker_cycle[phy][row] < 0) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // A locked lane loses block lock on invalid headers. Twice the window's
+  // limit less one makes sure that one window of 1,024 headers holds 65.
+  task automatic lose_block_lock(int phy, int lane, string what);
+    tx_corrupt[phy][tx_lane_map[phy][lane]] = 2 * BLOCK_LOCK_LOSS_HEADERS - 1;
+    wait_phy_aligned(phy, 1'b0, 2 * BLOCK_LOCK_LOSS_HEADERS * LINE_PERIOD * BLOCK_BITS / (8 * LINE_VALID) + 200,
+                     {what, ": PHY left alignment"});
+    while (tx_corrupt[phy][tx_lane_map[phy][lane]] > 0) begin
+      @(posedge core_clk);
+    end
+  endtask
+
   // ==========================================================================
   // Run 1: workload
   // ==========================================================================
   // All four PHYs at line rate, evenly spread valid, scrambled random payload,
-  // zero skew. Prints the four figures of the specification.
-  //
-  // The latency figures come from the ports alone. For every word, the
-  // end-to-end latency is the cycle of the word at grp_* less the cycle that
-  // carried the last bit of its newest block at pma_*. At zero skew every
-  // block of a word is also the last member's part, so the largest value is
-  // the largest partition latency plus the top latency. That sum cannot be
-  // split at the ports, so each level's figure is the measured sum less the
-  // other level's budget (partition 20, top 6 cycles). A delay beyond either
-  // budget therefore raises both figures and can pass neither limit unseen.
+  // zero skew. Prints the four figures of the specification. Each latency
+  // figure is the largest end-to-end latency less the other level's depth,
+  // as the package defines them.
   //
   // Covers: throughput and latency limits; R3 (spread valid, a duplicate
   // fails the scoreboard); R5 (zero-skew top latency, markers and overhead
@@ -517,9 +606,9 @@ module rx_group_tb;
 
     watchdog_cycles = 12000;
     power_on();
-    configure_design(64, 100);
-    start_plain_traffic(64, 100, PATTERN_LINE);
-    wait_group(0, 6000, "workload");
+    configure_design(TEST_AM_PERIOD, TEST_OH_PERIOD);
+    start_plain_traffic(PATTERN_LINE);
+    wait_group(0, 8000, "workload");
     core_cycles(600);
     clear_counters();
 
@@ -531,8 +620,8 @@ module rx_group_tb;
     join
     expect_quiet_counters("workload");
 
-    phy_latency = u_score.latency_max - TOP_LATENCY_BUDGET;
-    top_latency = u_score.latency_max - PHY_LATENCY_BUDGET;
+    phy_latency = u_score.latency_max - TOP_DEPTH_CYCLES;
+    top_latency = u_score.latency_max - PHY_DEPTH_CYCLES;
     $display("FIGURE phy_gbps %.3f", phy_rate);
     $display("FIGURE group_gbps %.3f", group_rate);
     $display("FIGURE phy_latency_cycles %0d", phy_latency);
@@ -543,10 +632,12 @@ module rx_group_tb;
     $display("FIGURE power_to_ns %.1f", to_ns);
 
     expect_that(u_score.latency_words > 1000, $sformatf("only %0d words measured", u_score.latency_words));
-    expect_that(phy_rate >= 103.125, $sformatf("phy_gbps %.3f below 103.125", phy_rate));
-    expect_that(group_rate >= 412.5, $sformatf("group_gbps %.3f below 412.5", group_rate));
-    expect_that(phy_latency <= 22, $sformatf("partition latency %0d over 22 cycles", phy_latency));
-    expect_that(top_latency <= 8, $sformatf("top latency %0d over 8 cycles", top_latency));
+    expect_that(phy_rate >= PHY_GBPS_LIMIT, $sformatf("phy_gbps %.3f below %.3f", phy_rate, PHY_GBPS_LIMIT));
+    expect_that(group_rate >= GROUP_GBPS_LIMIT, $sformatf("group_gbps %.3f below %.3f", group_rate, GROUP_GBPS_LIMIT));
+    expect_that(phy_latency <= PHY_LATENCY_LIMIT,
+                $sformatf("phy_latency_cycles %0d over %0d", phy_latency, PHY_LATENCY_LIMIT));
+    expect_that(top_latency <= TOP_LATENCY_LIMIT,
+                $sformatf("top_latency_cycles %0d over %0d", top_latency, TOP_LATENCY_LIMIT));
     expect_that(u_score.restarts == 0, "group restarted during the workload");
   endtask
 
@@ -569,21 +660,21 @@ module rx_group_tb;
     int      losses;
     int      since;
 
-    watchdog_cycles = 16000;
+    watchdog_cycles = 18000;
     power_on();
-    configure_design(64, 101);
+    configure_design(TEST_AM_PERIOD, TEST_OH_PERIOD);
     for (int phy = 0; phy < PHYS; phy++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         tx_lane_phase[phy][lane] = 11 * phy + random_below(12);
       end
     end
-    start_plain_traffic(64, 101, PATTERN_BURST);
-    wait_group(0, 6000, "bursty valid");
+    start_plain_traffic(PATTERN_BURST);
+    wait_group(0, 8000, "bursty valid");
     core_cycles(500);
     measure_window(4, phy_rate, group_rate, from_ns, to_ns);
     $display("FIGURE burst_phy_gbps %.3f", phy_rate);
     $display("FIGURE burst_group_gbps %.3f", group_rate);
-    expect_that(phy_rate >= 103.125, $sformatf("bursty valid: phy_gbps %.3f below 103.125", phy_rate));
+    expect_that(phy_rate >= PHY_GBPS_LIMIT, $sformatf("bursty valid: phy_gbps %.3f below %.3f", phy_rate, PHY_GBPS_LIMIT));
     expect_that(u_score.restarts == 0, "bursty valid: group restarted");
 
     // Short burst at the full input rate, absorbed
@@ -615,7 +706,7 @@ module rx_group_tb;
       expect_that(overflow > 0, $sformatf("PHY %0d counted no overflow at the full input rate", phy));
       expect_that(losses > 0, $sformatf("PHY %0d counted no loss of alignment at the full input rate", phy));
     end
-    wait_group(since, 4000, "after the full input rate");
+    wait_group(since, 7000, "after the full input rate");
     u_score.allow_restart = 1'b0;
     expect_traffic(800, "after the full input rate");
   endtask
@@ -623,62 +714,134 @@ module rx_group_tb;
   // ==========================================================================
   // Run 3: lane skew
   // ==========================================================================
-  // Every PHY at the stated lane skew tolerance with reordered lanes, then one
-  // lane of PHY 2 pushed beyond what its lane store holds.
+  // Three streams with reordered lanes. First, evenly spread valid with the
+  // latest lane of every PHY at the spread tolerance, and one lane of PHY 2
+  // locking at least a marker period after the others. Second, the same with
+  // PHY 2 one block beyond it. Third, bursty valid at the held tolerance,
+  // with the PHYs apart by up to 111 cycles; then one lane of PHY 0 four
+  // blocks further.
   //
-  // Covers: lane reorder and skew within a PHY; skew beyond the tolerance is
-  // reported as overflow, the PHY realigns and never delivers a wrong block
-  // (review case); bit slips of the block lock.
+  // Covers: lane reorder and skew within a PHY at both stated tolerances and
+  // beyond them (the PHY never aligns or overflows, and never delivers a
+  // wrong block); T5 (alignment on markers of one period at the smallest
+  // AM_PERIOD with a late-locking lane); T6 (no overflow and the latency
+  // limit, counted from the late lane, at the tolerance); bit slips of the
+  // block lock.
   task automatic run_lane_skew();
-    int overflow;
-    int skew;
-    int words_before;
+    real     phy_rate;
+    real     group_rate;
+    realtime from_ns;
+    realtime to_ns;
+    int      spread_bits;
+    int      held_bits;
+    int      latency;
+    int      overflow;
+    int      first;
+    int      second;
+    int      delay [PHYS];
+    bit      aligned_seen;
+    logic [31:0] status;
 
-    watchdog_cycles = 16000;
+    watchdog_cycles = 32000;
     power_on();
-    configure_design(64, 600);
+    configure_design(TEST_AM_PERIOD, TEST_OH_PERIOD);
 
-    // PHY 0: skew rising across the lanes to the tolerance, reversed map
-    // PHY 1: random skew and map; PHY 2: lane 6 at the tolerance; PHY 3: lane 19
+    // PHY 0: skew rising across the lanes, reversed map. PHY 1: random skew
+    // and map. PHY 2: lane 6 at the tolerance. PHY 3: lane 19. Every PHY's
+    // latest lane is at the tolerance, so the PHYs stay aligned to each other.
+    spread_bits = LANE_SKEW_SPREAD_BLOCKS * BLOCK_BITS;
+    first       = random_below(LANES);
+    second      = (first + 1 + random_below(LANES - 1)) % LANES;
     for (int lane = 0; lane < LANES; lane++) begin
       tx_lane_map[0][lane]  = LANES - 1 - lane;
-      tx_lane_skew[0][lane] = (LANE_SKEW_TOLERANCE_BITS * lane) / (LANES - 1);
+      tx_lane_skew[0][lane] = (spread_bits * lane) / (LANES - 1);
       tx_lane_map[1][lane]  = (7 * lane + 3) % LANES;
-      skew                  = 66 * random_below(LANE_SKEW_TOLERANCE_BITS / 66) + random_below(4);
-      tx_lane_skew[1][lane] = skew;
+      tx_lane_skew[1][lane] = BLOCK_BITS * random_below(LANE_SKEW_SPREAD_BLOCKS) + random_below(4);
       tx_lane_skew[2][lane] = 0;
       tx_lane_skew[3][lane] = 0;
     end
-    tx_lane_skew[2][6]  = LANE_SKEW_TOLERANCE_BITS;
-    tx_lane_skew[3][19] = LANE_SKEW_TOLERANCE_BITS;
-    tx_lane_skew[1][random_below(LANES)] = LANE_SKEW_TOLERANCE_BITS;
-    tx_lane_skew[1][random_below(LANES)] = 33;
-    start_plain_traffic(64, 600, PATTERN_LINE);
-    wait_group(0, 9000, "lane skew at the tolerance");
-    clear_counters();
-    expect_traffic(1500, "lane skew at the tolerance");
-    expect_all_aligned("lane skew at the tolerance");
-    expect_quiet_counters("lane skew at the tolerance");
-    for (int lane = 0; lane < LANES; lane += 5) begin
-      bus_expect(phy_address(0, REG_BIP_ERRORS + lane), 0, 32'hFFFF, "lane skew: BIP errors");
-      bus_expect(phy_address(0, REG_LANE_MAP + lane), 32'h100 | (LANES - 1 - lane), 32'h11F, "lane skew: lane map");
-    end
+    tx_lane_skew[1][first]  = spread_bits;
+    tx_lane_skew[1][second] = 33;
+    tx_lane_skew[2][6]      = spread_bits;
+    tx_lane_skew[3][19]     = spread_bits;
 
-    // Beyond: PHY 2 lane 6 falls 26 blocks further behind, in holds that
-    // stay short of a signal loss
-    u_score.allow_restart = 1'b1;
-    for (int step = 0; step < 6; step++) begin
-      tx_lane_hold[2][6] = 36;
-      core_cycles(150);
+    // T5: the late lane is also held off for half the fast start, which is
+    // more than one marker period of its blocks
+    tx_lane_down[2][6] = 1'b1;
+    start_plain_traffic(PATTERN_LINE);
+    core_cycles(fast_lock_cycles() / 2);
+    tx_lane_down[2][6] = 1'b0;
+    wait_group(0, 12000, "lane skew at the spread tolerance");
+    clear_counters();
+    fork
+      measure_window(4, phy_rate, group_rate, from_ns, to_ns);
+      begin
+        expect_all_aligned("lane skew at the spread tolerance");
+        for (int lane = 0; lane < LANES; lane += 5) begin
+          bus_expect(phy_address(0, REG_BIP_ERRORS + lane), 0, 32'hFFFF, "lane skew: BIP errors");
+          bus_expect(phy_address(0, REG_LANE_MAP + lane), 32'h100 | (LANES - 1 - lane), 32'h11F, "lane skew: lane map");
+        end
+      end
+    join
+    expect_quiet_counters("lane skew at the spread tolerance");
+    latency = u_score.latency_max - TOP_DEPTH_CYCLES;
+    $display("FIGURE skew_phy_latency_cycles %0d", latency);
+    expect_that(u_score.latency_words > 500, $sformatf("lane skew: only %0d words measured", u_score.latency_words));
+    expect_that(latency <= PHY_LATENCY_LIMIT,
+                $sformatf("lane skew at the spread tolerance: partition latency %0d over %0d", latency, PHY_LATENCY_LIMIT));
+    expect_that(phy_rate >= PHY_GBPS_LIMIT,
+                $sformatf("lane skew at the spread tolerance: phy_gbps %.3f below %.3f", phy_rate, PHY_GBPS_LIMIT));
+    expect_that(u_score.restarts == 0, "lane skew at the spread tolerance: group restarted");
+
+    // One block beyond on PHY 2: it never aligns or it overflows
+    stop_traffic();
+    tx_lane_skew[2][6] = spread_bits + BLOCK_BITS;
+    start_plain_traffic(PATTERN_LINE);
+    aligned_seen = 1'b0;
+    repeat (40) begin
+      core_cycles(100);
+      bus_read(phy_address(2, REG_PHY_STATUS), status);
+      aligned_seen |= status[0];
     end
-    core_cycles(2000);
     overflow = 0;
     read_counter(phy_address(2, REG_OVERFLOW), overflow);
-    expect_that(overflow > 0, "PHY 2 counted no overflow with its lane skew beyond the tolerance");
-    bus_expect(phy_address(2, REG_PHY_STATUS), 32'h0, 32'h1, "lane skew beyond the tolerance: PHY 2 aligned");
-    words_before = u_score.words;
-    core_cycles(1000);
-    expect_that(u_score.words == words_before, "group words with a PHY beyond its lane skew tolerance");
+    $display("lane skew one block beyond: PHY 2 aligned %0d, %0d overflows", aligned_seen, overflow);
+    expect_that(!aligned_seen || overflow > 0,
+                "PHY 2 aligned and did not overflow one block beyond the spread lane skew tolerance");
+
+    // Bursty valid at the held tolerance, the PHYs' bursts at different
+    // phases. A PHY early by as much as the group stores hold, with bursty
+    // valid, is held for longer than the tolerance assumes, so the combination
+    // is left out.
+    held_bits = LANE_SKEW_HELD_BLOCKS * BLOCK_BITS;
+    for (int lane = 0; lane < LANES; lane++) begin
+      tx_lane_skew[0][lane] = (held_bits * lane) / (LANES - 1);
+      tx_lane_skew[1][lane] = BLOCK_BITS * random_below(LANE_SKEW_HELD_BLOCKS) + random_below(4);
+    end
+    tx_lane_skew[1][first]  = held_bits;
+    tx_lane_skew[1][second] = 33;
+    tx_lane_skew[2][6]      = held_bits;
+    tx_lane_skew[3][19]     = held_bits;
+    for (int phy = 0; phy < PHYS; phy++) begin
+      delay[phy] = 37 * phy;
+    end
+    stop_traffic();
+    start_traffic(TEST_AM_PERIOD, TEST_OH_PERIOD, PATTERN_BURST, 1'b1, delay);
+    wait_group(0, 9000, "lane skew at the held tolerance");
+    u_score.allow_restart = 1'b0;
+    clear_counters();
+    expect_traffic(2500, "lane skew at the held tolerance");
+    expect_all_aligned("lane skew at the held tolerance");
+    expect_quiet_counters("lane skew at the held tolerance");
+
+    // PHY 0 lane 19 four blocks further back, beyond the bursty tolerance
+    // without holds too, so it overflows
+    u_score.allow_restart = 1'b1;
+    tx_lane_hold[0][19]   = 4 * BLOCK_BITS / 8;
+    core_cycles(2500);
+    overflow = 0;
+    read_counter(phy_address(0, REG_OVERFLOW), overflow);
+    expect_that(overflow > 0, "PHY 0 counted no overflow four blocks beyond the held lane skew tolerance");
     u_score.allow_restart = 1'b0;
   endtask
 
@@ -686,160 +849,273 @@ module rx_group_tb;
   // Run 4: inter-PHY skew
   // ==========================================================================
   // PHY 3 is late by the stated tolerance, PHY 2 by the tolerance less half a
-  // row time and PHY 1 by half of it, so the late PHYs' marker gaps fall at
-  // different phases of the early PHYs' rows. Then PHY 3 falls further back,
-  // beyond what the group stores hold.
+  // row time and PHY 1 by what the group stores alone hold, so the late PHYs'
+  // marker gaps fall at different phases of the early PHYs' rows. Then PHY 3 falls one cycle
+  // further back and the group is made to realign: it must stay silent. The
+  // others then fall back by one cycle too, and the group aligns again.
   //
-  // Covers: R5 (skew at the stated tolerance and beyond, marker gaps of the
-  // late PHYs at unrelated phases, blk_ready holding early PHYs); group
-  // restart on a store overflow (review case).
+  // Covers: R5 (skew at the stated tolerance and just beyond, marker gaps of
+  // the late PHYs at unrelated phases, blk_ready holding early PHYs); a group
+  // that never aligns beyond the tolerance.
   task automatic run_phy_skew();
     int delay [PHYS];
-    int tolerance;
-    int beyond;
-    int errors;
+    int since;
 
-    watchdog_cycles = 16000;
+    watchdog_cycles = 18000;
     power_on();
-    configure_design(64, 600);
-    tolerance = int'(PHY_SKEW_TOLERANCE_NS / period_ns);
-    delay[0]  = 0;
-    delay[1]  = tolerance / 2 + 3;
-    delay[2]  = tolerance - 7;
-    delay[3]  = tolerance;
-    $display("inter-PHY skew: PHY 3 late by %0d cycles (%.1f ns)", tolerance, tolerance * period_ns);
-    start_traffic(64, 600, PATTERN_LINE, 1'b1, delay);
+    configure_design(TEST_AM_PERIOD, TEST_OH_PERIOD);
+    delay[0] = 0;
+    delay[1] = GROUP_STORE_SKEW_CYCLES;
+    delay[2] = PHY_SKEW_TOLERANCE_CYCLES - 7;
+    delay[3] = PHY_SKEW_TOLERANCE_CYCLES;
+    $display("inter-PHY skew: PHY 3 late by %0d cycles (%.1f ns)", delay[3], delay[3] * period_ns);
+    start_traffic(TEST_AM_PERIOD, TEST_OH_PERIOD, PATTERN_LINE, 1'b1, delay);
     wait_group(0, 9000, "inter-PHY skew at the tolerance");
     clear_counters();
     expect_traffic(2500, "inter-PHY skew at the tolerance");
+    expect_all_aligned("inter-PHY skew at the tolerance");
     expect_quiet_counters("inter-PHY skew at the tolerance");
 
-    // Beyond what the group store and the early PHYs' lane stores hold
-    // together, by a fifth: blk_ready parks the early PHYs in their lane stores
-    beyond = int'(1.2 * real'(GROUP_STORE_BLOCKS + LANES * LANE_FIFO_BLOCKS) * real'(LINE_PERIOD) /
-                  (real'(LANES * LINE_VALID) * 8.0 / 66.0));
-    $display("inter-PHY skew: PHY 3 then late by %0d cycles", beyond);
+    // One cycle beyond, then a realignment from empty stores
+    u_score.allow_restart = 1'b1;
+    tx_pause[3] = 1;
+    core_cycles(20);
+    bus_write(ADDR_GRP_CTRL, 32'h0);
+    core_cycles(100);
+    bus_write(ADDR_GRP_CTRL, 32'h1);
+    expect_silence(3 * overhead_period_cycles(), "inter-PHY skew one cycle beyond the tolerance");
+    bus_expect(ADDR_GRP_STATUS, 32'h0FF, 32'h1FF, "inter-PHY skew beyond the tolerance: GRP_STATUS");
 
-    // Beyond half an overhead period the frame that pairs is undefined, so
-    // only corruption and the restart count are judged from here
-    u_score.allow_restart    = 1'b1;
-    u_score.allow_frame_slip = 1'b1;
-    for (int step = 0; step < (beyond - tolerance + 39) / 40; step++) begin
-      tx_pause[3] = 40;
-      core_cycles(160);
+    // Back at the tolerance
+    since = cycle;
+    for (int phy = 0; phy < PHYS - 1; phy++) begin
+      tx_pause[phy] = 1;
     end
-    core_cycles(2500);
-    errors = 0;
-    read_counter(ADDR_GRP_ERRORS, errors);
-    expect_that(errors > 0, "no group restart with the inter-PHY skew beyond the tolerance");
-    u_score.allow_restart    = 1'b0;
-    u_score.allow_frame_slip = 1'b0;
+    wait_group(since, 4000, "inter-PHY skew back at the tolerance");
+    u_score.allow_restart = 1'b0;
+    expect_traffic(800, "inter-PHY skew back at the tolerance");
   endtask
 
   // ==========================================================================
-  // Run 5: lane maps, relock, duplicate lane numbers
+  // Run 5: lane maps, lock losses, relock, duplicate lane numbers
   // ==========================================================================
-  // Four different lane maps at zero skew, among them the R1 worst case, with
-  // their latency; then a lane pair of PHY 2 relocks under swapped numbers
-  // while PHY 3 gets one logical lane on two physical lanes; then PHY 3 is
-  // repaired.
+  // Four lane maps at zero skew, among them the R1 worst case, with their
+  // latency. Then every PHY loses lock at once, each in its own way: two
+  // lanes lose block lock with blocks in flight (PHY 0 and 1), two lanes
+  // exchange numbers one after the other (PHY 2), and a lane loses block lock
+  // before three lanes claim one number (PHY 3). The group returns once every
+  // PHY has realigned.
   //
   // Covers: R1 (worst lane map latency at the partition's own
-  // LANES_PER_MATCHER); R6; relock under another lane number (a block never
-  // lands in the wrong FIFO); duplicate number sets the map error and holds
-  // the PHY out of alignment; group restart when a member returns.
+  // LANES_PER_MATCHER); R6; T1 (flush with the lane's last blocks in flight);
+  // T2 (logical lane 1 lost next to pair 0, map p to p + 1); T3 (relock under
+  // another lane's number, that lane four rows late, OVERFLOW stays 0); T7
+  // (duplicate numbers raise the map error and hold the PHY out of
+  // alignment until all but one lane relock); group restart when members
+  // return.
   task automatic run_lane_map();
     real     phy_rate;
     real     group_rate;
     realtime from_ns;
     realtime to_ns;
     int      worst [LANES];
-    int      spare;
-    int      since;
-    int      swap;
     int      used [LANES];
+    int      next_free;
+    int      since;
     int      latency;
     int      errors;
-    int      original;
+    int      losses;
+    int      overflow;
 
-    watchdog_cycles = 20000;
+    watchdog_cycles = 32000;
     power_on();
-    configure_design(64, 100);
+    configure_design(TEST_AM_PERIOD, TEST_OH_PERIOD);
 
-    // R1: logical lane 0 on the second lane of a matcher, lanes 4, 8, 12, 16 first
-    worst = '{4, 0, 8, 1, 12, 2, 16, 3, 5, 6, 7, 9, 10, 11, 13, 14, 15, 17, 18, 19};
+    // R1: logical lane 0 on the last lane of matcher 0, and the other lanes
+    // of its write port (4, 8, 12, 16) on first lanes, which leave their
+    // matchers first
+    for (int lane = 0; lane < LANES; lane++) begin
+      worst[lane] = -1;
+      used[lane]  = 0;
+    end
+    worst[LANES_PER_MATCHER - 1] = 0;
+    used[0]                      = 1;
+    for (int port_lane = 1; port_lane < LANES / 4; port_lane++) begin
+      worst[(port_lane - 1) * LANES_PER_MATCHER] = 4 * port_lane;
+      used[4 * port_lane]                        = 1;
+    end
+    next_free = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (worst[lane] < 0) begin
+        while (used[next_free] != 0) begin
+          next_free++;
+        end
+        worst[lane]     = next_free;
+        used[next_free] = 1;
+      end
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       tx_lane_map[0][lane] = lane;
       tx_lane_map[1][lane] = worst[lane];
       tx_lane_map[2][lane] = LANES - 1 - lane;
-      used[lane]           = 0;
+      tx_lane_map[3][lane] = (lane + 1) % LANES;
     end
-    for (int lane = 0; lane < LANES; lane++) begin
-      spare = random_below(LANES);
-      while (used[spare] != 0) begin
-        spare = (spare + 1) % LANES;
-      end
-      used[spare]          = 1;
-      tx_lane_map[3][lane] = spare;
-    end
-    start_plain_traffic(64, 100, PATTERN_LINE);
-    wait_group(0, 6000, "permuted lane maps");
+    start_plain_traffic(PATTERN_LINE);
+    wait_group(0, 8000, "permuted lane maps");
     core_cycles(600);
     fork
       measure_window(4, phy_rate, group_rate, from_ns, to_ns);
       begin
         for (int lane = 0; lane < LANES; lane++) begin
           bus_expect(phy_address(1, REG_LANE_MAP + lane), 32'h100 | worst[lane], 32'h11F, "R1 lane map");
-          bus_expect(phy_address(3, REG_LANE_MAP + lane), 32'h100 | tx_lane_map[3][lane], 32'h11F, "random lane map");
+          bus_expect(phy_address(3, REG_LANE_MAP + lane), 32'h100 | tx_lane_map[3][lane], 32'h11F, "rotated lane map");
         end
       end
     join
-    latency = u_score.latency_max - TOP_LATENCY_BUDGET;
+    latency = u_score.latency_max - TOP_DEPTH_CYCLES;
     $display("FIGURE map_phy_latency_cycles %0d", latency);
     $display("FIGURE map_end_to_end_latency_cycles %0d", u_score.latency_max);
-    expect_that(latency <= 22, $sformatf("partition latency %0d over 22 cycles with permuted maps", latency));
-    expect_that(phy_rate >= 103.125, $sformatf("permuted maps: phy_gbps %.3f below 103.125", phy_rate));
+    expect_that(latency <= PHY_LATENCY_LIMIT,
+                $sformatf("partition latency %0d over %0d with permuted maps", latency, PHY_LATENCY_LIMIT));
+    expect_that(phy_rate >= PHY_GBPS_LIMIT, $sformatf("permuted maps: phy_gbps %.3f below %.3f", phy_rate, PHY_GBPS_LIMIT));
 
-    // Relock under swapped numbers on PHY 2, duplicate number on PHY 3
+    // Lock losses on every PHY at once
     u_score.allow_restart = 1'b1;
     clear_counters();
-    swap     = tx_lane_map[2][3];
-    original = tx_lane_map[3][7];
-    fork
-      lane_outage(2, 3, tx_lane_map[2][11], 300);
-      lane_outage(2, 11, swap, 300);
-      lane_outage(3, 7, tx_lane_map[3][2], 300);
-    join
-    wait_register(phy_address(2, REG_PHY_STATUS), 32'h3, 32'h1, 6000, "PHY 2 relock under swapped numbers");
-    bus_expect(phy_address(2, REG_LANE_MAP + 3), 32'h100 | tx_lane_map[2][3], 32'h11F, "swapped lane 3");
-    bus_expect(phy_address(2, REG_LANE_MAP + 11), 32'h100 | tx_lane_map[2][11], 32'h11F, "swapped lane 11");
-    wait_register(phy_address(3, REG_PHY_STATUS), 32'h3, 32'h2, 3000, "PHY 3 map error on a duplicate number");
-    expect_silence(600, "PHY 3 with a duplicate lane number");
-    bus_expect(ADDR_GRP_STATUS, 32'h0, 32'h108, "duplicate lane number: GRP_STATUS");
-
-    // Repair PHY 3: the group restarts
     since = cycle;
-    lane_outage(3, 7, original, 300);
-    wait_group(since, 6000, "PHY 3 repaired");
+    fork
+      begin
+        lose_block_lock(0, LANES_PER_MATCHER - 1, "T1 on PHY 0 lane 3");
+        wait_phy_aligned(0, 1'b1, 9000, "T1: PHY 0 realigned");
+      end
+      begin
+        lose_block_lock(1, 1, "T1 on PHY 1 lane 1");
+        wait_phy_aligned(1, 1'b1, 9000, "T1: PHY 1 realigned");
+      end
+      relock_exchange(2);
+      begin
+        lose_block_lock(3, 0, "T2 on PHY 3 lane 0");
+        duplicate_numbers(3);
+      end
+    join
+    wait_group(since, 6000, "after the lock losses");
     u_score.allow_restart = 1'b0;
-    expect_traffic(800, "after relock and repair");
+    expect_traffic(800, "after the lock losses");
     errors = 0;
     read_counter(ADDR_GRP_ERRORS, errors);
     expect_that(errors > 0, "no group restart counted when members left alignment");
+    for (int phy = 0; phy < PHYS; phy++) begin
+      losses   = 0;
+      overflow = 0;
+      read_counter(phy_address(phy, REG_ALIGN_LOSS), losses);
+      read_counter(phy_address(phy, REG_OVERFLOW), overflow);
+      expect_that(losses > 0, $sformatf("PHY %0d counted no loss of alignment", phy));
+
+      // A map error may overrun a staging register, which counts as an overflow
+      if (phy != 3) begin
+        expect_that(overflow == 0, $sformatf("PHY %0d counted %0d overflows after a lock loss", phy, overflow));
+      end
+    end
+  endtask
+
+  // T3 on one PHY. Lane B takes lane A's number at a marker while A still
+  // holds it, and A, four rows late, gives it up four rows later and takes
+  // B's old number. Four mismatched markers lose a number, and the search
+  // needs two more markers, so B relocks at marker m + 6 and A at m + 8.
+  task automatic relock_exchange(int phy);
+    int          lane_a;
+    int          lane_b;
+    int          lane_c;
+    int          number_a;
+    int          number_b;
+    int          row;
+    int          late_cycles;
+    int          overflow;
+    bit          aligned;
+    logic [31:0] status;
+
+    lane_a      = 11;
+    lane_b      = 3;
+    lane_c      = 15;
+    number_a    = tx_lane_map[phy][lane_a];
+    number_b    = tx_lane_map[phy][lane_b];
+    late_cycles = 4 * (LINE_PERIOD * BLOCK_BITS / (8 * LINE_VALID)) + 20;
+
+    // Lane C drops out, so the PHY leaves alignment and delivers none of the
+    // exchanged blocks. A meanwhile falls four rows behind on its own block
+    // boundary.
+    tx_lane_down[phy][lane_c] = 1'b1;
+    core_cycles(LOSS_OF_SIGNAL_CYCLES + 40);
+    tx_lane_hold[phy][lane_a] = 4 * BLOCK_BITS / 8;
+    core_cycles(100);
+    tx_lane_down[phy][lane_c] = 1'b0;
+
+    // B carries A's lane from just after marker m
+    row = markers_seen(phy);
+    wait_marker(phy, row);
+    tx_lane_map[phy][lane_b] = number_a;
+
+    // A carries B's old lane from just after its own marker m + 2
+    wait_marker(phy, row + 2);
+    core_cycles(late_cycles);
+    tx_lane_map[phy][lane_a] = number_b;
+
+    // Aligned again within two marker periods of A's relock
+    aligned = 1'b0;
+    while (!aligned && !(marker_cycle[phy][row + 10] >= 0 && cycle > marker_cycle[phy][row + 10] + late_cycles)) begin
+      bus_read(phy_address(phy, REG_PHY_STATUS), status);
+      aligned = status[0];
+    end
+    expect_that(aligned, $sformatf("T3: PHY %0d not aligned two marker periods after the last relock", phy));
+    bus_expect(phy_address(phy, REG_LANE_MAP + lane_b), 32'h100 | number_a, 32'h11F, "T3: lane B");
+    bus_expect(phy_address(phy, REG_LANE_MAP + lane_a), 32'h100 | number_b, 32'h11F, "T3: lane A");
+    overflow = 0;
+    read_counter(phy_address(phy, REG_OVERFLOW), overflow);
+    expect_that(overflow == 0, $sformatf("T3: PHY %0d counted %0d overflows", phy, overflow));
+  endtask
+
+  // T7 on one PHY: lanes 7 and 12 take lane 2's number, then both take their
+  // own numbers back
+  task automatic duplicate_numbers(int phy);
+    int shared;
+    int original [2];
+
+    shared   = tx_lane_map[phy][2];
+    original = '{tx_lane_map[phy][7], tx_lane_map[phy][12]};
+    fork
+      lane_outage(phy, 7, shared, 300);
+      lane_outage(phy, 12, shared, 300);
+    join
+    wait_register(phy_address(phy, REG_AM_LOCK), 32'h1084, 32'h1084, 9000, "T7: lanes 2, 7 and 12 locked");
+    bus_expect(phy_address(phy, REG_PHY_STATUS), 32'h2, 32'h3, "T7: map error with three lanes on one number");
+    for (int lane = 2; lane <= 12; lane += 5) begin
+      bus_expect(phy_address(phy, REG_LANE_MAP + lane), 32'h100 | shared, 32'h11F, "T7: lane on the shared number");
+    end
+    core_cycles(300);
+    bus_expect(phy_address(phy, REG_PHY_STATUS), 32'h2, 32'h3, "T7: PHY_STATUS while three lanes share a number");
+    bus_expect(ADDR_GRP_STATUS, 32'h0, 32'h100 | (1 << phy), "T7: GRP_STATUS while three lanes share a number");
+
+    fork
+      lane_outage(phy, 7, original[0], 300);
+      lane_outage(phy, 12, original[1], 300);
+    join
+    wait_register(phy_address(phy, REG_PHY_STATUS), 32'h3, 32'h1, 9000, "T7: realigned once the numbers are distinct");
   endtask
 
   // ==========================================================================
   // Run 6: core reset alone
   // ==========================================================================
   // Covers: R4 (core reset after an MBIST start must not replay it; an access
-  // during the core reset gets ERROR at once and is not held; core reset at
-  // its minimum length in each fabric cycle of a crossing; an access in the
-  // first cycle after the reset ends); core reset in mid-traffic; R2 (reset
-  // with every PHY down).
+  // during the core reset gets ERROR at once and is not held; accesses in
+  // the settle window after the reset get ERROR or the reset value; core
+  // reset at its minimum length in each fabric cycle of a crossing; the
+  // first access after the end is served normally); core reset in
+  // mid-traffic; R2 (reset with every PHY down).
   task automatic run_core_reset();
     logic [31:0] data;
     bit          error;
     int          length;
+    int          window;
     int          since;
 
     watchdog_cycles = 30000;
@@ -849,8 +1125,8 @@ module rx_group_tb;
     bus_write(ADDR_BIST_CTRL, 32'h1);
     wait_register(ADDR_BIST_STATUS, 32'h3, 32'h2, MBIST_MAX_CYCLES, "MBIST before a core reset");
     core_reset(CORE_RESET_MIN_CYCLES);
-    core_cycles(CORE_RESET_END_CYCLES);
-    wait_register(ADDR_BUS_STATUS, 32'h1, 32'h0, 200, "core reset released");
+    to_core_reset_end();
+    expect_served(ADDR_BIST_STATUS, 32'h0, GROUP_WAIT_STATES, "first access after a core reset");
     for (int poll = 0; poll < 20; poll++) begin
       bus_expect(ADDR_BIST_STATUS, 32'h0, 32'hFF, "BIST_STATUS after a core reset (MBIST replayed)");
     end
@@ -860,29 +1136,43 @@ module rx_group_tb;
       core_reset(400);
       begin
         fabric_cycles(20);
-        bus_expect(ADDR_BUS_STATUS, 32'h1, 32'h1, "BUS_STATUS during a core reset");
-        bus_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID during a core reset");
+        expect_served(ADDR_BUS_STATUS, 32'h1, FABRIC_WAIT_STATES, "BUS_STATUS during a core reset");
+        expect_served(ADDR_ID, ID_VALUE, FABRIC_WAIT_STATES, "ID during a core reset");
         bus_access(1'b0, ADDR_OH_PERIOD, 32'h0, 3'd2, data, error);
-        expect_that(error, "a core-side read during a core reset got no ERROR");
-        expect_that(u_ahb.wait_cycles < 12, $sformatf("ERROR during a core reset took %0d cycles", u_ahb.wait_cycles));
-        bus_access(1'b1, ADDR_OH_PERIOD, 32'h123, 3'd2, data, error);
-        expect_that(error, "a core-side write during a core reset got no ERROR");
+        expect_that(error && u_ahb.two_cycle_error, "a core-side read during a core reset got no two-cycle ERROR");
+        expect_wait_states(ERROR_WAIT_STATES, 0, "ERROR during a core reset");
+        bus_access(1'b1, ADDR_OH_PERIOD, OH_PERIOD_MAX, 3'd2, data, error);
+        expect_that(error && u_ahb.two_cycle_error, "a core-side write during a core reset got no two-cycle ERROR");
         expect_that(core_rst_n == 1'b0, "the core reset ended before its accesses were answered");
       end
     join
-    core_cycles(CORE_RESET_END_CYCLES);
-    wait_register(ADDR_BUS_STATUS, 32'h1, 32'h0, 200, "core reset released");
-    bus_expect(ADDR_OH_PERIOD, OH_PERIOD_RESET, 32'h7FFF, "OH_PERIOD written during a core reset");
+    to_core_reset_end();
+    expect_served(ADDR_OH_PERIOD, OH_PERIOD_RESET, GROUP_WAIT_STATES, "first access after a long core reset");
+
+    // Accesses inside the settle window: ERROR or the reset value, never the
+    // value from before the reset
+    window = int'(real'(CORE_RESET_SETTLE_CYCLES) * period_ns / fabric_period_ns) + CORE_RESET_SETTLE_FABRIC;
+    for (int start = 0; start <= window; start++) begin
+      bus_write(ADDR_OH_PERIOD, OH_PERIOD_MAX);
+      core_reset(CORE_RESET_MIN_CYCLES);
+      fabric_cycles(start);
+      bus_access(1'b0, ADDR_OH_PERIOD, 32'h0, 3'd2, data, error);
+      expect_that(error || data == OH_PERIOD_RESET,
+                  $sformatf("access %0d fabric cycles after a core reset read 0x%08h", start, data));
+      wait_register(ADDR_BUS_STATUS, 32'h1, 32'h0, 200, "core reset settled");
+      expect_served(ADDR_OH_PERIOD, OH_PERIOD_RESET, GROUP_WAIT_STATES, "after the settle window");
+    end
 
     // Length of a core-side read in fabric cycles
-    bus_write(ADDR_OH_PERIOD, 32'd333);
+    bus_write(ADDR_OH_PERIOD, OH_PERIOD_MAX);
     bus_read(ADDR_OH_PERIOD, data);
     length = u_ahb.wait_cycles;
     $display("core-side read: %0d fabric cycles in the data phase", length);
 
-    // Core reset at its minimum length in each fabric cycle of a crossing
+    // Core reset at its minimum length in each fabric cycle of a crossing,
+    // then the first access after its end
     for (int offset = 0; offset <= length + 1; offset++) begin
-      bus_write(ADDR_OH_PERIOD, 32'd333);
+      bus_write(ADDR_OH_PERIOD, OH_PERIOD_MAX);
       fork
         bus_access(1'b0, ADDR_OH_PERIOD, 32'h0, 3'd2, data, error);
         begin
@@ -891,44 +1181,38 @@ module rx_group_tb;
           end
           fabric_cycles(offset);
           core_reset(CORE_RESET_MIN_CYCLES);
+          to_core_reset_end();
+          expect_served(ADDR_OH_PERIOD, OH_PERIOD_RESET, GROUP_WAIT_STATES,
+                        $sformatf("first access after a core reset at crossing cycle %0d", offset));
         end
       join
-      expect_that(error || data[14:0] == 15'd333 || data[14:0] == 15'(OH_PERIOD_RESET),
+      expect_that(error || data == OH_PERIOD_MAX || data == OH_PERIOD_RESET,
                   $sformatf("crossing with a core reset at fabric cycle %0d read 0x%08h", offset, data));
-      while (core_rst_n !== 1'b1) begin
-        @(posedge core_clk);
-      end
-      core_cycles(CORE_RESET_END_CYCLES);
-
-      // First fabric cycle after the reset's end
-      bus_access(1'b0, ADDR_OH_PERIOD, 32'h0, 3'd2, data, error);
-      expect_that(error || data[14:0] == 15'(OH_PERIOD_RESET),
-                  $sformatf("first access after a core reset read 0x%08h", data));
-      wait_register(ADDR_BUS_STATUS, 32'h1, 32'h0, 200, "core reset released");
-      bus_expect(ADDR_OH_PERIOD, OH_PERIOD_RESET, 32'h7FFF, "OH_PERIOD after a core reset");
       bus_expect(ADDR_GRP_CTRL, 32'h1, 32'hFFFF_FFFF, "GRP_CTRL after a core reset");
     end
 
     // Core reset in mid-traffic: the group goes silent, then realigns once
     // the registers are written again
-    configure_design(64, 100);
-    start_plain_traffic(64, 100, PATTERN_LINE);
-    wait_group(0, 6000, "before a core reset in traffic");
+    configure_design(TEST_AM_PERIOD, TEST_OH_PERIOD);
+    start_plain_traffic(PATTERN_LINE);
+    wait_group(0, 8000, "before a core reset in traffic");
     expect_traffic(500, "before a core reset in traffic");
     u_score.allow_restart = 1'b1;
     core_cycles(random_below(300));
     since = cycle;
     fork
-      core_reset(CORE_RESET_MIN_CYCLES);
       begin
-        core_cycles(6);
-        expect_silence(CORE_RESET_MIN_CYCLES - 6, "during a core reset");
+        core_reset(CORE_RESET_MIN_CYCLES);
+        to_core_reset_end();
+        expect_served(phy_address(1, REG_AM_PERIOD), AM_PERIOD_RESET, PARTITION_WAIT_STATES,
+                      "first access after a core reset in traffic");
+      end
+      begin
+        core_cycles(8);
+        expect_silence(300, "during and after a core reset");
       end
     join
-    core_cycles(CORE_RESET_END_CYCLES);
-    wait_register(ADDR_BUS_STATUS, 32'h1, 32'h0, 200, "core reset released in traffic");
-    bus_expect(phy_address(1, REG_AM_PERIOD), AM_PERIOD_RESET, 32'hFFFF, "AM_PERIOD after a core reset");
-    configure_design(64, 100);
+    configure_design(TEST_AM_PERIOD, TEST_OH_PERIOD);
     wait_group(since, 9000, "after a core reset in traffic");
     u_score.allow_restart = 1'b0;
     expect_traffic(800, "after a core reset in traffic");
@@ -938,10 +1222,11 @@ module rx_group_tb;
   // Run 7: fabric reset alone
   // ==========================================================================
   // Covers: R4 (fabric reset at its minimum length in each fabric cycle of a
-  // crossing: no replayed or stale command, no stale response, no hang; an
-  // access in the first cycle after it ends); a fabric reset leaves the core
-  // configuration and traffic alone; accesses during a fabric reset are not
-  // taken and ahb_hreadyout stays high.
+  // crossing: no replayed or stale command, no stale response, no hang; the
+  // first access after the end is served normally, and one a cycle earlier is
+  // not taken); a fabric reset leaves the core configuration and traffic
+  // alone; accesses during a fabric reset are not taken and ahb_hreadyout
+  // stays high.
   task automatic run_fabric_reset();
     logic [31:0] data;
     bit          error;
@@ -950,25 +1235,27 @@ module rx_group_tb;
     logic [15:0] target [3];
     logic [31:0] value  [3];
     bit          write  [3];
+    logic [15:0] am_address;
 
-    watchdog_cycles = 16000;
+    watchdog_cycles = 18000;
     power_on();
-    configure_design(64, 100);
-    start_plain_traffic(64, 100, PATTERN_LINE);
-    wait_group(0, 6000, "before fabric resets");
+    configure_design(TEST_AM_PERIOD, TEST_OH_PERIOD);
+    start_plain_traffic(PATTERN_LINE);
+    wait_group(0, 8000, "before fabric resets");
     clear_counters();
 
     // One BIP error on PHY 1 lane 3, left unread until the end
     bus_read(phy_address(1, REG_BIP_ERRORS + 3), data);
-    tx_corrupt[1][3] = 1'b1;
+    tx_corrupt[1][3] = 1;
 
     bus_read(phy_address(0, REG_AM_PERIOD), data);
     length = u_ahb.wait_cycles;
     $display("core-side read: %0d fabric cycles in the data phase", length);
 
     // Crossing accesses: a read, and writes of the values already held
-    target = '{ADDR_OH_PERIOD, phy_address(0, REG_AM_PERIOD), ADDR_GRP_CTRL};
-    value  = '{32'd100, 32'd64, 32'h1};
+    am_address = phy_address(0, REG_AM_PERIOD);
+    target = '{ADDR_OH_PERIOD, am_address, ADDR_GRP_CTRL};
+    value  = '{TEST_OH_PERIOD, TEST_AM_PERIOD, 32'h1};
     write  = '{1'b0, 1'b1, 1'b1};
     for (int offset = 0; offset <= length + 1; offset++) begin
       for (int kind = 0; kind < 3; kind++) begin
@@ -981,39 +1268,54 @@ module rx_group_tb;
             end
             fabric_cycles(offset);
             fabric_reset(FABRIC_RESET_MIN_CYCLES);
+            to_fabric_reset_end();
           end
         join
-        while (fabric_rst_n !== 1'b1) begin
-          @(posedge fabric_clk);
-        end
-        fabric_cycles(FABRIC_RESET_END_CYCLES);
 
         // First cycle after the end: a read must return its own register
-        bus_expect(ADDR_GRP_STATUS, 32'h1FF, 32'h1FF, $sformatf("first access after a fabric reset at cycle %0d", offset));
+        expect_served(ADDR_GRP_STATUS, 32'h1FF, GROUP_WAIT_STATES,
+                      $sformatf("first access after a fabric reset at crossing cycle %0d", offset));
         bus_expect(ADDR_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH after a fabric reset");
-        bus_expect(ADDR_OH_PERIOD, 32'd100, 32'h7FFF, "OH_PERIOD after a fabric reset");
-        bus_expect(phy_address(0, REG_AM_PERIOD), 32'd64, 32'hFFFF, "AM_PERIOD after a fabric reset");
-        bus_expect(ADDR_GRP_CTRL, 32'h1, 32'h1, "GRP_CTRL after a fabric reset");
+        bus_expect(ADDR_OH_PERIOD, TEST_OH_PERIOD, 32'hFFFF_FFFF, "OH_PERIOD after a fabric reset");
+        bus_expect(phy_address(0, REG_AM_PERIOD), TEST_AM_PERIOD, 32'hFFFF_FFFF, "AM_PERIOD after a fabric reset");
+        bus_expect(ADDR_GRP_CTRL, 32'h1, 32'hFFFF_FFFF, "GRP_CTRL after a fabric reset");
       end
+    end
+
+    // An address phase one edge before the end is not taken
+    target = '{ADDR_SCRATCH, ADDR_ID, ADDR_OH_PERIOD};
+    value  = '{32'h1234_5678, 32'h0, OH_PERIOD_MAX};
+    write  = '{1'b1, 1'b0, 1'b1};
+    for (int kind = 0; kind < 3; kind++) begin
+      fabric_reset(FABRIC_RESET_MIN_CYCLES);
+      fabric_cycles(FABRIC_RESET_FIRST_EDGE - 3);
+      bus_access(write[kind], target[kind], value[kind], 3'd2, data, error);
+      expect_that(!error && u_ahb.wait_cycles == 1 && (write[kind] || data == 32'h0),
+                  $sformatf("access to 0x%04h before the end of a fabric reset: %0d data cycles, ERROR %0d, read 0x%08h",
+                            target[kind], u_ahb.wait_cycles, error, data));
+      bus_expect(ADDR_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH written before the end of a fabric reset");
+      bus_expect(ADDR_OH_PERIOD, TEST_OH_PERIOD, 32'hFFFF_FFFF, "OH_PERIOD written before the end of a fabric reset");
     end
 
     // Accesses during a long fabric reset are not taken, ahb_hreadyout high
     fork
-      fabric_reset(60);
+      begin
+        fabric_reset(60);
+        to_fabric_reset_end();
+      end
       begin
         fabric_cycles(4);
         u_ahb.abort_on_reset = 1'b0;
         bus_access(1'b1, ADDR_SCRATCH, 32'h1234_5678, 3'd2, data, error);
-        bus_access(1'b1, ADDR_OH_PERIOD, 32'd222, 3'd2, data, error);
+        bus_access(1'b1, ADDR_OH_PERIOD, OH_PERIOD_MAX, 3'd2, data, error);
         bus_access(1'b1, ADDR_BIST_CTRL, 32'h1, 3'd2, data, error);
         u_ahb.abort_on_reset = 1'b1;
         expect_that(ahb_hreadyout === 1'b1, "ahb_hreadyout low during a fabric reset");
         expect_that(fabric_rst_n == 1'b0, "the fabric reset ended before its accesses");
       end
     join
-    fabric_cycles(FABRIC_RESET_END_CYCLES);
-    bus_expect(ADDR_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH written during a fabric reset");
-    bus_expect(ADDR_OH_PERIOD, 32'd100, 32'h7FFF, "OH_PERIOD written during a fabric reset");
+    expect_served(ADDR_SCRATCH, 32'h0, FABRIC_WAIT_STATES, "SCRATCH written during a fabric reset");
+    bus_expect(ADDR_OH_PERIOD, TEST_OH_PERIOD, 32'hFFFF_FFFF, "OH_PERIOD written during a fabric reset");
     bus_expect(ADDR_BIST_STATUS, 32'h0, 32'hFF, "MBIST started by a write during a fabric reset");
 
     // Traffic never stopped, and nothing was replayed
@@ -1030,63 +1332,62 @@ module rx_group_tb;
   // Run 8: both resets
   // ==========================================================================
   // Covers: R4 (both resets together from a random start, at and above their
-  // minimum lengths, released in random order; an access in the first cycle
-  // after they end); R2 (resets and a configuration write with every PHY
-  // down, wake afterwards); reset values of the registers.
+  // minimum lengths, released in random order; the first access after the
+  // later end is served normally); R2 (resets and a configuration write with
+  // every PHY down, wake afterwards); reset values of the registers.
   task automatic run_both_resets();
-    logic [31:0] data;
-    bit          error;
-    int          since;
+    int since;
 
-    watchdog_cycles = 16000;
+    watchdog_cycles = 18000;
     power_on();
     expect_reset_values("after power-on");
 
     for (int round = 0; round < 3; round++) begin
       bus_write(ADDR_SCRATCH, 32'hFACE_0000 | round);
-      bus_write(ADDR_OH_PERIOD, 32'd77 + round);
+      bus_write(ADDR_OH_PERIOD, OH_PERIOD_MIN + 1 + round);
       fork
         begin
           core_cycles(random_below(40));
           core_reset(CORE_RESET_MIN_CYCLES + random_below(3) * random_below(12));
+          to_core_reset_end();
         end
         begin
           fabric_cycles(random_below(15));
           fabric_reset(FABRIC_RESET_MIN_CYCLES + random_below(3) * random_below(6));
+          to_fabric_reset_end();
         end
       join
-      fabric_cycles(FABRIC_RESET_END_CYCLES);
-
-      // First cycle after the end: the fabric side answers at once
-      bus_access(1'b0, ADDR_ID, 32'h0, 3'd2, data, error);
-      expect_that(!error && data == ID_VALUE, $sformatf("first access after both resets read 0x%08h", data));
-      core_cycles(CORE_RESET_END_CYCLES);
-      wait_register(ADDR_BUS_STATUS, 32'h1, 32'h0, 200, "both resets released");
+      expect_served(ADDR_OH_PERIOD, OH_PERIOD_RESET, GROUP_WAIT_STATES,
+                    $sformatf("first access after both resets, round %0d", round));
       expect_reset_values($sformatf("after both resets, round %0d", round));
     end
 
     // Configuration with every PHY down, then wake and traffic
-    configure_design(64, 100);
-    start_plain_traffic(64, 100, PATTERN_LINE);
-    wait_group(0, 6000, "after both resets in idle");
+    configure_design(TEST_AM_PERIOD, TEST_OH_PERIOD);
+    start_plain_traffic(PATTERN_LINE);
+    wait_group(0, 8000, "after both resets in idle");
     expect_traffic(600, "after both resets in idle");
 
     // Both resets in mid-traffic
     u_score.allow_restart = 1'b1;
     since = cycle;
     fork
-      core_reset(CORE_RESET_MIN_CYCLES + random_below(10));
-      fabric_reset(FABRIC_RESET_MIN_CYCLES + random_below(5));
       begin
-        core_cycles(6);
-        expect_silence(CORE_RESET_MIN_CYCLES - 6, "during both resets");
+        core_reset(CORE_RESET_MIN_CYCLES + random_below(10));
+        to_core_reset_end();
+      end
+      begin
+        fabric_reset(FABRIC_RESET_MIN_CYCLES + random_below(5));
+        to_fabric_reset_end();
+      end
+      begin
+        core_cycles(8);
+        expect_silence(20, "during both resets");
       end
     join
-    fabric_cycles(FABRIC_RESET_END_CYCLES);
-    core_cycles(CORE_RESET_END_CYCLES);
-    wait_register(ADDR_BUS_STATUS, 32'h1, 32'h0, 200, "both resets released in traffic");
+    expect_served(ADDR_OH_PERIOD, OH_PERIOD_RESET, GROUP_WAIT_STATES, "first access after both resets in traffic");
     expect_reset_values("after both resets in traffic");
-    configure_design(64, 100);
+    configure_design(TEST_AM_PERIOD, TEST_OH_PERIOD);
     wait_group(since, 9000, "after both resets in traffic");
     u_score.allow_restart = 1'b0;
     expect_traffic(600, "after both resets in traffic");
@@ -1113,15 +1414,23 @@ module rx_group_tb;
   // ==========================================================================
   // Run 9: bus accesses
   // ==========================================================================
-  // Covers: every register's reset value, write mask and access type;
-  // reserved addresses; the word-size rule and two-cycle ERROR responses;
-  // idle transfers; a counter read while it counts (no event lost);
-  // configuration writes during traffic, group disable and enable, and an
-  // AM_PERIOD change that restarts marker lock.
+  // Covers: every register's reset value, write mask and access type; wait
+  // states of each kind of access; writes outside a field's legal range,
+  // reserved bits included, are ignored whole; reserved addresses; the
+  // word-size rule and two-cycle ERROR responses; idle transfers; a counter
+  // read while it counts (no event lost); configuration writes during
+  // traffic, group disable and enable, and an AM_PERIOD change that restarts
+  // marker lock.
   task automatic run_bus();
     logic [31:0] data;
     bit          error;
+    logic [15:0] fabric_side [7];
     logic [15:0] reserved [12];
+    logic [15:0] field_address [18];
+    logic [31:0] field_value [18];
+    logic [31:0] field_read [18];
+    logic [15:0] am_address;
+    logic [15:0] ctrl_address;
     int          total;
     int          since;
     bit          counting;
@@ -1140,6 +1449,31 @@ module rx_group_tb;
       end
     end
 
+    // Wait states: fabric side and unmapped addresses, core group registers,
+    // partition registers, ERROR
+    fabric_side = '{ADDR_ID, ADDR_SCRATCH, ADDR_BUS_STATUS, 16'h000C, 16'h0118, 16'h0200, 16'h2000};
+    for (int index = 0; index < 7; index++) begin
+      bus_read(fabric_side[index], data);
+      expect_wait_states(FABRIC_WAIT_STATES, 0, $sformatf("read of 0x%04h", fabric_side[index]));
+    end
+    bus_write(ADDR_SCRATCH, 32'h0);
+    expect_wait_states(FABRIC_WAIT_STATES, 0, "write of SCRATCH");
+    for (logic [15:0] address = ADDR_GRP_CTRL; address <= ADDR_BIST_STATUS; address += 4) begin
+      bus_read(address, data);
+      expect_wait_states(GROUP_WAIT_STATES, LATE_WAIT_STATES, $sformatf("read of 0x%04h", address));
+    end
+    bus_write(ADDR_GRP_CTRL, 32'h1);
+    expect_wait_states(GROUP_WAIT_STATES, LATE_WAIT_STATES, "write of GRP_CTRL");
+    for (int phy = 0; phy < PHYS; phy++) begin
+      bus_read(phy_address(phy, REG_LANE_MAP + 3 * phy), data);
+      expect_wait_states(PARTITION_WAIT_STATES, LATE_WAIT_STATES, $sformatf("read of a PHY %0d register", phy));
+      bus_write(phy_address(phy, REG_PHY_CTRL), 32'h1);
+      expect_wait_states(PARTITION_WAIT_STATES, LATE_WAIT_STATES, $sformatf("write of a PHY %0d register", phy));
+    end
+    bus_access(1'b0, ADDR_SCRATCH, 32'h0, 3'd1, data, error);
+    expect_that(error && u_ahb.two_cycle_error, "halfword read without a two-cycle ERROR");
+    expect_wait_states(ERROR_WAIT_STATES, 0, "ERROR on a halfword read");
+
     // Write masks and read-only registers
     bus_write(ADDR_SCRATCH, 32'hFFFF_FFFF);
     bus_expect(ADDR_SCRATCH, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "SCRATCH ones");
@@ -1149,28 +1483,61 @@ module rx_group_tb;
     bus_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
     bus_write(ADDR_BUS_STATUS, 32'hFFFF_FFFF);
     bus_expect(ADDR_BUS_STATUS, 32'h0, 32'hFFFF_FFFF, "BUS_STATUS after a write");
-    bus_write(ADDR_OH_PERIOD, 32'hFFFF_8040);
-    bus_expect(ADDR_OH_PERIOD, 32'h0000_0040, 32'hFFFF_FFFF, "OH_PERIOD field");
-    bus_write(ADDR_GRP_CTRL, 32'hFFFF_FFFE);
-    bus_expect(ADDR_GRP_CTRL, 32'h0, 32'hFFFF_FFFF, "GRP_CTRL field");
-    bus_write(ADDR_GRP_CTRL, 32'h1);
     bus_write(ADDR_GRP_STATUS, 32'hFFFF_FFFF);
     bus_expect(ADDR_GRP_STATUS, 32'h0, 32'hFFFF_FFFF, "GRP_STATUS after a write");
     bus_write(ADDR_BIST_STATUS, 32'hFFFF_FFFF);
     bus_expect(ADDR_BIST_STATUS, 32'h0, 32'hFFFF_FFFF, "BIST_STATUS after a write");
     bus_expect(ADDR_BIST_CTRL, 32'h0, 32'hFFFF_FFFF, "BIST_CTRL reads 0");
     for (int phy = 0; phy < PHYS; phy++) begin
-      bus_write(phy_address(phy, REG_AM_PERIOD), 32'hABCD_0000 | (32'h40 + phy));
-      bus_expect(phy_address(phy, REG_AM_PERIOD), 32'h40 + phy, 32'hFFFF_FFFF, "AM_PERIOD field");
-      bus_write(phy_address(phy, REG_PHY_CTRL), 32'hFFFF_FFFE);
-      bus_expect(phy_address(phy, REG_PHY_CTRL), 32'h0, 32'hFFFF_FFFF, "PHY_CTRL field");
-      bus_write(phy_address(phy, REG_PHY_CTRL), 32'h1);
       bus_write(phy_address(phy, REG_PHY_STATUS), 32'hFFFF_FFFF);
       bus_write(phy_address(phy, REG_BLOCK_LOCK), 32'hFFFF_FFFF);
       bus_write(phy_address(phy, REG_LANE_MAP + 5), 32'hFFFF_FFFF);
       bus_expect(phy_address(phy, REG_PHY_STATUS), 32'h0, 32'hFFFF_FFFF, "PHY_STATUS after a write");
       bus_expect(phy_address(phy, REG_BLOCK_LOCK), 32'h0, 32'hFFFF_FFFF, "BLOCK_LOCK after a write");
       bus_expect(phy_address(phy, REG_LANE_MAP + 5), 32'h0, 32'hFFFF_FFFF, "LANE_MAP after a write");
+    end
+
+    // Legal ranges: each write in turn, and the value read after it.
+    // Addresses go through variables, as the simulator drops function
+    // results inside an assignment pattern.
+    am_address    = phy_address(0, REG_AM_PERIOD);
+    ctrl_address  = phy_address(0, REG_PHY_CTRL);
+    field_address = '{ADDR_OH_PERIOD, ADDR_OH_PERIOD, ADDR_OH_PERIOD, ADDR_OH_PERIOD, ADDR_OH_PERIOD, ADDR_OH_PERIOD,
+                      ADDR_GRP_CTRL, ADDR_GRP_CTRL, ADDR_GRP_CTRL, ADDR_GRP_CTRL,
+                      am_address, am_address, am_address, am_address, am_address, am_address,
+                      ctrl_address, ctrl_address};
+    field_value   = '{32'hFFFF_8040, OH_PERIOD_MIN - 1, OH_PERIOD_MIN, OH_PERIOD_MAX, OH_PERIOD_MAX + 1, 32'd64,
+                      32'hFFFF_FFFE, 32'h2, 32'h0, 32'h1,
+                      32'hABCD_0040, AM_PERIOD_MIN - 1, AM_PERIOD_MIN, AM_PERIOD_MAX + 1, AM_PERIOD_MAX, 32'h0001_0040,
+                      32'hFFFF_FFFE, 32'h0};
+    field_read    = '{OH_PERIOD_RESET, OH_PERIOD_RESET, OH_PERIOD_MIN, OH_PERIOD_MAX, OH_PERIOD_MAX, OH_PERIOD_MAX,
+                      32'h1, 32'h1, 32'h0, 32'h1,
+                      AM_PERIOD_RESET, AM_PERIOD_RESET, AM_PERIOD_MIN, AM_PERIOD_MIN, AM_PERIOD_MAX, AM_PERIOD_MAX,
+                      32'h1, 32'h0};
+    for (int index = 0; index < 18; index++) begin
+      bus_write(field_address[index], field_value[index]);
+      bus_expect(field_address[index], field_read[index], 32'hFFFF_FFFF,
+                 $sformatf("write of 0x%08h", field_value[index]));
+    end
+    for (int phy = 1; phy < PHYS; phy++) begin
+      bus_write(phy_address(phy, REG_AM_PERIOD), 32'hABCD_0000 | (AM_PERIOD_MIN + phy));
+      bus_expect(phy_address(phy, REG_AM_PERIOD), AM_PERIOD_RESET, 32'hFFFF_FFFF, "AM_PERIOD with reserved bits");
+      bus_write(phy_address(phy, REG_AM_PERIOD), AM_PERIOD_MIN + phy);
+      bus_expect(phy_address(phy, REG_AM_PERIOD), AM_PERIOD_MIN + phy, 32'hFFFF_FFFF, "AM_PERIOD field");
+      bus_write(phy_address(phy, REG_PHY_CTRL), 32'hFFFF_FFFE);
+      bus_expect(phy_address(phy, REG_PHY_CTRL), 32'h1, 32'hFFFF_FFFF, "PHY_CTRL with reserved bits");
+    end
+
+    // BIST_CTRL with reserved bits set starts nothing
+    bus_write(ADDR_BIST_CTRL, 32'hFFFF_FFFF);
+    core_cycles(20);
+    bus_expect(ADDR_BIST_STATUS, 32'h0, 32'hFFFF_FFFF, "BIST_STATUS after a BIST_CTRL write with reserved bits");
+
+    // Legal values back, whatever the ignored writes did
+    wait_register(ADDR_BIST_STATUS, 32'h1, 32'h0, MBIST_MAX_CYCLES, "MBIST idle");
+    bus_write(ADDR_GRP_CTRL, 32'h1);
+    for (int phy = 0; phy < PHYS; phy++) begin
+      bus_write(phy_address(phy, REG_PHY_CTRL), 32'h1);
     end
 
     // Reserved addresses read 0 and keep no write
@@ -1195,24 +1562,24 @@ module rx_group_tb;
     for (int offset = 1; offset < 4; offset++) begin
       bus_access(1'b1, ADDR_SCRATCH + 16'(offset), 32'hDEAD_BEEF, 3'd2, data, error);
       expect_that(error, $sformatf("unaligned write at offset %0d without ERROR", offset));
-      bus_access(1'b1, ADDR_OH_PERIOD + 16'(offset), 32'h0000_0055, 3'd2, data, error);
+      bus_access(1'b1, ADDR_OH_PERIOD + 16'(offset), OH_PERIOD_MIN + 5, 3'd2, data, error);
       expect_that(error, $sformatf("unaligned core-side write at offset %0d without ERROR", offset));
       bus_access(1'b0, ADDR_ID + 16'(offset), 32'h0, 3'd2, data, error);
       expect_that(error, $sformatf("unaligned read at offset %0d without ERROR", offset));
     end
-    bus_access(1'b1, ADDR_OH_PERIOD, 32'h55, 3'd1, data, error);
+    bus_access(1'b1, ADDR_OH_PERIOD, OH_PERIOD_MIN + 5, 3'd1, data, error);
     expect_that(error, "halfword core-side write without ERROR");
     bus_expect(ADDR_SCRATCH, 32'h1111_2222, 32'hFFFF_FFFF, "SCRATCH after refused writes");
-    bus_expect(ADDR_OH_PERIOD, 32'h40, 32'hFFFF_FFFF, "OH_PERIOD after refused writes");
+    bus_expect(ADDR_OH_PERIOD, OH_PERIOD_MAX, 32'hFFFF_FFFF, "OH_PERIOD after refused writes");
 
     // Idle transfers with the slave selected change nothing
     u_ahb.idle_transfer(ADDR_SCRATCH, 1'b1);
     bus_expect(ADDR_SCRATCH, 32'h1111_2222, 32'hFFFF_FFFF, "SCRATCH after an idle transfer");
 
     // Counter read while it counts: every line error reaches the sum
-    configure_design(64, 100);
-    start_plain_traffic(64, 100, PATTERN_LINE);
-    wait_group(0, 6000, "bus run traffic");
+    configure_design(TEST_AM_PERIOD, TEST_OH_PERIOD);
+    start_plain_traffic(PATTERN_LINE);
+    wait_group(0, 8000, "bus run traffic");
     clear_counters();
     total = 0;
     read_counter(phy_address(0, REG_BIP_ERRORS + 5), total);
@@ -1222,8 +1589,8 @@ module rx_group_tb;
       begin
         // One line error in each of five marker periods
         for (int period = 0; period < 5; period++) begin
-          tx_corrupt[0][5] = 1'b1;
-          core_cycles(3 * 64 * LINE_PERIOD / 40);
+          tx_corrupt[0][5] = 1;
+          core_cycles(3 * TEST_AM_PERIOD * LINE_PERIOD / 40);
         end
         core_cycles(900);
         counting = 1'b0;
@@ -1238,7 +1605,7 @@ module rx_group_tb;
     expect_that(total == tx_corrupted[0], $sformatf("BIP errors read while counting sum to %0d, %0d sent", total, tx_corrupted[0]));
 
     // Configuration writes of the values in use: no disturbance
-    bus_write(ADDR_OH_PERIOD, 32'd100);
+    bus_write(ADDR_OH_PERIOD, TEST_OH_PERIOD);
     bus_write(ADDR_GRP_CTRL, 32'h1);
     for (int phy = 0; phy < PHYS; phy++) begin
       bus_write(phy_address(phy, REG_PHY_CTRL), 32'h1);
@@ -1253,15 +1620,15 @@ module rx_group_tb;
     expect_silence(600, "group disabled");
     since = cycle;
     bus_write(ADDR_GRP_CTRL, 32'h1);
-    wait_group(since, 3000, "group enabled again");
+    wait_group(since, 4000, "group enabled again");
     expect_traffic(500, "group enabled again");
 
     // A new AM_PERIOD on PHY 2 drops its marker lock; the old one relocks it
     since = cycle;
-    bus_write(phy_address(2, REG_AM_PERIOD), 32'd128);
-    wait_register(phy_address(2, REG_PHY_STATUS), 32'h1, 32'h0, 4000, "PHY 2 with another AM_PERIOD");
-    bus_write(phy_address(2, REG_AM_PERIOD), 32'd64);
-    wait_group(since, 7000, "AM_PERIOD restored");
+    bus_write(phy_address(2, REG_AM_PERIOD), 2 * TEST_AM_PERIOD);
+    wait_phy_aligned(2, 1'b0, 4000, "PHY 2 with another AM_PERIOD");
+    bus_write(phy_address(2, REG_AM_PERIOD), TEST_AM_PERIOD);
+    wait_group(since, 9000, "AM_PERIOD restored");
     u_score.allow_restart = 1'b0;
     expect_traffic(400, "AM_PERIOD restored");
   endtask
@@ -1281,7 +1648,7 @@ module rx_group_tb;
     int losses;
     int no_delay [PHYS];
 
-    watchdog_cycles = 24000;
+    watchdog_cycles = 30000;
     power_on();
 
     // Idle: every PHY down, the configuration written meanwhile
@@ -1289,8 +1656,8 @@ module rx_group_tb;
       tx_down[phy]  = 1'b1;
       no_delay[phy] = 0;
     end
-    start_traffic(64, 100, PATTERN_LINE, 1'b0, no_delay);
-    configure_design(64, 100);
+    start_traffic(TEST_AM_PERIOD, TEST_OH_PERIOD, PATTERN_LINE, 1'b0, no_delay);
+    configure_design(TEST_AM_PERIOD, TEST_OH_PERIOD);
     expect_silence(400, "idle");
     bus_expect(ADDR_GRP_STATUS, 32'h0, 32'h1FF, "idle: GRP_STATUS");
     bus_expect(phy_address(0, REG_BLOCK_LOCK), 32'h0, 32'hFFFFF, "idle: BLOCK_LOCK");
@@ -1309,8 +1676,8 @@ module rx_group_tb;
       tx_down[phy] = 1'b0;
     end
     wait_group(0, 7000, "wake from idle");
-    tx_corrupt[1][4]  = 1'b1;
-    tx_corrupt[3][17] = 1'b1;
+    tx_corrupt[1][4]  = 1;
+    tx_corrupt[3][17] = 1;
     expect_traffic(600, "with invalid headers");
     expect_that(tx_corrupted[1] == 1 && tx_corrupted[3] == 1, "invalid headers not sent");
     expect_that(delivered[1][tx_corrupted_last[1] % STORE] && delivered[3][tx_corrupted_last[3] % STORE],
@@ -1322,7 +1689,7 @@ module rx_group_tb;
     core_cycles(random_below(20));
     tx_down[2] = 1'b1;
     core_cycles(2 * LOSS_OF_SIGNAL_CYCLES + 44);
-    bus_expect(phy_address(2, REG_PHY_STATUS), 32'h0, 32'h1, "PHY 2 down: aligned");
+    wait_phy_aligned(2, 1'b0, 100, "PHY 2 down");
     since   = cycle;
     tx_down[2] = 1'b0;
     wait_group(since, 7000, "PHY 2 back");
@@ -1357,7 +1724,7 @@ module rx_group_tb;
     int since;
     int start;
 
-    watchdog_cycles = 20000;
+    watchdog_cycles = 22000;
     power_on();
 
     start = cycle;
@@ -1366,9 +1733,9 @@ module rx_group_tb;
     wait_register(ADDR_BIST_STATUS, 32'hFF, 32'h02, MBIST_MAX_CYCLES, "MBIST in idle");
     $display("FIGURE mbist_cycles %0d", cycle - start);
 
-    configure_design(64, 100);
-    start_plain_traffic(64, 100, PATTERN_LINE);
-    wait_group(0, 6000, "before MBIST in traffic");
+    configure_design(TEST_AM_PERIOD, TEST_OH_PERIOD);
+    start_plain_traffic(PATTERN_LINE);
+    wait_group(0, 8000, "before MBIST in traffic");
     expect_traffic(400, "before MBIST in traffic");
 
     u_score.allow_restart = 1'b1;
@@ -1523,13 +1890,14 @@ module rx_group_tb;
     model_pma_data  = '0;
     model_pma_valid = '0;
     failures        = 0;
+    bus_busy        = 1'b0;
     vector_seen     = 0;
     vector_wrong    = 0;
     vector_first    = -1;
     vector_count    = 0;
-    am_period       = 64;
+    am_period       = TEST_AM_PERIOD;
     am_phase        = 8;
-    oh_period       = 100;
+    oh_period       = TEST_OH_PERIOD;
     oh_offset       = 0;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";

@@ -19,28 +19,63 @@ package rx_group_tb_pkg;
   // --------------------------------------------------------------------------
 
   // Line rate: pma_valid high 165 cycles in every 272 on a lane
-  localparam int LINE_VALID  = 165;
-  localparam int LINE_PERIOD = 272;
+  localparam int  LINE_VALID  = 165;
+  localparam int  LINE_PERIOD = 272;
+  localparam int  BLOCK_BITS  = 66;
 
-  // Lane and inter-PHY skew tolerance, loss of signal, store depths
-  localparam int    LANE_SKEW_TOLERANCE_BITS = 928;
-  localparam int    LANE_FIFO_BLOCKS         = 24;
-  localparam real   PHY_SKEW_TOLERANCE_NS    = 156.0;
-  localparam int    GROUP_STORE_BLOCKS       = 256;
-  localparam int    LOSS_OF_SIGNAL_CYCLES    = 128;
+  // Throughput and latency limits
+  localparam real PHY_GBPS_LIMIT     = 103.125;
+  localparam real GROUP_GBPS_LIMIT   = 412.5;
+  localparam int  PHY_LATENCY_LIMIT  = 22;
+  localparam int  TOP_LATENCY_LIMIT  = 8;
 
-  // Latency budgets at zero skew, used to split the measured end-to-end latency
-  localparam int PHY_LATENCY_BUDGET = 20;
-  localparam int TOP_LATENCY_BUDGET = 6;
+  // Pipeline depths at zero skew: 18 + LANES_PER_MATCHER through a partition,
+  // a fixed 5 through the top. Only the end-to-end latency (pma_* to grp_*)
+  // is seen at the ports, so phy_latency_cycles is its maximum less the top's
+  // depth, and top_latency_cycles its maximum less the partition's depth.
+  // Depths and not budgets are subtracted, because a budget above the real
+  // depth would hide an excess. An excess in either level raises both figures.
+  localparam int  LANES_PER_MATCHER  = 4;
+  localparam int  PHY_DEPTH_CYCLES   = 18 + LANES_PER_MATCHER;
+  localparam int  TOP_DEPTH_CYCLES   = 5;
 
-  // Reset lengths and the end of each reset
-  localparam int CORE_RESET_MIN_CYCLES   = 16;
-  localparam int FABRIC_RESET_MIN_CYCLES = 8;
-  localparam int CORE_RESET_END_CYCLES   = 8;
-  localparam int FABRIC_RESET_END_CYCLES = 3;
+  // Lane skew tolerance in blocks, inter-PHY skew in cycles at blk_*
+  localparam int  LANE_SKEW_SPREAD_BLOCKS  = 21;
+  localparam int  LANE_SKEW_HELD_BLOCKS    = 17;
+  localparam int  GROUP_STORE_SKEW_CYCLES  = 156;
+  localparam int  PHY_SKEW_TOLERANCE_CYCLES = 224;
+  localparam int  LOSS_OF_SIGNAL_CYCLES    = 128;
+  localparam int  BLOCK_LOCK_LOSS_HEADERS  = 65;
+
+  // Reset lengths, each in cycles of its own clock. The first AHB address
+  // phase after a fabric reset is taken at fabric edge 11 after the rise.
+  // After a core reset, core-side registers are served normally from 19 core
+  // edges after the rise plus 2 fabric cycles.
+  localparam int  CORE_RESET_MIN_CYCLES     = 8;
+  localparam int  FABRIC_RESET_MIN_CYCLES   = 4;
+  localparam int  FABRIC_RESET_FIRST_EDGE   = 11;
+  localparam int  CORE_RESET_SETTLE_CYCLES  = 19;
+  localparam int  CORE_RESET_SETTLE_FABRIC  = 2;
+
+  // AHB wait states; a late synchronizer may add one to a crossing
+  localparam int  FABRIC_WAIT_STATES    = 0;
+  localparam int  GROUP_WAIT_STATES     = 5;
+  localparam int  PARTITION_WAIT_STATES = 6;
+  localparam int  ERROR_WAIT_STATES     = 1;
+  localparam int  LATE_WAIT_STATES      = 1;
+
+  // Legal register values; a write outside them is ignored whole
+  localparam int  AM_PERIOD_MIN = 64;
+  localparam int  AM_PERIOD_MAX = 16384;
+  localparam int  OH_PERIOD_MIN = 1024;
+  localparam int  OH_PERIOD_MAX = 32767;
+
+  // Settings of the runs
+  localparam int  TEST_AM_PERIOD = AM_PERIOD_MIN;
+  localparam int  TEST_OH_PERIOD = OH_PERIOD_MIN;
 
   // MBIST run time bound in core cycles
-  localparam int MBIST_MAX_CYCLES = 6000;
+  localparam int  MBIST_MAX_CYCLES = 6000;
 
   // --------------------------------------------------------------------------
   // Register map (byte addresses)
@@ -182,6 +217,8 @@ package rx_group_tb_pkg;
   // Down and lane_down drop the bits, so the stream keeps its place in time.
   // A pause holds the stream and adds its length to the PHY's delay. A lane
   // hold skips that many valid cycles of one lane and adds to its skew.
+  // Corrupt gives the number of data blocks of a logical lane that are sent
+  // with an invalid header.
   bit          tx_start_request [PHYS];
   logic [63:0] tx_seed          [PHYS];
   bit          tx_running       [PHYS];
@@ -195,7 +232,7 @@ package rx_group_tb_pkg;
   int          tx_lane_skew     [PHYS][LANES];
   int          tx_lane_advance  [PHYS][LANES];
   int          tx_lane_hold     [PHYS][LANES];
-  bit          tx_corrupt       [PHYS][LANES];
+  int          tx_corrupt       [PHYS][LANES];
   int          tx_corrupted     [PHYS];
   int          tx_corrupted_last[PHYS];
 

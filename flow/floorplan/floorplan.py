@@ -37,6 +37,7 @@ STRAP_CLEARANCE = 0.1
 # Partition rx_phy
 # ============================================================================
 
+CORE_INSET = 0.432           # keeps the outer rails and their vias inside the die
 UTILIZATION = 0.52
 ASPECT = 1.5                 # width over height
 OUTLINE_HEIGHT_STEP = 2.16   # rows and M4 pin tracks of a north-flush memory
@@ -190,7 +191,7 @@ def outline_partition(design):
     print(f"outline               {width:.3f} x {height:.3f} um")
     print(f"utilization           {100 * area / (width * height):10.1f} %")
     print(f"export DIE_AREA  = 0 0 {width:.3f} {height:.3f}")
-    print(f"export CORE_AREA = 0 0 {width:.3f} {height:.3f}")
+    print(f"export CORE_AREA = 0 {CORE_INSET} {width:.3f} {height - CORE_INSET:.3f}")
 
 
 def partition_master(design):
@@ -218,7 +219,7 @@ def outline_top(design):
     master, width, height, die_width, die_height = top_geometry(design)
     print(f"partition {master.getName()}    {width:.3f} x {height:.3f} um")
     print(f"export DIE_AREA  = 0 0 {die_width:.3f} {die_height:.3f}")
-    print(f"export CORE_AREA = 0 0 {die_width:.3f} {die_height:.3f}")
+    print(f"export CORE_AREA = 0 {CORE_INSET} {die_width:.3f} {die_height - CORE_INSET:.3f}")
 
 
 # ============================================================================
@@ -391,7 +392,9 @@ def macros_partition(design, lines):
     if len(memories) != 4:
         raise SystemExit(f"expected four memories, found {len(memories)}")
     height = design.um(memories[0].getMaster().getHeight())
-    y = y1 - height
+
+    # Flush with the north core edge, down to the M4 track grid of the pins
+    y = snap_down(y1 - height, 0.048)
 
     # Memories 0 and 1 are read together, as are 2 and 3
     facing_pair(lines, design, memories[0:2], x0 + (x1 - x0) / 4, y)

@@ -49,7 +49,7 @@ export SYNTH_MEMORY_MAX_BITS     = 4096
 
 # Four partitions in a row on the south edge, the top band above them, see the plan
 export DIE_AREA           = 0 0 749.52 168.48
-export CORE_AREA          = 0 0 749.52 168.48
+export CORE_AREA          = 0 0.432 749.52 168.048
 export FLOORPLAN_LEVEL    = rx_group
 export FOOTPRINT_TCL      = $(FLOW_DIR)/scripts/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
@@ -69,6 +69,7 @@ export HOLD_SLACK_MARGIN  = 0
 export SCAN_CHAIN_CLOCKS              = fabric_clk 2 core_clk 14
 export SCAN_CHAIN_LIMIT               = 350
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/scripts/place_prepare.tcl
+export POST_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/scripts/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL          = $(FLOW_DIR)/scripts/post_detail_place.tcl
 export PLACE_DENSITY                  = 0.55
 export MIN_ROUTING_LAYER              = M2

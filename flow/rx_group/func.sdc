@@ -119,3 +119,14 @@ set_output_delay {*}$core_arrival   -min 0   [get_ports $core_scan_outputs]
 set test_delay [expr {$flow_sdc ? 0 : 470}]
 set_input_delay  {*}$core_arrival -max $test_delay [get_ports {test_mode scan_en}]
 set_input_delay  {*}$core_arrival -min 0           [get_ports {test_mode scan_en}]
+
+# ============================================================================
+# Scan ports outside shift
+# ============================================================================
+
+# With scan_en at 0 no scan flop selects SI, so the chains carry no data in
+# this mode and their ends are not read. shift.sdc times them at 10 ns. Hold
+# stays checked. The 700 um from the west-end pins to the far partition
+# leave no room for the 470 ps budget that this mode gives the scan ports.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]

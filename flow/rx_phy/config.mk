@@ -27,6 +27,9 @@ export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# The typical corner serves only the partition's timing view for the top
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # ============================================================================
 # Synthesis
 # ============================================================================
@@ -45,7 +48,7 @@ export SYNTH_MEMORY_MAX_BITS     = 4096
 
 # Outline from the first synthesis at 52% utilization and 3:2, see the plan
 export DIE_AREA          = 0 0 178.2 118.8
-export CORE_AREA         = 0 0 178.2 118.8
+export CORE_AREA         = 0 0.432 178.2 118.368
 export FLOORPLAN_LEVEL   = rx_phy
 export FOOTPRINT_TCL     = $(FLOW_DIR)/scripts/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
@@ -67,6 +70,7 @@ export SCAN_CHAIN_LIMIT               = 350
 export INPUT_REGISTER_PORTS           = pma_data* pma_valid*
 export INPUT_REGISTER_DISTANCE        = 10
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/scripts/place_prepare.tcl
+export POST_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/scripts/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL          = $(FLOW_DIR)/scripts/post_detail_place.tcl
 export PLACE_DENSITY                  = 0.62
 export MIN_ROUTING_LAYER              = M2

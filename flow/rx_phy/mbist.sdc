@@ -53,26 +53,35 @@ set core_arrival [at_mean_arrival core_clk]
 
 # PMA lanes: the top's 612 ps plus its pin buffer and the wire up to this pin
 set pma_inputs [get_ports {pma_data[*] pma_valid[*]}]
-set_input_delay {*}$core_arrival -max 625 $pma_inputs
+set_input_delay {*}$core_arrival -max 640 $pma_inputs
 set_input_delay {*}$core_arrival -min 0   $pma_inputs
 
-# Block output to the top's input registers
-set block_outputs [get_ports {blk_data[*] blk_type[*] blk_valid}]
+# Block output to the top's input registers and to its group gate enable
+set block_outputs [get_ports {blk_data[*] blk_type[*]}]
 set_output_delay {*}$core_arrival -max 450 $block_outputs
 set_output_delay {*}$core_arrival -min 0   $block_outputs
-set_input_delay  {*}$core_arrival -max 350 [get_ports blk_ready]
+set_output_delay {*}$core_arrival -max 600 [get_ports blk_valid]
+set_output_delay {*}$core_arrival -min 0   [get_ports blk_valid]
+set_input_delay  {*}$core_arrival -max 380 [get_ports blk_ready]
 set_input_delay  {*}$core_arrival -min 0   [get_ports blk_ready]
 
-# Configuration, status and MBIST port from the top's register block
-set control_inputs [get_ports {core_rst_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*] bist_start}]
-set_input_delay {*}$core_arrival -max 350 $control_inputs
+# Configuration, status, MBIST and reset from the top's register block and
+# reset tree, up to 300 um away at the far partition
+set control_inputs [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$core_arrival -max 450 $control_inputs
 set_input_delay {*}$core_arrival -min 0   $control_inputs
-set status_outputs [get_ports {sts_ack sts_rdata[*] sts_aligned bist_busy bist_fail}]
-set_output_delay {*}$core_arrival -max 450 $status_outputs
+set_input_delay {*}$core_arrival -max 520 [get_ports {core_rst_n bist_start}]
+set_input_delay {*}$core_arrival -min 0   [get_ports {core_rst_n bist_start}]
+set status_outputs [get_ports {sts_ack sts_rdata[*] sts_aligned}]
+set_output_delay {*}$core_arrival -max 700 $status_outputs
 set_output_delay {*}$core_arrival -min 0   $status_outputs
+set_output_delay {*}$core_arrival -max 600 [get_ports {bist_busy bist_fail}]
+set_output_delay {*}$core_arrival -min 0   [get_ports {bist_busy bist_fail}]
 
 # Scan ports: the top's 470 ps plus up to 280 ps of its wire to the west end
 set_input_delay  {*}$core_arrival -max 750 [get_ports {scan_in[*]}]
 set_input_delay  {*}$core_arrival -min 0   [get_ports {scan_in[*]}]
 set_output_delay {*}$core_arrival -max 750 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_arrival -min 0   [get_ports {scan_out[*]}]
+set_input_delay  {*}$core_arrival -max 750 [get_ports {test_mode scan_en}]
+set_input_delay  {*}$core_arrival -min 0   [get_ports {test_mode scan_en}]

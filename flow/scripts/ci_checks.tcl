@@ -82,7 +82,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
     lappend failures "$net: $message"
   }
 }

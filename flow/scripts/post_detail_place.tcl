@@ -6,6 +6,7 @@
 repair_timing_helper -setup
 log_cmd detailed_placement
 log_cmd estimate_parasitics -placement
+log_cmd global_connect
 
 if {[file exists $::env(OBJECTS_DIR)/input_registers.txt]} {
   source $::env(FLOW_DIR)/scripts/release_input_registers.tcl

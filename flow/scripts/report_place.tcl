@@ -59,8 +59,12 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 puts $report [format "cells %d   cell area %.1f um2   macro area %.1f um2" $cells $area $macro_area]
 puts $report [format "utilization %.1f %%" [expr {100 * ($area + $macro_area) / $core_area}]]
-puts $report [format "threshold LVT %d  RVT %d  SLVT %d   SLVT share %.1f %%" \
-  $threshold(L) $threshold(R) $threshold(SL) [expr {100.0 * $threshold(SL) / $cells}]]
+set slvt_share [expr {100.0 * $threshold(SL) / $cells}]
+puts $report [format "threshold LVT %d  RVT %d  SLVT %d   SLVT share %.1f %% (at most 25 %%)" \
+  $threshold(L) $threshold(R) $threshold(SL) $slvt_share]
+if {$slvt_share > 25.0} {
+  utl::warn FLW 950 [format "SLVT share %.1f %% is over 25 %%" $slvt_share]
+}
 puts $report [format "flops %d   directly behind a clock gate %d (%.1f %%)" $flops $gated \
   [expr {$flops ? 100.0 * $gated / $flops : 0}]]
 close $report
@@ -80,14 +84,9 @@ report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 -scen
 # Picture
 # ============================================================================
 
-if {[ord::openroad_gui_compiled] && [gui::enabled]} {
-  gui::save_display_controls
-  gui::set_display_controls "Layers/*" visible false
-  gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Nets/*" visible false
-  gui::set_display_controls "Misc/Instances/*" visible true
-  gui::fit
-  save_image -resolution 0.12 $::env(REPORTS_DIR)/3_place.png
-  gui::restore_display_controls
-}
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::fit
+save_image -web -width 1200 $::env(REPORTS_DIR)/3_place.png

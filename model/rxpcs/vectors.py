@@ -60,7 +60,7 @@ def smoke_case():
     is placed 30 blocks after the first delivered one.
     """
     am_period = 64
-    oh_period = 101
+    oh_period = 1024
     am_phase = 32
     lock_position = am_phase + 2 * am_period
     first_delivered = blocks.LANES * (lock_position + 1 - 3) + 2

@@ -129,6 +129,9 @@ module ctl_group_tb;
 
   // One single transfer. Returns when the data phase ends. An aborted
   // transfer (fabric reset seen by the bench) returns with aborted set.
+  // Address and control are valid only in the address phase. In the data
+  // phase HWRITE is driven to the opposite direction and HADDR and HSIZE to
+  // random values, so a slave that samples any of them late fails.
   task automatic ahb(input logic write, input logic [15:0] addr, input logic [31:0] wdata,
                      input logic [2:0] size, output logic [31:0] rdata, output logic error,
                      output int waits, output logic aborted);
@@ -143,7 +146,8 @@ module ctl_group_tb;
     hsel   = 1'b0;
     htrans = 2'b00;
     haddr  = $urandom;
-    hwrite = $urandom;
+    hwrite = ~write;
+    hsize  = $urandom;
     hwdata = wdata;
     waits  = 0;
     error  = 1'b0;
@@ -337,14 +341,24 @@ module ctl_group_tb;
     expect_read(ADDR_BIST_CTRL, 32'h0);
     expect_read(ADDR_BIST_STATUS, 32'h0);
     expect_read(16'h0118, 32'h0);
+    expect_write(ADDR_OH_PERIOD, 32'd1024);
+    expect_read(ADDR_OH_PERIOD, 32'd1024);
+    expect_write(ADDR_OH_PERIOD, 32'd1023);
+    expect_read(ADDR_OH_PERIOD, 32'd1024);
     expect_write(ADDR_OH_PERIOD, 32'd64);
-    expect_read(ADDR_OH_PERIOD, 32'd64);
-    expect_write(ADDR_OH_PERIOD, 32'd63);
-    expect_read(ADDR_OH_PERIOD, 32'd64);
+    expect_read(ADDR_OH_PERIOD, 32'd1024);
+    expect_write(ADDR_OH_PERIOD, 32'd0);
+    expect_read(ADDR_OH_PERIOD, 32'd1024);
     expect_write(ADDR_OH_PERIOD, 32'd32768);
-    expect_read(ADDR_OH_PERIOD, 32'd64);
+    expect_read(ADDR_OH_PERIOD, 32'd1024);
+    expect_write(ADDR_OH_PERIOD, 32'h0001_0800);
+    expect_read(ADDR_OH_PERIOD, 32'd1024);
+    expect_write(ADDR_OH_PERIOD, 32'h8000_1000);
+    expect_read(ADDR_OH_PERIOD, 32'd1024);
     expect_write(ADDR_OH_PERIOD, 32'd32767);
     expect_read(ADDR_OH_PERIOD, 32'd32767);
+    expect_write(ADDR_OH_PERIOD, 32'd1025);
+    expect_read(ADDR_OH_PERIOD, 32'd1025);
     expect_write(ADDR_GRP_CTRL, 32'h0);
     expect_read(ADDR_GRP_CTRL, 32'h0);
     expect_write(ADDR_GRP_CTRL, 32'h1);
@@ -363,8 +377,8 @@ module ctl_group_tb;
     // Every core access crosses once
     count_before = commands;
     for (int k = 0; k < 40; k++) begin
-      expect_write(ADDR_OH_PERIOD, 32'd1000 + 32'(k));
-      expect_read(ADDR_OH_PERIOD, 32'd1000 + 32'(k));
+      expect_write(ADDR_OH_PERIOD, 32'd2000 + 32'(k));
+      expect_read(ADDR_OH_PERIOD, 32'd2000 + 32'(k));
       expect_read(phy_addr(k % 4, 1), 32'd100 + 32'(k % 4));
       fabric_step($urandom % 3);
     end
@@ -417,7 +431,7 @@ module ctl_group_tb;
 
     // Access during a core reset
     expect_write(ADDR_SCRATCH, 32'h0BAD_BEEF);
-    expect_write(ADDR_OH_PERIOD, 32'd777);
+    expect_write(ADDR_OH_PERIOD, 32'd1777);
     expect_write(phy_addr(0, 1), 32'd200);
     fork
       core_reset_pulse(40.0);
@@ -497,7 +511,7 @@ module ctl_group_tb;
     logic [31:0] expected_phy;
 
     expect_write(ADDR_SCRATCH, 32'h1111_2222);
-    expect_write(ADDR_OH_PERIOD, 32'd555);
+    expect_write(ADDR_OH_PERIOD, 32'd1555);
     expect_write(ADDR_GRP_CTRL, 32'h0);
     expect_write(phy_addr(2, 1), 32'd321);
 
@@ -514,7 +528,8 @@ module ctl_group_tb;
           htrans = 2'b10;
           hwrite = 1'b1;
           haddr = ADDR_OH_PERIOD;
-          hwdata = 32'd999;
+          hsize = 3'b010;
+          hwdata = 32'd1999;
           fabric_step();
           check(hreadyout && !hresp, "slave not idle during fabric reset");
         end
@@ -526,7 +541,7 @@ module ctl_group_tb;
     fabric_step();
     check(commands == count_before, "transfer taken during fabric reset");
     expect_read(ADDR_SCRATCH, 32'h0);
-    expect_read(ADDR_OH_PERIOD, 32'd555);
+    expect_read(ADDR_OH_PERIOD, 32'd1555);
     expect_read(ADDR_GRP_CTRL, 32'h0);
     expect_read(phy_addr(2, 1), 32'd321);
     expect_write(ADDR_GRP_CTRL, 32'h1);
@@ -541,6 +556,7 @@ module ctl_group_tb;
         htrans = 2'b10;
         hwrite = 1'b0;
         haddr = ADDR_ID;
+        hsize = 3'b010;
         wait (fabric_rst_n);
         start = fabric_edges;
         accepted_edge = 0;
@@ -567,13 +583,13 @@ module ctl_group_tb;
         while (fabric_edges < start + FABRIC_RESET_END_EDGE - 1) @(posedge fabric_clk);
         #0.1;
         read_reg(ADDR_OH_PERIOD, rdata, error);
-        check(!error && rdata == 32'd555, $sformatf("first access after fabric reset: %08h error %0d", rdata, error));
+        check(!error && rdata == 32'd1555, $sformatf("first access after fabric reset: %08h error %0d", rdata, error));
       end
     join
 
     // Fabric reset in every phase of a crossing. The write either took
     // effect once or not at all.
-    expected_oh = 32'd555;
+    expected_oh = 32'd1555;
     expected_phy = 32'd16384;
     expect_write(phy_addr(1, 1), expected_phy);
     for (int parity = 0; parity < 2; parity++) begin

@@ -4,14 +4,15 @@
 # ----------------------------------------------------------------------------
 #
 # Usage: tb/unit/ctl_run.sh [bench ...]   (from the repository root)
-# Benches: mbist mbist_fault phy_ctrl group. Default: all. PHY=FILE replaces rtl/rx_phy.sv.
+# Benches: mbist mbist_fault phy_ctrl group. Default: all. PHY=FILE replaces rtl/rx_phy.sv,
+# OUT=DIR the build folder.
 # The kit's own cell models give the clock gate cell.
 
 set -euo pipefail
 
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 KIT_CELLS=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-OUT=build/ctl/unit
+OUT=${OUT:-build/ctl/unit}
 PHY=${PHY:-rtl/rx_phy.sv}
 mkdir -p "$OUT"
 
@@ -30,11 +31,11 @@ run() {
   shift
   local log="$OUT/$name.$(echo "$*" | tr ' +=/' '____').log"
   "$OUT/$name/$name" "$@" > "$log" 2>&1 || true
-  if [ "$(grep -c 'BENCH PASS' "$log")" -eq 1 ] && ! grep -q 'ERROR\|BENCH FAIL' "$log"; then
+  if [ "$(grep -c 'BENCH PASS' "$log")" -eq 1 ] && ! grep -q 'ERROR\|%Error\|BENCH FAIL' "$log"; then
     echo "PASS $name $*"
   else
     echo "FAIL $name $* (see $log)"
-    grep 'ERROR\|BENCH FAIL' "$log" | head -10
+    grep 'ERROR\|%Error\|BENCH FAIL' "$log" | head -10 || true
     status=1
   fi
 }

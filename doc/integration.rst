@@ -1,0 +1,80 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst  Notes for chip integration
+.. ----------------------------------------------------------------------------
+
+==============================================
+Teramo-PCS receive group: integration notes
+==============================================
+
+1. The block at the chip level
+==============================
+
+``rx_group`` is one receive group of four bonded 100GBASE-R PHYs. The switch
+chip carries 32 of them. The group takes 80 PCS lanes from the SerDes
+gearboxes on its south edge and delivers eight aligned blocks a cycle to the
+group demultiplexer on its north edge. It is configured and tested over one
+AHB-Lite slave on the fabric clock. The partition ``rx_phy`` is hardened once
+and placed four times inside the top, so chip integration sees ``rx_group``
+only.
+
+2. Clocks and resets
+====================
+
+``core_clk`` (941 ps) and ``fabric_clk`` (2.5 ns) are asynchronous and enter
+at the centre of the north edge. Both resets are asynchronous, active low, and
+synchronized inside the block. ``core_rst_n`` must stay low for at least 8
+core cycles and ``fabric_rst_n`` for at least 4 fabric cycles. The first bus
+transfer after a fabric reset may start 11 fabric cycles after
+``fabric_rst_n`` rises. Core-side registers answer ERROR while the core domain
+is in reset and settling, and ``BUS_STATUS[0]`` shows that state.
+
+3. Interfaces
+=============
+
+The port budgets at the top's pins are given in the following table. The
+input and output delays count from the mean clock arrival at the block's
+registers.
+
+==============  ===========  =========================================================
+interface       budget       notes
+==============  ===========  =========================================================
+``pma_*``       612 ps in    retimed at the die edge; no top logic on these nets
+``grp_*``       400 ps out   registered at the top's output register
+``ahb_*``       1.1 ns       in and out, on ``fabric_clk``
+``scan_*``      5 ns         in and out in shift mode at 100 MHz
+==============  ===========  =========================================================
+
+The PMA cannot be stalled. Every lane must deliver 165 valid bytes in 272
+core cycles on average, with no gap of more than 128 cycles while the lane is
+meant to be up. A gap beyond that is taken as loss of signal. Lane skew within
+a PHY may reach 17 blocks (217.6 ns), and skew between PHYs 210.8 ns, each
+taken alone (specification section 3.4 and 4.2).
+
+``grp_valid`` has no ready. The demultiplexer must take every valid word.
+Each word holds two blocks of each PHY at the same position of the four
+aligned streams, with the overhead blocks marked in ``grp_type``.
+
+4. Configuration at start-up
+============================
+
+After reset the defaults serve a standard group: markers every 16,384 blocks
+and overhead blocks every 20,461. No write is needed before traffic. The
+PHYs align on their own once their lanes lock, and the group aligns once
+every member is aligned and has found its overhead blocks. ``GRP_STATUS``
+shows the progress. MBIST is started by writing 1 to ``BIST_CTRL`` and ends
+1,327 core cycles later. It drops traffic until the PHYs and the group
+realign.
+
+5. Physical integration
+=======================
+
+The block is a rectangle with the four partitions in a row along its south
+edge. Signals use M1 to M7. M8 and M9 carry only supply, as a mesh under the
+chip's bumps on a 50 um grid, VDD and VSS in alternate columns. The drop
+share inside the block is 2.4% at full load (0.4% in a partition, 2.0% in the
+top), which leaves the rest of the 3% at 1.25 times full load to the
+package.
+
+The hand-off views are the GDS, LEF, Liberty at the slow and fast corners,
+the netlist, SPEF and the SDC of each mode, built by ``make`` from the
+repository.
