@@ -26,7 +26,7 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # whose inputs changed. A changed hook script is no input of make's: restart
 # with flow-LEVEL-orfs ORFS_TARGET=clean_floorplan (or clean_place).
 
-.PHONY: flow-%-synth flow-%-floorplan flow-%-gp flow-%-place flow-%-report flow-%-outline
+.PHONY: flow-%-synth flow-%-floorplan flow-%-gp flow-%-place flow-%-report flow-%-outline flow-%-picture
 
 flow-%-synth:
 	$(call flow_orfs,$*) synth
@@ -42,6 +42,14 @@ flow-%-place:
 
 flow-%-report: flow-%-place
 	$(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report
+
+# Layout picture of a saved stage
+PICTURE_STAGE ?= 3_place
+
+flow-%-picture:
+	PICTURE_DB=$(call FLOW_RESULTS,$*)/$(PICTURE_STAGE).odb \
+	PICTURE_PNG=$(FLOW_WORK)/reports/asap7/$*/$(FLOW_VARIANT)/$(PICTURE_STAGE).png \
+	  openroad -no_splash -exit $(FLOW_PROJECT)/flow/scripts/picture.tcl
 
 # Outline from the first synthesis, for the level's DIE_AREA and CORE_AREA
 flow-%-outline:
@@ -94,3 +102,15 @@ flow-ci:
 
 flow-%-orfs:
 	$(call flow_orfs,$*) $(ORFS_TARGET)
+
+# ============================================================================
+# Partition views from global placement, for the top's synthesis in CI
+# ============================================================================
+
+.PHONY: flow-rx_phy-abstract-gp
+
+flow-rx_phy-abstract-gp:
+	$(call flow_orfs,rx_phy) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_gp_slow ABSTRACT_CORNER=slow ABSTRACT_SOURCE=3_3_place_gp
+	$(call flow_orfs,rx_phy) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_gp_fast ABSTRACT_CORNER=fast ABSTRACT_SOURCE=3_3_place_gp

@@ -113,14 +113,14 @@ module rx_grp_regs (
   // cycles pairs overhead blocks of one frame only while the period exceeds
   // that window plus the tolerated skew of 224 cycles (448 cycles, 659 blocks).
   assign oh_period_legal = (command_wdata >= OH_PERIOD_MIN) & (command_wdata <= OH_PERIOD_MAX);
-  assign bist_start      = write & select_bist_ctrl & command_wdata[0];
+  assign bist_start      = write & select_bist_ctrl & (command_wdata == 32'd1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       grp_enable <= 1'b1;
       oh_period  <= OH_PERIOD_RESET;
     end else begin
-      if (write & select_ctrl) begin
+      if (write & select_ctrl & (command_wdata[31:1] == 31'd0)) begin
         grp_enable <= command_wdata[0];
       end
       if (write & select_oh_period & oh_period_legal) begin

@@ -126,7 +126,7 @@ module rx_phy_ctrl (
       descramble_en <= 1'b1;
       am_period     <= PERIOD_RESET;
     end else begin
-      if (write & select_ctrl) begin
+      if (write & select_ctrl & (request_wdata[31:1] == 31'd0)) begin
         descramble_en <= request_wdata[0];
       end
       if (write & select_period & period_legal) begin

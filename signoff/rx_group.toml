@@ -6,10 +6,13 @@ include  = "signoff/rx_group.limits.toml"
 design   = "design.json"
 patience = 4
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/rx_group/base/1_synth.v"
-odb   = "build/flow/results/asap7/rx_group/base/6_final.odb"
-gds   = "build/flow/results/asap7/rx_group/base/6_final.gds"
+synth = "build/flow/results/asap7/rx_group/$variant/1_synth.v"
+odb   = "build/flow/results/asap7/rx_group/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/rx_group/$variant/6_final.gds"
 
 # ============================================================================
 # Modes
@@ -37,9 +40,9 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "rx_phy"
-lef  = "build/flow/results/asap7/rx_phy/base/rx_phy.lef"
-gds  = "build/flow/results/asap7/rx_phy/base/6_final.gds"
-lib  = { slow = "build/flow/results/asap7/rx_phy/base/rx_phy_slow.lib", fast = "build/flow/results/asap7/rx_phy/base/rx_phy_fast.lib" }
+lef  = "build/flow/results/asap7/rx_phy/$variant/rx_phy.lef"
+gds  = "build/flow/results/asap7/rx_phy/$variant/6_final.gds"
+lib  = { slow = "build/flow/results/asap7/rx_phy/$variant/rx_phy_slow.lib", fast = "build/flow/results/asap7/rx_phy/$variant/rx_phy_fast.lib" }
 
 # ============================================================================
 # Scan

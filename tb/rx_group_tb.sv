@@ -313,10 +313,14 @@ module rx_group_tb;
     logic [31:0] data;
     bit          error;
     bus_access(1'b0, address, 32'h0, 3'd2, data, error);
-    expect_that(!error, $sformatf("%s: 0x%04h answers ERROR", what, address));
-    expect_that(error || data === expected,
-                $sformatf("%s: 0x%04h reads 0x%08h, expected 0x%08h", what, address, data, expected));
-    expect_wait_states(wait_states, wait_states > 0 ? LATE_WAIT_STATES : 0, what);
+    if (error) begin
+      fail($sformatf("%s: 0x%04h answers ERROR", what, address));
+    end else if (data !== expected) begin
+      fail($sformatf("%s: 0x%04h reads 0x%08h in %0d data cycles, expected 0x%08h", what, address, data,
+                     u_ahb.wait_cycles, expected));
+    end else begin
+      expect_wait_states(wait_states, wait_states > 0 ? LATE_WAIT_STATES : 0, what);
+    end
   endtask
 
   // ==========================================================================
@@ -373,15 +377,11 @@ module rx_group_tb;
   // Traffic
   // ==========================================================================
 
-  // Input cycles at pma_valid always high that bring the lanes just past
-  // their first marker lock, before the lane stores could fill
+  // Input cycles at pma_valid always high that bring the lanes through block
+  // lock, bit slips included, and up to the marker row before the one they
+  // lock on, so the PHYs align only after the lane stores drain at line rate
   function automatic int fast_lock_cycles();
-    return ((am_phase + 2 * am_period + 14) * BLOCK_BITS) / 8;
-  endfunction
-
-  // Core cycles of one marker period at line rate
-  function automatic int marker_period_cycles();
-    return (am_period * BLOCK_BITS * LINE_PERIOD) / (8 * LINE_VALID);
+    return ((am_phase + 4 * am_period + 14) * BLOCK_BITS) / 8;
   endfunction
 
   // Core cycles of one overhead period of a PHY's delivered stream
@@ -773,6 +773,10 @@ module rx_group_tb;
     tx_lane_down[2][6] = 1'b0;
     wait_group(0, 12000, "lane skew at the spread tolerance");
     clear_counters();
+
+    // The window opens once the early lanes' blocks offered before the
+    // group's first word have left the window
+    core_cycles(600);
     fork
       measure_window(4, phy_rate, group_rate, from_ns, to_ns);
       begin

@@ -53,6 +53,7 @@ export CORE_AREA          = 0 0.432 749.52 168.048
 export FLOORPLAN_LEVEL    = rx_group
 export FOOTPRINT_TCL      = $(FLOW_DIR)/scripts/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/macro_keepouts.tcl
 export PDN_TCL            = $(FLOW_DIR)/scripts/grid.tcl
 export POST_PDN_TCL       = $(FLOW_DIR)/scripts/supply_pins.tcl
 export SUPPLY_PIN_LAYER   = M9

@@ -52,6 +52,7 @@ export CORE_AREA         = 0 0.432 178.2 118.368
 export FLOORPLAN_LEVEL   = rx_phy
 export FOOTPRINT_TCL     = $(FLOW_DIR)/scripts/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/macro_keepouts.tcl
 export PDN_TCL           = $(FLOW_DIR)/scripts/grid.tcl
 export POST_PDN_TCL      = $(FLOW_DIR)/scripts/supply_pins.tcl
 export SUPPLY_PIN_LAYER  = M6

@@ -10,3 +10,4 @@ floorplan_step macros $::env(RESULTS_DIR)/2_1_floorplan.odb $::env(OBJECTS_DIR)/
 foreach inst [find_macros] {
   $inst setPlacementStatus FIRM
 }
+

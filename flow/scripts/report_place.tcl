@@ -79,14 +79,3 @@ report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew c
   > $::env(REPORTS_DIR)/3_place_paths.txt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 -scenes fast \
   > $::env(REPORTS_DIR)/3_place_hold.txt
-
-# ============================================================================
-# Picture
-# ============================================================================
-
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::fit
-save_image -web -width 1200 $::env(REPORTS_DIR)/3_place.png
