@@ -86,3 +86,16 @@ S5     A core reset alone clears the core's copy   high      Fixed. While a doma
        number of accesses the last access (an                 toggle follows the synchronized value       access); ``ctl_group_tb``
        MBIST start) runs again.                               without acting, in both directions.
 =====  ==========================================  ========  ==========================================  ==========================================
+
+3. Runs with listed misses
+==========================
+
+Four runs named above still fail on a listed miss, each given with its
+figure in the testbench's pending list. ``phy_skew`` restarts the group at
+exactly the stated inter-PHY skew of 224 cycles, while 220 to 223 cycles
+align, and then stops at its watchdog, so its case beyond the tolerance is
+not reached. ``fabric_reset`` and ``both_resets`` find the end of the fabric reset
+one fabric edge later than the specification states. ``core_reset`` finds
+the ERROR window after a core reset ending up to one fabric cycle late. In the
+three reset runs every failing check is of that one kind, so none of these
+misses is a replayed access, a lost block or a repeated block. R7 is not covered yet.

@@ -26,7 +26,7 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # whose inputs changed. A changed hook script is no input of make's: restart
 # with flow-LEVEL-orfs ORFS_TARGET=clean_floorplan (or clean_place).
 
-.PHONY: flow-%-synth flow-%-floorplan flow-%-gp flow-%-place flow-%-report flow-%-outline flow-%-picture
+.PHONY: flow-%-synth flow-%-floorplan flow-%-gp flow-%-place flow-%-report flow-%-outline flow-%-picture flow-%-check
 
 flow-%-synth:
 	$(call flow_orfs,$*) synth
@@ -50,6 +50,12 @@ flow-%-picture:
 	PICTURE_DB=$(call FLOW_RESULTS,$*)/$(PICTURE_STAGE).odb \
 	PICTURE_PNG=$(FLOW_WORK)/reports/asap7/$*/$(FLOW_VARIANT)/$(PICTURE_STAGE).png \
 	  openroad -no_splash -exit $(FLOW_PROJECT)/flow/scripts/picture.tcl
+
+# The placed level against its floorplan and scan targets
+flow-%-check:
+	openroad -python -no_splash -exit $(FLOW_PROJECT)/scripts/check_floorplan.py \
+	  --level $* --config $(FLOW_PROJECT)/flow/$*/config.mk \
+	  --limits $(FLOW_PROJECT)/signoff/$*.limits.toml $(call FLOW_RESULTS,$*)/3_place.odb
 
 # Outline from the first synthesis, for the level's DIE_AREA and CORE_AREA
 flow-%-outline:
@@ -91,7 +97,7 @@ flow-ci:
 	  ORFS_TARGET="run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=3_ci_checks"
 	openroad -python -no_splash -exit $(FLOW_PROJECT)/scripts/check_floorplan.py \
 	  --level rx_phy --config $(FLOW_PROJECT)/flow/rx_phy/config.mk \
-	  --limits $(FLOW_PROJECT)/signoff/rx_phy.limits.toml \
+	  --limits $(FLOW_PROJECT)/signoff/rx_phy.limits.toml --global-placement \
 	  $(FLOW_WORK)/results/asap7/rx_phy/$(CI_VARIANT)/3_3_place_gp.odb
 
 # ============================================================================

@@ -166,7 +166,7 @@ def check_macros_top(layout, core):
                 fail(f"{memory.getName()} is not above {inst.getName()}")
 
 
-def check_keepouts(layout, settings):
+def check_keepouts(layout, settings, legal):
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
     halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
     zones = []
@@ -176,6 +176,9 @@ def check_keepouts(layout, settings):
     intruders = 0
     for inst in layout.block.getInsts():
         if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        # Global placement is not legal yet: only held cells are judged there
+        if not legal and not inst.isFixed():
             continue
         box = layout.box(inst.getBBox())
         for name, x0, y0, x1, y1 in zones:
@@ -263,9 +266,7 @@ def check_pins_top(layout, die):
 
 
 def iterm_centre(layout, iterm):
-    box = iterm.getMTerm().getBBox()
-    iterm.getInst().getTransform().apply(box)
-    return centre(layout.box(box))
+    return centre(layout.box(iterm.getBBox()))
 
 
 # ============================================================================
@@ -464,6 +465,8 @@ def main():
     parser.add_argument("--limits")
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the database is from global placement, where only held cells are in place")
     parser.add_argument("database", nargs="?")
     arguments = parser.parse_args(sys.argv[1:])
 
@@ -480,7 +483,7 @@ def main():
     else:
         check_macros_top(layout, core)
         check_pins_top(layout, die)
-    check_keepouts(layout, settings)
+    check_keepouts(layout, settings, legal=not arguments.global_placement)
     check_chains(layout, settings)
     check_layers(layout, settings, limits, arguments.level)
 

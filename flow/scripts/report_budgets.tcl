@@ -11,18 +11,18 @@ log_cmd estimate_parasitics -placement
 
 set period 941
 set groups {
-  input  pma_data   625
-  input  pma_valid  625
-  input  blk_ready  350
-  input  cfg_       350
-  input  bist_start 350
-  input  core_rst_n 350
+  input  pma_data   640
+  input  pma_valid  640
+  input  blk_ready  380
+  input  cfg_       450
+  input  bist_start 520
+  input  core_rst_n 520
   output blk_data   450
   output blk_type   450
-  output blk_valid  450
-  output sts_       450
-  output bist_busy  450
-  output bist_fail  450
+  output blk_valid  600
+  output sts_       700
+  output bist_busy  600
+  output bist_fail  600
 }
 
 set report [open $::env(REPORTS_DIR)/3_partition_budgets.txt w]

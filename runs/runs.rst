@@ -1,0 +1,54 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst  Flow runs and what each decided
+.. ----------------------------------------------------------------------------
+
+=====================================
+Teramo-PCS receive group: flow runs
+=====================================
+
+1. Runs table
+=============
+
+Every run is of the flow in ``flow/`` at the slow (SS, 0.63 V, 100 C) and
+fast corners, with scan flops swapped in, clock gates, 5% derates and the
+locked uncertainty. Placement timing uses ideal clocks. No run has reached
+clock tree synthesis, so the overflow and DRC columns are empty. The runs are
+listed in the following table.
+
+===  ==========  ========================  =========  ========  =========  =====================  ========  =====  =============
+no.  level       RTL                       stage      WNS (ps)  TNS (ps)   hold WNS slow / fast   overflow  DRC    cell area um2
+===  ==========  ========================  =========  ========  =========  =====================  ========  =====  =============
+1    ``rx_phy``  f51fe54, L = 2            placement  +23.0     0          +6.7 / -0.8            n/a       n/a    10,597.7
+2    ``rx_phy``  f51fe54, L = 1 to 4       synthesis                                                                see record
+3    ``rx_group`` f51fe54, views of run 1   placement  -84.8     -978.0     -26.8 / -51.0          n/a       n/a    3,519.9
+4    ``rx_phy``  L = 4                     placement  +11.7     0          +7.1 / -2.7            n/a       n/a    10,345.5
+5    ``rx_group`` L = 4, views of run 4     placement  +61.6     0          -26.3 / -51.7          n/a       n/a    3,470.0
+===  ==========  ========================  =========  ========  =========  =====================  ========  =====  =============
+
+Runs 4 and 5 were made on the RTL of the commit that first records them in
+this table. Hold at placement is before the clock tree and hold repair.
+
+2. Run 2: lanes per matcher
+===========================
+
+The partition was synthesized at each value of ``LANES_PER_MATCHER`` to set
+it nearest the planned 26,000 cells. The counts are in
+``rx_phy_lanes_per_matcher.txt``. Every value is far over the plan, because
+the 20 lane front ends alone take about 27,000 generic gates and the
+crossbar's two registered stages about 26,000. The value 4 gives the fewest
+cells of the values that serve all 20 lanes, so it was chosen. The row for 3
+in that file was made before the RTL gave the last matcher the two leftover
+lanes, so it served only 18 lanes and its count is not valid. At 4 the
+partition latency is 22 cycles, at its limit.
+
+3. Run 3 and run 5: top timing
+==============================
+
+Run 3 placed the top on the views of run 1 and missed setup by 84.8 ps on 25
+endpoints. Run 5 placed it on the views of run 4 and met setup with 61.6 ps
+to spare. The worst path of run 5 runs from the packer's ``blk_ready``
+register to the partition's pin, where the partition's view asks for
+487.7 ps of setup (its ``blk_ready`` is used unregistered in the read
+decision). Excerpts are in ``rx_group_place_report.txt``. Hold at the fast
+corner (-51.7 ps) is for clock tree synthesis and hold repair, which have not
+run yet.

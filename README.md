@@ -31,7 +31,7 @@ figures from the flow's placement reports (`make flow-rx_phy-report`,
 | partition cells (plan 26,000, ceiling 52,000) | | 78,692 synthesized, 70,827 placed, at `LANES_PER_MATCHER` = 4 | over plan |
 | top cells of its own logic (plan 16,000) | | 21,335 synthesized | over plan |
 | placed setup WNS, slow corner, `rx_phy` | about -47 ps | +11.7 ps | met |
-| placed setup WNS, slow corner, `rx_group` | about -47 ps | @@TOPWNS@@ | @@TOPSTATE@@ |
+| placed setup WNS, slow corner, `rx_group` | about -47 ps | +61.6 ps | met |
 | SLVT share | <= 25% | 13.7% (`rx_phy`) | met at placement |
 | flops behind clock gates | >= 90% | 95.8% (`rx_phy`) | met at placement |
 | partition utilization at floorplan | 52% | 54.7% after placement | |
@@ -51,8 +51,8 @@ Closed:
   (`python3 -m unittest model.test_rxpcs`).
 - Full-size RTL of both levels in `rtl/`, with `LANES_PER_MATCHER` = 4, the
   value nearest the planned partition size (`runs/rx_phy_lanes_per_matcher.txt`).
-- The top testbench in `tb/`: 12 runs in about 23 s, of which 7 pass. The
-  5 that fail are listed in `tb/pending` with their cause.
+- The top testbench in `tb/`: 12 runs in about 20 s, of which 8 pass. The
+  4 that fail are listed in `tb/pending` with their cause.
 - Constraints by mode (`func`, `shift`, `mbist`) for both levels, and the
   flow through placement of both levels on the designed floorplan.
 
