@@ -41,7 +41,7 @@ signoff-%-early:
 	signoff run signoff/$*.toml --early $(EARLY_$*) --out $(BUILD)/signoff/$*.early
 
 EARLY_rx_phy   = $(call FLOW_RESULTS,rx_phy)/3_3_place_gp.odb
-EARLY_rx_group = $(call FLOW_RESULTS,rx_group)/1_synth.v
+EARLY_rx_group = $(call FLOW_RESULTS,rx_group)/1_2_yosys.v
 
 # ============================================================================
 # Own checks

@@ -120,3 +120,5 @@ flow-rx_phy-abstract-gp:
 	  RUN_LOG_NAME_STEM=abstract_gp_slow ABSTRACT_CORNER=slow ABSTRACT_SOURCE=3_3_place_gp
 	$(call flow_orfs,rx_phy) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_gp_fast ABSTRACT_CORNER=fast ABSTRACT_SOURCE=3_3_place_gp
+	$(call flow_orfs,rx_phy) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_gp_typical ABSTRACT_CORNER=typical ABSTRACT_SOURCE=3_3_place_gp

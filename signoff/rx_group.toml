@@ -10,7 +10,7 @@ patience = 4
 variant = "base"
 
 [files]
-synth = "build/flow/results/asap7/rx_group/$variant/1_synth.v"
+synth = "build/flow/results/asap7/rx_group/$variant/1_2_yosys.v"
 odb   = "build/flow/results/asap7/rx_group/$variant/6_final.odb"
 gds   = "build/flow/results/asap7/rx_group/$variant/6_final.gds"
 
@@ -42,7 +42,7 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 name = "rx_phy"
 lef  = "build/flow/results/asap7/rx_phy/$variant/rx_phy.lef"
 gds  = "build/flow/results/asap7/rx_phy/$variant/6_final.gds"
-lib  = { slow = "build/flow/results/asap7/rx_phy/$variant/rx_phy_slow.lib", fast = "build/flow/results/asap7/rx_phy/$variant/rx_phy_fast.lib" }
+lib  = { slow = "build/flow/results/asap7/rx_phy/$variant/rx_phy_slow.lib", fast = "build/flow/results/asap7/rx_phy/$variant/rx_phy_fast.lib", typical = "build/flow/results/asap7/rx_phy/$variant/rx_phy_typical.lib" }
 
 # ============================================================================
 # Scan

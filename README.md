@@ -16,7 +16,9 @@ eight blocks a cycle, and an AHB-Lite slave. The design is not signed off.
 
 ## Targets and results
 
-The figures below come from commit @@COMMIT@@ unless a row says otherwise.
+The bench figures below come from commit 30941ca and the layout figures from
+placement runs 4 and 5 of `runs/runs.rst`, made on the RTL of commit 35ad1ec
+(the later RTL changes touch only the decode of register writes).
 Bench figures are from the workload run of the top testbench
 (`signoff run signoff/rx_group.toml --only lock,design,bench`), layout
 figures from the flow's placement reports (`make flow-rx_phy-report`,
