@@ -23,6 +23,8 @@ no.  level       RTL                       stage      WNS (ps)  TNS (ps)   hold 
 3    ``rx_group`` f51fe54, views of run 1   placement  -84.8     -978.0     -26.8 / -51.0          n/a       n/a    3,519.9
 4    ``rx_phy``  L = 4                     placement  +11.7     0          +7.1 / -2.7            n/a       n/a    10,345.5
 5    ``rx_group`` L = 4, views of run 4     placement  +61.6     0          -26.3 / -51.7          n/a       n/a    3,470.0
+6    ``rx_phy``  e89e9b8                   placement  +17.5     0          n/a / -0.8             n/a       n/a    10,333
+7    ``rx_group`` e89e9b8, views of run 6   placement  +65.5     0          n/a / -51.7            n/a       n/a    3,468
 ===  ==========  ========================  =========  ========  =========  =====================  ========  =====  =============
 
 Runs 4 and 5 were made on the RTL of the commit that first records them in
@@ -52,3 +54,15 @@ register to the partition's pin, where the partition's view asks for
 decision). Excerpts are in ``rx_group_place_report.txt``. Hold at the fast
 corner (-51.7 ps) is for clock tree synthesis and hold repair, which have not
 run yet.
+
+4. Runs 6 and 7: setup repair after detailed placement
+======================================================
+
+Runs 6 and 7 add setup repair after detailed placement and a setup false
+path from the top's ``scan_in`` and to its ``scan_out`` in the functional and
+MBIST modes, where hold stays checked. Without it the 700 um from the west-end
+scan pins to the fourth partition gave -84.8 ps. Excerpts are in
+``rx_phy_place.txt`` and ``rx_group_place.txt``. The top's ``cfg_*`` nets
+reach the first partition 630 ps after the clock, over the partition's
+450 ps budget, which is open. The hold misses at the fast corner are shift
+paths on ``fabric_clk`` and one memory pin, for repair after the clock tree.

@@ -37,7 +37,7 @@ STRAP_CLEARANCE = 0.1
 # Partition rx_phy
 # ============================================================================
 
-CORE_INSET = 0.432           # keeps the outer rails and their vias inside the die
+CORE_INSET = 0.54            # a row pair: the outer rails and their vias stay inside the die
 UTILIZATION = 0.52
 ASPECT = 1.5                 # width over height
 OUTLINE_HEIGHT_STEP = 2.16   # rows and M4 pin tracks of a north-flush memory

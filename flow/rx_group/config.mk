@@ -47,9 +47,10 @@ export SYNTH_MEMORY_MAX_BITS     = 4096
 # Floorplan
 # ============================================================================
 
-# Four partitions in a row on the south edge, the top band above them, see the plan
+# Four partitions in a row on the south edge and the top band above them
+# (floorplan.py outline), with the core a row pair inside the die
 export DIE_AREA           = 0 0 749.52 168.48
-export CORE_AREA          = 0 0.432 749.52 168.048
+export CORE_AREA          = 0 0.54 749.52 167.94
 export FLOORPLAN_LEVEL    = rx_group
 export FOOTPRINT_TCL      = $(FLOW_DIR)/scripts/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl

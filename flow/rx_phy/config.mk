@@ -46,9 +46,10 @@ export SYNTH_MEMORY_MAX_BITS     = 4096
 # Floorplan
 # ============================================================================
 
-# Outline from the first synthesis at 52% utilization and 3:2, see the plan
+# Outline from the first synthesis at 52% utilization and 3:2 (floorplan.py outline),
+# with the core a row pair inside the die so that the outer rails keep their vias
 export DIE_AREA          = 0 0 178.2 118.8
-export CORE_AREA         = 0 0.432 178.2 118.368
+export CORE_AREA         = 0 0.54 178.2 118.26
 export FLOORPLAN_LEVEL   = rx_phy
 export FOOTPRINT_TCL     = $(FLOW_DIR)/scripts/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl

@@ -69,6 +69,10 @@ Open:
   figures can read one cycle low. The bus master was changed to sample before
   the edge; the scoreboard was not yet. The design depths (22 and 5 cycles)
   still meet both limits.
+- The top's `cfg_*` nets reach the first partition 630 ps after the clock,
+  over the partition's 450 ps input budget. The top's setup false path on
+  `scan_in` and `scan_out` in the functional modes rests on the case analysis
+  of `scan_en` and needs its proof written down.
 - The partition is three times its planned size. Most of it is the 20 lane
   front ends and the crossbar's two registered stages.
 - Scan chains are stitched but not yet simulated. Clock trees, routing, GDS,
