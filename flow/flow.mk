@@ -26,7 +26,8 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # whose inputs changed. A changed hook script is no input of make's: restart
 # with flow-LEVEL-orfs ORFS_TARGET=clean_floorplan (or clean_place).
 
-.PHONY: flow-%-synth flow-%-floorplan flow-%-gp flow-%-place flow-%-report flow-%-outline flow-%-picture flow-%-check
+.PHONY: flow-%-synth flow-%-floorplan flow-%-gp flow-%-place flow-%-cts flow-%-route flow-%-final
+.PHONY: flow-%-report flow-%-outline flow-%-picture flow-%-check
 
 flow-%-synth:
 	$(call flow_orfs,$*) synth
@@ -39,6 +40,16 @@ flow-%-gp:
 
 flow-%-place:
 	$(call flow_orfs,$*) place
+
+flow-%-cts:
+	$(call flow_orfs,$*) cts
+
+flow-%-route:
+	$(call flow_orfs,$*) route
+
+# Routed database, GDS, extracted parasitics and the final reports
+flow-%-final:
+	$(call flow_orfs,$*) finish
 
 flow-%-report: flow-%-place
 	$(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report
@@ -70,7 +81,7 @@ flow-%-outline:
 
 # One session a corner: with several corners loaded, every view gets the slow
 # clock-to-output
-flow-rx_phy-abstract: flow-rx_phy-place
+flow-rx_phy-abstract: flow-rx_phy-final
 	$(call flow_orfs,rx_phy) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_CORNER=slow
 	$(call flow_orfs,rx_phy) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/abstract.tcl \

@@ -41,7 +41,8 @@ CORE_INSET = 0.54            # a row pair: the outer rails and their vias stay i
 UTILIZATION = 0.52
 ASPECT = 1.5                 # width over height
 OUTLINE_HEIGHT_STEP = 2.16   # rows and M4 pin tracks of a north-flush memory
-MEMORY_CHANNEL = 10.8        # port and read registers between a facing pair
+MEMORY_CHANNEL = 10.8        # port and read registers between a facing pair at the top
+PARTITION_MEMORY_CHANNEL = 14.04   # routing only: 300 memory pins leave each pair here
 LANES = 20
 
 # ============================================================================
@@ -378,10 +379,10 @@ def place_macro(lines, design, inst, x, y, orientation):
     lines.append(f"place_macro -macro_name {{{inst.getName()}}} -location {{{x:.4f} {y:.4f}}} -orientation {orientation}")
 
 
-def facing_pair(lines, design, pair, centre, y):
+def facing_pair(lines, design, pair, centre, y, channel=MEMORY_CHANNEL):
     width = design.um(pair[0].getMaster().getWidth())
-    left = snap(centre - MEMORY_CHANNEL / 2 - width, SITE)
-    right = snap(centre + MEMORY_CHANNEL / 2, SITE)
+    left = snap(centre - channel / 2 - width, SITE)
+    right = snap(centre + channel / 2, SITE)
     place_macro(lines, design, pair[0], left, y, "MY")
     place_macro(lines, design, pair[1], right, y, "R0")
 
@@ -397,8 +398,8 @@ def macros_partition(design, lines):
     y = snap_down(y1 - height, 0.048)
 
     # Memories 0 and 1 are read together, as are 2 and 3
-    facing_pair(lines, design, memories[0:2], x0 + (x1 - x0) / 4, y)
-    facing_pair(lines, design, memories[2:4], x0 + 3 * (x1 - x0) / 4, y)
+    facing_pair(lines, design, memories[0:2], x0 + (x1 - x0) / 4, y, PARTITION_MEMORY_CHANNEL)
+    facing_pair(lines, design, memories[2:4], x0 + 3 * (x1 - x0) / 4, y, PARTITION_MEMORY_CHANNEL)
 
 
 def memory_phy(inst, count):
@@ -526,6 +527,8 @@ def grid_top(design, lines, sources):
 
     # Drop analysis sources: points along the M9 strap under each pad
     with open(sources, "w") as handle:
+        handle.write("# Bump feed points of the drop analysis, written by flow/floorplan/floorplan.py\n")
+        handle.write("[power]\n")
         points = {"VDD": [], "VSS": []}
         for net, x, y in bumps(design):
             for offset in (-6.0, -2.0, 2.0, 6.0):

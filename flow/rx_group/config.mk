@@ -62,7 +62,7 @@ export MACRO_ROWS_HALO_X  = 1.0
 export MACRO_ROWS_HALO_Y  = 1.0
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 0
+export HOLD_SLACK_MARGIN  = 10
 
 # ============================================================================
 # Placement
@@ -83,3 +83,14 @@ export MAX_ROUTING_LAYER              = M7
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
+
+# ============================================================================
+# Routing, GDS and final report
+# ============================================================================
+
+# The partition's own layout joins the merge, the memory model has none
+export ADDITIONAL_GDS  = $(PARTITION_DIR)/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/upper_layer_rc.tcl

@@ -61,7 +61,9 @@ export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 0
+
+# Hold inside the partition reads a few ps worse in flat timing than alone
+export HOLD_SLACK_MARGIN  = 10
 
 # ============================================================================
 # Placement
@@ -82,5 +84,16 @@ export MAX_ROUTING_LAYER              = M5
 # Clock tree
 # ============================================================================
 
+# BUFx12 on the M5 wire estimate: the platform's default clock wire of
+# 51 ohm/um and BUFx24 leaves gave 140 ps of spread at the registers
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
+
+# ============================================================================
+# Routing and GDS
+# ============================================================================
+
+# The project's macro model has no layout
+export GDS_ALLOW_EMPTY = fake.*

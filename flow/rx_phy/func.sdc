@@ -81,9 +81,13 @@ set_output_delay {*}$core_arrival -min 0   $status_outputs
 set_output_delay {*}$core_arrival -max 600 [get_ports {bist_busy bist_fail}]
 set_output_delay {*}$core_arrival -min 0   [get_ports {bist_busy bist_fail}]
 
-# Scan ports: the top's 470 ps plus up to 280 ps of its wire to the west end
-set_input_delay  {*}$core_arrival -max 750 [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_arrival -min 0   [get_ports {scan_in[*]}]
+# Scan ports: the top's 470 ps plus up to 280 ps of its wire to the west end.
+# In the flow scan_in is given 250 ps instead, so that hold repair can add the
+# delay that shift mode needs at the chains' first flops. The functional
+# modes hold scan_en at 0, where no scan_in path is timed.
+set scan_in_delay [expr {$flow_sdc ? 250 : 750}]
+set_input_delay  {*}$core_arrival -max $scan_in_delay [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_arrival -min 0              [get_ports {scan_in[*]}]
 
 # In the flow, scan_en and test_mode are timed from the clock edge. They change
 # only between modes, and scan_en reaches every scan flop through a deep tree.

@@ -8,7 +8,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set corner $::env(ABSTRACT_CORNER)
-set source_stage [expr {[env_var_exists_and_non_empty ABSTRACT_SOURCE] ? $::env(ABSTRACT_SOURCE) : "3_place"}]
+set source_stage [expr {[env_var_exists_and_non_empty ABSTRACT_SOURCE] ? $::env(ABSTRACT_SOURCE) : "6_final"}]
+set routed [expr {$source_stage eq "6_final"}]
 
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach library $::env([string toupper $corner]_LIB_FILES) {
@@ -16,11 +17,22 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/$source_stage.odb
 
+# Port budgets count from the built tree's mean arrival
 set ::abstract_view 1
+set ::clock_tree_built $routed
 read_sdc $::env(FLOW_DIR)/rx_phy/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
+# Routed views take the extracted parasitics of this corner's RC
+if {$routed} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
+
+# The view carries the tree's insertion delay in its arcs
+set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name rx_phy_$corner $::env(RESULTS_DIR)/rx_phy_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/rx_phy.lef

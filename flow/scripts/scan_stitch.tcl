@@ -152,10 +152,19 @@ dict for {clock chains} $plan {
       }
     }
 
-    # A chain never ends on a synchronizer's first stage
+    # A chain ends on a flop with a synchronous reset, so that scan_out is
+    # known after reset in functional mode, and never on a synchronizer's
+    # first stage. Synthesis names such flops $_SDFF_ or $_SDFFE_.
     set end [expr {[llength $order] - 1}]
     for {set index $end} {$index >= 0} {incr index -1} {
-      if {![string match *sync_meta* [[lindex $order $index] getName]]} break
+      set name [[lindex $order $index] getName]
+      if {[string match *sync_meta* $name]} continue
+      if {[string match {*$_SDFF_*} $name] || [string match {*$_SDFFE_*} $name]} break
+    }
+    if {$index < 0} {
+      for {set index $end} {$index >= 0} {incr index -1} {
+        if {![string match *sync_meta* [[lindex $order $index] getName]]} break
+      }
     }
     if {$index >= 0 && $index != $end} {
       set keep [lindex $order $index]
