@@ -161,9 +161,9 @@ module rx_group #(
   logic [3:0]   blk_ready;
   logic [3:0]   phy_aligned;
   logic [3:0]   cfg_req;
-  logic         cfg_write;
-  logic [7:0]   cfg_addr;
-  logic [31:0]  cfg_wdata;
+  logic [3:0]   cfg_write;
+  logic [31:0]  cfg_addr;
+  logic [127:0] cfg_wdata;
   logic [3:0]   sts_ack;
   logic [127:0] sts_rdata;
   logic         phy_bist_start;
@@ -180,9 +180,9 @@ module rx_group #(
     .blk_valid   (blk_valid[0]),
     .blk_ready   (blk_ready[0]),
     .cfg_req     (cfg_req[0]),
-    .cfg_write   (cfg_write),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
+    .cfg_write   (cfg_write[0]),
+    .cfg_addr    (cfg_addr[7:0]),
+    .cfg_wdata   (cfg_wdata[31:0]),
     .sts_ack     (sts_ack[0]),
     .sts_rdata   (sts_rdata[0 +: 32]),
     .sts_aligned (phy_aligned[0]),
@@ -205,9 +205,9 @@ module rx_group #(
     .blk_valid   (blk_valid[1]),
     .blk_ready   (blk_ready[1]),
     .cfg_req     (cfg_req[1]),
-    .cfg_write   (cfg_write),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
+    .cfg_write   (cfg_write[1]),
+    .cfg_addr    (cfg_addr[15:8]),
+    .cfg_wdata   (cfg_wdata[63:32]),
     .sts_ack     (sts_ack[1]),
     .sts_rdata   (sts_rdata[32 +: 32]),
     .sts_aligned (phy_aligned[1]),
@@ -230,9 +230,9 @@ module rx_group #(
     .blk_valid   (blk_valid[2]),
     .blk_ready   (blk_ready[2]),
     .cfg_req     (cfg_req[2]),
-    .cfg_write   (cfg_write),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
+    .cfg_write   (cfg_write[2]),
+    .cfg_addr    (cfg_addr[23:16]),
+    .cfg_wdata   (cfg_wdata[95:64]),
     .sts_ack     (sts_ack[2]),
     .sts_rdata   (sts_rdata[64 +: 32]),
     .sts_aligned (phy_aligned[2]),
@@ -255,9 +255,9 @@ module rx_group #(
     .blk_valid   (blk_valid[3]),
     .blk_ready   (blk_ready[3]),
     .cfg_req     (cfg_req[3]),
-    .cfg_write   (cfg_write),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
+    .cfg_write   (cfg_write[3]),
+    .cfg_addr    (cfg_addr[31:24]),
+    .cfg_wdata   (cfg_wdata[127:96]),
     .sts_ack     (sts_ack[3]),
     .sts_rdata   (sts_rdata[96 +: 32]),
     .sts_aligned (phy_aligned[3]),

@@ -48,7 +48,8 @@ module rx_grp_ctrl #(
   // Every member must catch its overhead block within the window after the
   // first one. A later catch is either a skew beyond the stores or an
   // overhead block of another period, which the data cannot tell apart.
-  assign window_expired = (state == START) && (window_count == WINDOW_WIDTH'(START_WINDOW));
+  // The last member may still start in the window's final cycle.
+  assign window_expired = (state == START) && (window_count == WINDOW_WIDTH'(START_WINDOW)) && !(&started);
 
   assign fault = !members_ready || (|overflow) || mismatch || window_expired;
   assign stop  = (state != IDLE) && (!enabled || fault);

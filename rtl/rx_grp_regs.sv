@@ -15,9 +15,9 @@ module rx_grp_regs (
   output logic [31:0]   response_rdata,
 
   output logic [3:0]    cfg_req,
-  output logic          cfg_write,
-  output logic [7:0]    cfg_addr,
-  output logic [31:0]   cfg_wdata,
+  output logic [3:0]    cfg_write,
+  output logic [31:0]   cfg_addr,
+  output logic [127:0]  cfg_wdata,
   input  logic [3:0]    sts_ack,
   input  logic [127:0]  sts_rdata,
 
@@ -182,11 +182,15 @@ module rx_grp_regs (
     end
   end
 
+  // One copy of the request a partition, loaded only for that partition, so
+  // that each copy can be placed at its own partition's pins.
   always_ff @(posedge clk) begin
-    if (command_phy) begin
-      cfg_write <= command_write;
-      cfg_addr  <= command_addr[7:0];
-      cfg_wdata <= command_wdata;
+    for (int p = 0; p < 4; p++) begin
+      if (command_phy && (command_addr[9:8] == p[1:0])) begin
+        cfg_write[p]          <= command_write;
+        cfg_addr[p*8 +: 8]    <= command_addr[7:0];
+        cfg_wdata[p*32 +: 32] <= command_wdata;
+      end
     end
   end
 

@@ -18,10 +18,14 @@ module ahb_master (
   input  logic        ahb_hresp
 );
 
-  // Slave outputs as they were just before each fabric_clk edge
+  // Slave outputs and the reset pin as they were just before each
+  // fabric_clk edge. Every fabric-side wait of the testbench goes through
+  // this block: Verilator resumes a plain @(posedge fabric_clk) and this
+  // event at different points of one time step, so mixing them miscounts
+  // edges by one.
   clocking sample @(posedge fabric_clk);
     default input #1step;
-    input ahb_hrdata, ahb_hreadyout, ahb_hresp;
+    input ahb_hrdata, ahb_hreadyout, ahb_hresp, fabric_rst_n;
   endclocking
 
   localparam logic [1:0] TRANS_IDLE    = 2'b00;
@@ -57,6 +61,11 @@ module ahb_master (
     transfers        = 0;
   end
 
+  // Fabric edges, counted on the same event as the transfers
+  task automatic cycles(int count);
+    repeat (count) @(sample);
+  endtask
+
   // One single transfer. A fabric reset during it aborts it, as it resets a
   // real master too; error is then 1 and aborted is set.
   task automatic transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
@@ -80,7 +89,7 @@ module ahb_master (
     accepted          = 1'b0;
     while (!accepted) begin
       @(sample);
-      if (fabric_rst_n !== 1'b1 && abort_on_reset) begin
+      if (sample.fabric_rst_n !== 1'b1 && abort_on_reset) begin
         aborted = 1'b1;
       end else begin
         accepted = sample.ahb_hreadyout === 1'b1;
@@ -104,7 +113,7 @@ module ahb_master (
     forever begin
       @(sample);
       wait_cycles++;
-      if (fabric_rst_n !== 1'b1 && abort_on_reset) begin
+      if (sample.fabric_rst_n !== 1'b1 && abort_on_reset) begin
         aborted = 1'b1;
         break;
       end

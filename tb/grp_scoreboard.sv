@@ -18,6 +18,9 @@ module grp_scoreboard
 
   bit  allow_restart;
   bit  expect_silent;
+  int  silent_from;
+  int  silent_until;
+  string silent_what;
   bit  synced;
   bit  ever_synced;
   int  next_index  [PHYS];
@@ -41,6 +44,15 @@ module grp_scoreboard
 
   localparam int ERRORS_SHOWN = 12;
 
+  // The word and the cycle number as they were just before each edge, so
+  // that a word is counted in the cycle in which it is at grp_*
+  clocking sample @(posedge core_clk);
+    default input #1step;
+    input grp_data, grp_type, grp_valid, cycle;
+  endclocking
+
+  int  word_cycle;
+
   // Held in a variable so that the search loop is not unrolled
   int  search_span;
 
@@ -48,9 +60,13 @@ module grp_scoreboard
     search_span     = 96;
     allow_restart   = 1'b0;
     expect_silent   = 1'b0;
+    silent_from     = -1;
+    silent_until    = -1;
+    silent_what     = "";
     synced          = 1'b0;
     ever_synced     = 1'b0;
     words           = 0;
+    word_cycle      = 0;
     restarts        = 0;
     errors          = 0;
     last_word_cycle = -1;
@@ -70,7 +86,7 @@ module grp_scoreboard
   function automatic void complain(string text);
     errors++;
     if (errors <= ERRORS_SHOWN) begin
-      $display("BENCH FAIL: cycle %0d: %s", cycle, text);
+      $display("BENCH FAIL: cycle %0d: %s", word_cycle, text);
     end
   endfunction
 
@@ -158,7 +174,7 @@ module grp_scoreboard
   // Word check
   // --------------------------------------------------------------------------
 
-  always @(posedge core_clk) begin
+  always @(sample) begin
     logic [65:0] block [8];
     logic [1:0]  kind  [8];
     int          start [PHYS];
@@ -171,15 +187,18 @@ module grp_scoreboard
     int          found;
     bit          skewed_start;
 
-    if (grp_valid === 1'b1) begin
+    word_cycle = sample.cycle;
+    if (sample.grp_valid === 1'b1) begin
       for (int position = 0; position < 8; position++) begin
-        block[position] = grp_data[66 * position +: 66];
-        kind[position]  = grp_type[2 * position +: 2];
+        block[position] = sample.grp_data[66 * position +: 66];
+        kind[position]  = sample.grp_type[2 * position +: 2];
       end
       words++;
-      last_word_cycle = cycle;
+      last_word_cycle = word_cycle;
       if (expect_silent) begin
         complain("grp_valid is high while the group must be silent");
+      end else if (word_cycle >= silent_from && word_cycle < silent_until) begin
+        complain($sformatf("%s: grp_valid is high while the group must be silent", silent_what));
       end
 
       // Next blocks of every PHY in order
@@ -224,7 +243,7 @@ module grp_scoreboard
         end
         synced      = 1'b1;
         ever_synced = 1'b1;
-        sync_cycle  = cycle;
+        sync_cycle  = word_cycle;
       end else if (synced) begin
         // Name the fault, then follow the stream from where it really is
         for (int phy = 0; phy < PHYS; phy++) begin
@@ -287,12 +306,12 @@ module grp_scoreboard
           last_index[phy] = start[phy] + 1;
           next_index[phy] = start[phy] + 2;
         end
-        if (cycle < newest) begin
-          complain($sformatf("word delivered %0d cycles before its last block was offered", newest - cycle));
+        if (word_cycle < newest) begin
+          complain($sformatf("word delivered %0d cycles before its last block was offered", newest - word_cycle));
         end
-        latency = cycle - ready;
+        latency = word_cycle - ready;
         if (window_start >= 0 && ready > window_start && ready <= window_end &&
-            cycle - sync_cycle > 0) begin
+            word_cycle - sync_cycle > 0) begin
           latency_words++;
           if (latency > latency_max) begin
             latency_max = latency;

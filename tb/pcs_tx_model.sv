@@ -26,6 +26,7 @@ module pcs_tx_model
   int          lane_block_tag [LANES][LANE_RING];
   int          lane_generated [LANES];
   logic [7:0]  lane_bip       [LANES];
+  logic [7:0]  lane_bip_line  [LANES];
   int          lane_position  [LANES];
   int          pattern_count;
   int          run_cycles;
@@ -66,8 +67,10 @@ module pcs_tx_model
       tx_lane_advance[PHY][lane] = 0;
       tx_lane_hold[PHY][lane]    = 0;
       tx_corrupt[PHY][lane]      = 0;
+      tx_bip_mismatch[PHY][lane] = 0;
       lane_generated[lane]       = 0;
       lane_bip[lane]             = '0;
+      lane_bip_line[lane]        = '0;
       lane_position[lane]        = 0;
     end
   end
@@ -87,6 +90,7 @@ module pcs_tx_model
     for (int lane = 0; lane < LANES; lane++) begin
       lane_generated[lane] = 0;
       lane_bip[lane]       = '0;
+      lane_bip_line[lane]  = '0;
       lane_position[lane]  = -tx_lane_skew[PHY][lane];
     end
     for (int index = 0; index < STORE; index++) begin
@@ -168,7 +172,11 @@ module pcs_tx_model
     position = lane_generated[logical];
     if (is_marker_position(position)) begin
       block             = marker_block(logical, lane_bip[logical]);
-      lane_bip[logical] = bip8(block);
+      if (lane_bip_line[logical] != lane_bip[logical]) begin
+        tx_bip_mismatch[PHY][logical]++;
+      end
+      lane_bip[logical]      = bip8(block);
+      lane_bip_line[logical] = lane_bip[logical];
       lane_block_tag[logical][position % LANE_RING] = -1 - (position - am_phase) / am_period;
     end else begin
       index = data_row(position) * LANES + logical;
@@ -189,6 +197,7 @@ module pcs_tx_model
         tx_corrupted[PHY]++;
         tx_corrupted_last[PHY] = index;
       end
+      lane_bip_line[logical] ^= bip8(block);
       lane_block_tag[logical][position % LANE_RING] = index;
     end
     lane_block[logical][position % LANE_RING] = block;

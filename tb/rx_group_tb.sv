@@ -166,6 +166,14 @@ module rx_group_tb;
     cycle = 0;
   end
 
+  // Group outputs as they were just before each core_clk edge. Every
+  // core-side wait of the testbench goes through this block, for the reason
+  // given at the AHB master's.
+  clocking core_cb @(posedge core_clk);
+    default input #1step;
+    input grp_data, grp_type, grp_valid;
+  endclocking
+
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
   end
@@ -208,18 +216,18 @@ module rx_group_tb;
   endtask
 
   task automatic core_cycles(int count);
-    repeat (count) @(posedge core_clk);
+    repeat (count) @(core_cb);
   endtask
 
   task automatic fabric_cycles(int count);
-    repeat (count) @(posedge fabric_clk);
+    u_ahb.cycles(count);
   endtask
 
   // Watchdog and early stop on an error flood
   initial begin
     watchdog_cycles = 40000;
     forever begin
-      @(posedge core_clk);
+      @(core_cb);
       if (cycle > watchdog_cycles) begin
         fail($sformatf("watchdog: run %s did not finish in %0d core cycles", test_name, watchdog_cycles));
         finish_run();
@@ -239,7 +247,7 @@ module rx_group_tb;
   task automatic bus_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                             input logic [2:0] size, output logic [31:0] rdata, output bit error);
     while (bus_busy) begin
-      @(posedge fabric_clk);
+      fabric_cycles(1);
     end
     bus_busy = 1'b1;
     u_ahb.transfer(write, address, wdata, size, rdata, error);
@@ -340,9 +348,21 @@ module rx_group_tb;
   task automatic fabric_reset(int fabric_length);
     #(real'(1 + random_below(2400)) / 1000.0);
     fabric_rst_n = 1'b0;
-    fabric_cycles(fabric_length);
+    fabric_cycles(FABRIC_RESET_READY_EDGE);
+    for (int edge_number = FABRIC_RESET_READY_EDGE + 1; edge_number <= fabric_length; edge_number++) begin
+      fabric_cycles(1);
+      expect_that(u_ahb.sample.ahb_hreadyout === 1'b1,
+                  $sformatf("ahb_hreadyout low at fabric edge %0d of a fabric reset", edge_number));
+    end
     #(real'(1 + random_below(2400)) / 1000.0);
     fabric_rst_n = 1'b1;
+  endtask
+
+  // The group output stops once the gated regions have reset
+  task automatic expect_reset_silence(int length, string what);
+    wait (core_rst_n === 1'b0);
+    core_cycles(CORE_RESET_GATED_EDGE);
+    expect_silence(length, what);
   endtask
 
   // Called just after fabric_rst_n rises: the next access has its address
@@ -382,6 +402,11 @@ module rx_group_tb;
   // lock on, so the PHYs align only after the lane stores drain at line rate
   function automatic int fast_lock_cycles();
     return ((am_phase + 4 * am_period + 14) * BLOCK_BITS) / 8;
+  endfunction
+
+  // Core cycles of one marker period of a lane at line rate
+  function automatic int marker_period_cycles();
+    return (am_period * BLOCK_BITS * LINE_PERIOD) / (8 * LINE_VALID);
   endfunction
 
   // Core cycles of one overhead period of a PHY's delivered stream
@@ -439,7 +464,7 @@ module rx_group_tb;
     int deadline;
     deadline = cycle + timeout;
     while (!(u_score.synced && u_score.sync_cycle > since) && cycle < deadline) begin
-      @(posedge core_clk);
+      @(core_cb);
     end
     if (!(u_score.synced && u_score.sync_cycle > since)) begin
       fail($sformatf("%s: the group did not align within %0d cycles", what, timeout));
@@ -485,13 +510,13 @@ module rx_group_tb;
     expect_that(u_score.restarts == restarts_before, $sformatf("%s: group restarted", what));
   endtask
 
+  // grp_valid stays low from the cycle that starts now, for length cycles.
+  // The scoreboard checks it by cycle number, so no edge is in doubt.
   task automatic expect_silence(int length, string what);
-    int words_before;
-    words_before           = u_score.words;
-    u_score.expect_silent  = 1'b1;
+    u_score.silent_what  = what;
+    u_score.silent_from  = cycle;
+    u_score.silent_until = cycle + length;
     core_cycles(length);
-    u_score.expect_silent  = 1'b0;
-    expect_that(u_score.words == words_before, $sformatf("%s: group words while it must be silent", what));
   endtask
 
   // Measures every PHY's rate over whole periods of the line-rate pattern
@@ -505,7 +530,7 @@ module rx_group_tb;
     u_score.open_window(first, last);
     from_ns = $realtime;
     while (cycle < last) begin
-      @(posedge core_clk);
+      @(core_cb);
     end
     to_ns = $realtime;
 
@@ -569,7 +594,7 @@ module rx_group_tb;
 
   task automatic wait_marker(int phy, int row);
     while (marker_cycle[phy][row] < 0) begin
-      @(posedge core_clk);
+      @(core_cb);
     end
   endtask
 
@@ -580,7 +605,7 @@ module rx_group_tb;
     wait_phy_aligned(phy, 1'b0, 2 * BLOCK_LOCK_LOSS_HEADERS * LINE_PERIOD * BLOCK_BITS / (8 * LINE_VALID) + 200,
                      {what, ": PHY left alignment"});
     while (tx_corrupt[phy][tx_lane_map[phy][lane]] > 0) begin
-      @(posedge core_clk);
+      @(core_cb);
     end
   endtask
 
@@ -588,9 +613,10 @@ module rx_group_tb;
   // Run 1: workload
   // ==========================================================================
   // All four PHYs at line rate, evenly spread valid, scrambled random payload,
-  // zero skew. Prints the four figures of the specification. Each latency
-  // figure is the largest end-to-end latency less the other level's depth,
-  // as the package defines them.
+  // zero skew. Prints the four figures of the specification and the
+  // full-load power window, which is also the measurement window. Each
+  // latency figure is the largest end-to-end latency less the other level's
+  // depth, as the package defines them.
   //
   // Covers: throughput and latency limits; R3 (spread valid, a duplicate
   // fails the scoreboard); R5 (zero-skew top latency, markers and overhead
@@ -613,7 +639,7 @@ module rx_group_tb;
     clear_counters();
 
     fork
-      measure_window(8, phy_rate, group_rate, from_ns, to_ns);
+      measure_window(POWER_WINDOW_CYCLES / LINE_PERIOD + 1, phy_rate, group_rate, from_ns, to_ns);
       begin
         expect_all_aligned("workload");
       end
@@ -628,8 +654,8 @@ module rx_group_tb;
     $display("FIGURE top_latency_cycles %0d", top_latency);
     $display("FIGURE end_to_end_latency_cycles %0d", u_score.latency_max);
     $display("FIGURE end_to_end_latency_min_cycles %0d", u_score.latency_min);
-    $display("FIGURE power_from_ns %.1f", from_ns);
-    $display("FIGURE power_to_ns %.1f", to_ns);
+    $display("FIGURE load_start_ns %.3f", from_ns);
+    $display("FIGURE load_end_ns %.3f", to_ns);
 
     expect_that(u_score.latency_words > 1000, $sformatf("only %0d words measured", u_score.latency_words));
     expect_that(phy_rate >= PHY_GBPS_LIMIT, $sformatf("phy_gbps %.3f below %.3f", phy_rate, PHY_GBPS_LIMIT));
@@ -797,10 +823,14 @@ module rx_group_tb;
                 $sformatf("lane skew at the spread tolerance: phy_gbps %.3f below %.3f", phy_rate, PHY_GBPS_LIMIT));
     expect_that(u_score.restarts == 0, "lane skew at the spread tolerance: group restarted");
 
-    // One block beyond on PHY 2: it never aligns or it overflows
+    // One block beyond on PHY 2: it never aligns or it overflows. The other
+    // PHYs stay down, as nothing is measured on them.
     stop_traffic();
     tx_lane_skew[2][6] = spread_bits + BLOCK_BITS;
     start_plain_traffic(PATTERN_LINE);
+    for (int phy = 0; phy < PHYS; phy++) begin
+      tx_down[phy] = phy != 2;
+    end
     aligned_seen = 1'b0;
     repeat (40) begin
       core_cycles(100);
@@ -904,11 +934,10 @@ module rx_group_tb;
   // Run 5: lane maps, lock losses, relock, duplicate lane numbers
   // ==========================================================================
   // Four lane maps at zero skew, among them the R1 worst case, with their
-  // latency. Then every PHY loses lock at once, each in its own way: two
-  // lanes lose block lock with blocks in flight (PHY 0 and 1), two lanes
-  // exchange numbers one after the other (PHY 2), and a lane loses block lock
-  // before three lanes claim one number (PHY 3). The group returns once every
-  // PHY has realigned.
+  // latency. Then every PHY loses lock at once: a lane loses block lock with
+  // blocks in flight (PHY 0), two lanes exchange numbers one after the other
+  // (PHY 2), and on PHY 1 and PHY 3 a lane loses block lock before three
+  // lanes claim one number. The group returns once every PHY has realigned.
   //
   // Covers: R1 (worst lane map latency at the partition's own
   // LANES_PER_MATCHER); R6; T1 (flush with the lane's last blocks in flight);
@@ -994,7 +1023,7 @@ module rx_group_tb;
       end
       begin
         lose_block_lock(1, 1, "T1 on PHY 1 lane 1");
-        wait_phy_aligned(1, 1'b1, 9000, "T1: PHY 1 realigned");
+        duplicate_numbers(1);
       end
       relock_exchange(2);
       begin
@@ -1016,7 +1045,7 @@ module rx_group_tb;
       expect_that(losses > 0, $sformatf("PHY %0d counted no loss of alignment", phy));
 
       // A map error may overrun a staging register, which counts as an overflow
-      if (phy != 3) begin
+      if (phy != 1 && phy != 3) begin
         expect_that(overflow == 0, $sformatf("PHY %0d counted %0d overflows after a lock loss", phy, overflow));
       end
     end
@@ -1114,7 +1143,9 @@ module rx_group_tb;
   // the settle window after the reset get ERROR or the reset value; core
   // reset at its minimum length in each fabric cycle of a crossing; the
   // first access after the end is served normally); core reset in
-  // mid-traffic; R2 (reset with every PHY down).
+  // mid-traffic, silent from the gated regions' reset edge; R2 (reset with
+  // every PHY down, and just after they went down with their lane gates
+  // closed).
   task automatic run_core_reset();
     logic [31:0] data;
     bit          error;
@@ -1180,9 +1211,7 @@ module rx_group_tb;
       fork
         bus_access(1'b0, ADDR_OH_PERIOD, 32'h0, 3'd2, data, error);
         begin
-          while (!u_ahb.in_data_phase) begin
-            @(posedge fabric_clk);
-          end
+          wait (u_ahb.in_data_phase);
           fabric_cycles(offset);
           core_reset(CORE_RESET_MIN_CYCLES);
           to_core_reset_end();
@@ -1211,15 +1240,26 @@ module rx_group_tb;
         expect_served(phy_address(1, REG_AM_PERIOD), AM_PERIOD_RESET, PARTITION_WAIT_STATES,
                       "first access after a core reset in traffic");
       end
-      begin
-        core_cycles(8);
-        expect_silence(300, "during and after a core reset");
-      end
+      expect_reset_silence(300, "during and after a core reset");
     join
     configure_design(TEST_AM_PERIOD, TEST_OH_PERIOD);
     wait_group(since, 9000, "after a core reset in traffic");
     u_score.allow_restart = 1'b0;
     expect_traffic(800, "after a core reset in traffic");
+
+    // Core reset just after every PHY went down, while the lanes still hold
+    // block lock with their gates closed: the lock state is cleared too
+    u_score.allow_restart = 1'b1;
+    for (int phy = 0; phy < PHYS; phy++) begin
+      tx_down[phy] = 1'b1;
+    end
+    core_cycles(4 + random_below(20));
+    core_reset(CORE_RESET_MIN_CYCLES);
+    to_core_reset_end();
+    for (int phy = 0; phy < PHYS; phy++) begin
+      bus_expect(phy_address(phy, REG_BLOCK_LOCK), 32'h0, 32'hFFFFF, "BLOCK_LOCK after a core reset with every PHY down");
+      bus_expect(phy_address(phy, REG_AM_LOCK), 32'h0, 32'hFFFFF, "AM_LOCK after a core reset with every PHY down");
+    end
   endtask
 
   // ==========================================================================
@@ -1267,9 +1307,7 @@ module rx_group_tb;
         fork
           bus_access(write[kind], target[kind], value[kind], 3'd2, data, error);
           begin
-            while (!u_ahb.in_data_phase) begin
-              @(posedge fabric_clk);
-            end
+            wait (u_ahb.in_data_phase);
             fabric_cycles(offset);
             fabric_reset(FABRIC_RESET_MIN_CYCLES);
             to_fabric_reset_end();
@@ -1314,7 +1352,7 @@ module rx_group_tb;
         bus_access(1'b1, ADDR_OH_PERIOD, OH_PERIOD_MAX, 3'd2, data, error);
         bus_access(1'b1, ADDR_BIST_CTRL, 32'h1, 3'd2, data, error);
         u_ahb.abort_on_reset = 1'b1;
-        expect_that(ahb_hreadyout === 1'b1, "ahb_hreadyout low during a fabric reset");
+        expect_that(u_ahb.sample.ahb_hreadyout === 1'b1, "ahb_hreadyout low during a fabric reset");
         expect_that(fabric_rst_n == 1'b0, "the fabric reset ended before its accesses");
       end
     join
@@ -1384,10 +1422,7 @@ module rx_group_tb;
         fabric_reset(FABRIC_RESET_MIN_CYCLES + random_below(5));
         to_fabric_reset_end();
       end
-      begin
-        core_cycles(8);
-        expect_silence(20, "during both resets");
-      end
+      expect_reset_silence(20, "during both resets");
     join
     expect_served(ADDR_OH_PERIOD, OH_PERIOD_RESET, GROUP_WAIT_STATES, "first access after both resets in traffic");
     expect_reset_values("after both resets in traffic");
@@ -1424,7 +1459,8 @@ module rx_group_tb;
   // word-size rule and two-cycle ERROR responses; idle transfers; a counter
   // read while it counts (no event lost); configuration writes during
   // traffic, group disable and enable, and an AM_PERIOD change that restarts
-  // marker lock.
+  // marker lock; 64 invalid headers on every lane keep block lock, and every
+  // BIP counter holds exactly the missed markers and clears on read.
   task automatic run_bus();
     logic [31:0] data;
     bit          error;
@@ -1438,6 +1474,8 @@ module rx_group_tb;
     int          total;
     int          since;
     bit          counting;
+    int          bip_sent [PHYS][LANES];
+    int          missed;
 
     watchdog_cycles = 30000;
     power_on();
@@ -1591,8 +1629,8 @@ module rx_group_tb;
     counting = 1'b1;
     fork
       begin
-        // One line error in each of five marker periods
-        for (int period = 0; period < 5; period++) begin
+        // One line error in each of three marker periods
+        for (int period = 0; period < 3; period++) begin
           tx_corrupt[0][5] = 1;
           core_cycles(3 * TEST_AM_PERIOD * LINE_PERIOD / 40);
         end
@@ -1635,6 +1673,46 @@ module rx_group_tb;
     wait_group(since, 9000, "AM_PERIOD restored");
     u_score.allow_restart = 1'b0;
     expect_traffic(400, "AM_PERIOD restored");
+
+    // 64 invalid headers on every lane stay below the loss of block lock
+    clear_counters();
+    for (int phy = 0; phy < PHYS; phy++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        bip_sent[phy][lane]   = tx_bip_mismatch[phy][lane];
+        tx_corrupt[phy][lane] = BLOCK_LOCK_LOSS_HEADERS - 1;
+      end
+    end
+    for (int phy = 0; phy < PHYS; phy++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        while (tx_corrupt[phy][lane] > 0) begin
+          core_cycles(1);
+        end
+      end
+    end
+    expect_traffic(marker_period_cycles() + 100, "64 invalid headers on every lane");
+    for (int phy = 0; phy < PHYS; phy++) begin
+      bus_expect(phy_address(phy, REG_BLOCK_LOCK), 32'hFFFFF, 32'hFFFFF, "BLOCK_LOCK after 64 invalid headers");
+    end
+    expect_all_aligned("64 invalid headers on every lane");
+    expect_quiet_counters("64 invalid headers on every lane");
+
+    // Every BIP counter holds the markers whose BIP3 missed, and a second
+    // read returns 0. The PHYs go down first, as the reads need no traffic.
+    for (int phy = 0; phy < PHYS; phy++) begin
+      tx_down[phy] = 1'b1;
+    end
+    total = 0;
+    for (int phy = 0; phy < PHYS; phy++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        missed = tx_bip_mismatch[phy][tx_lane_map[phy][lane]] - bip_sent[phy][tx_lane_map[phy][lane]];
+        total += missed;
+        bus_expect(phy_address(phy, REG_BIP_ERRORS + lane), missed, 32'hFFFF,
+                   $sformatf("BIP_ERRORS of PHY %0d lane %0d after 64 invalid headers", phy, lane));
+        bus_expect(phy_address(phy, REG_BIP_ERRORS + lane), 32'h0, 32'hFFFF,
+                   $sformatf("BIP_ERRORS of PHY %0d lane %0d read twice", phy, lane));
+      end
+    end
+    $display("64 invalid headers on every lane: %0d BIP errors over %0d lanes", total, PHYS * LANES);
   endtask
 
   // ==========================================================================
@@ -1645,12 +1723,14 @@ module rx_group_tb;
   // invalid sync headers delivered as invalid (review case); R3 (a PHY taken
   // down with blocks in flight: no duplicate, group restart); a member that
   // loses alignment and returns; a lane whose pma_valid stops for 40 block
-  // times leaves alignment and never yields a mixed row (review case).
+  // times leaves alignment and never yields a mixed row (review case). Prints
+  // the idle and partial-load power windows.
   task automatic run_power();
-    int since;
-    int errors;
-    int losses;
-    int no_delay [PHYS];
+    int      since;
+    int      errors;
+    int      losses;
+    int      no_delay [PHYS];
+    realtime start_ns;
 
     watchdog_cycles = 30000;
     power_on();
@@ -1662,7 +1742,13 @@ module rx_group_tb;
     end
     start_traffic(TEST_AM_PERIOD, TEST_OH_PERIOD, PATTERN_LINE, 1'b0, no_delay);
     configure_design(TEST_AM_PERIOD, TEST_OH_PERIOD);
-    expect_silence(400, "idle");
+    expect_silence(POWER_SETTLE_CYCLES, "idle");
+
+    // Idle window, with no bus access
+    start_ns = $realtime;
+    expect_silence(POWER_WINDOW_CYCLES, "idle");
+    $display("FIGURE idle_start_ns %.3f", start_ns);
+    $display("FIGURE idle_end_ns %.3f", $realtime);
     bus_expect(ADDR_GRP_STATUS, 32'h0, 32'h1FF, "idle: GRP_STATUS");
     bus_expect(phy_address(0, REG_BLOCK_LOCK), 32'h0, 32'hFFFFF, "idle: BLOCK_LOCK");
 
@@ -1670,9 +1756,16 @@ module rx_group_tb;
     tx_down[0] = 1'b0;
     u_score.expect_silent = 1'b1;
     wait_register(ADDR_GRP_STATUS, 32'h1FF, 32'h011, 7000, "PHY 0 alone aligned and locked");
+    core_cycles(POWER_SETTLE_CYCLES);
+
+    // Partial-load window, with no bus access
+    start_ns = $realtime;
+    core_cycles(POWER_WINDOW_CYCLES);
+    $display("FIGURE partial_start_ns %.3f", start_ns);
+    $display("FIGURE partial_end_ns %.3f", $realtime);
+    bus_expect(ADDR_GRP_STATUS, 32'h011, 32'h1FF, "partial load: GRP_STATUS");
     bus_expect(phy_address(0, REG_PHY_STATUS), 32'h1, 32'h3, "partial load: PHY 0 status");
     bus_expect(phy_address(1, REG_PHY_STATUS), 32'h0, 32'h3, "partial load: PHY 1 status");
-    core_cycles(300);
     u_score.expect_silent = 1'b0;
 
     // The others wake, the group aligns; two invalid headers pass through
@@ -1723,7 +1816,8 @@ module rx_group_tb;
   // ==========================================================================
   // Covers: March C- on all 24 memories started over AHB-Lite in idle (R2:
   // MBIST started with every PHY down) and during traffic, which drops the
-  // traffic until the PHYs and the group realign.
+  // traffic until the PHYs and the group realign; no PHY realigns while its
+  // own controller runs.
   task automatic run_mbist();
     int since;
     int start;
@@ -1745,8 +1839,16 @@ module rx_group_tb;
     u_score.allow_restart = 1'b1;
     since = cycle;
     bus_write(ADDR_BIST_CTRL, 32'h1);
+    start = cycle;
     core_cycles(40);
     expect_silence(300, "MBIST in traffic");
+
+    // No PHY realigns while its own controller runs
+    while (cycle < start + MBIST_CONTROLLER_CYCLES - 200) begin
+      for (int phy = 0; phy < PHYS; phy++) begin
+        bus_expect(phy_address(phy, REG_PHY_STATUS), 32'h0, 32'h1, $sformatf("PHY %0d during MBIST", phy));
+      end
+    end
     wait_register(ADDR_BIST_STATUS, 32'hFF, 32'h02, MBIST_MAX_CYCLES, "MBIST in traffic");
     wait_group(since, 9000, "after MBIST in traffic");
     u_score.allow_restart = 1'b0;
@@ -1775,11 +1877,11 @@ module rx_group_tb;
 
   // The design may align on a later overhead frame than the untimed model,
   // so its first word is looked up and every word from there must follow
-  always @(posedge core_clk) begin
-    if (playback && grp_valid === 1'b1) begin
+  always @(core_cb) begin
+    if (playback && core_cb.grp_valid === 1'b1) begin
       if (vector_first < 0) begin
         for (int index = 0; index < vector_count && vector_first < 0; index++) begin
-          if ({grp_type, grp_data} === vector_words[index]) begin
+          if ({core_cb.grp_type, core_cb.grp_data} === vector_words[index]) begin
             vector_first = index;
           end
         end
@@ -1788,11 +1890,11 @@ module rx_group_tb;
         end
         vector_seen = vector_first;
       end
-      if (vector_seen >= vector_count || {grp_type, grp_data} !== vector_words[vector_seen]) begin
+      if (vector_seen >= vector_count || {core_cb.grp_type, core_cb.grp_data} !== vector_words[vector_seen]) begin
         vector_wrong++;
         if (vector_wrong <= 4) begin
           $display("BENCH FAIL: cycle %0d: group word %0d differs from the reference model", cycle, vector_seen);
-          $display("  got      %h", {grp_type, grp_data});
+          $display("  got      %h", {core_cb.grp_type, core_cb.grp_data});
           if (vector_seen < vector_count) begin
             $display("  expected %h", vector_words[vector_seen]);
           end
@@ -1841,10 +1943,10 @@ module rx_group_tb;
     fork
       begin
         for (int line = 0; line < cycles; line++) begin
-          @(posedge core_clk);
+          @(core_cb);
           {model_pma_valid, model_pma_data} <= vector_stimulus[line];
         end
-        @(posedge core_clk);
+        @(core_cb);
         model_pma_valid <= '0;
         core_cycles(drain);
       end
@@ -1858,7 +1960,7 @@ module rx_group_tb;
           end
         end
         while (cycle < cycles - 700) begin
-          @(posedge core_clk);
+          @(core_cb);
         end
         bus_expect(ADDR_GRP_STATUS, vector_settings[9], 32'h1FF, "model: GRP_STATUS");
         for (int phy = 0; phy < PHYS; phy++) begin

@@ -47,13 +47,17 @@ package rx_group_tb_pkg;
   localparam int  LOSS_OF_SIGNAL_CYCLES    = 128;
   localparam int  BLOCK_LOCK_LOSS_HEADERS  = 65;
 
-  // Reset lengths, each in cycles of its own clock. The first AHB address
-  // phase after a fabric reset is taken at fabric edge 11 after the rise.
+  // Reset lengths, each in cycles of its own clock. From fabric edge 2 after
+  // the fall ahb_hreadyout is high, and the first AHB address phase after a
+  // fabric reset is taken at fabric edge 11 after the rise. The gated
+  // regions of the core side reset at core edge 6 after the fall.
   // After a core reset, core-side registers are served normally from 19 core
   // edges after the rise plus 2 fabric cycles.
   localparam int  CORE_RESET_MIN_CYCLES     = 8;
   localparam int  FABRIC_RESET_MIN_CYCLES   = 4;
   localparam int  FABRIC_RESET_FIRST_EDGE   = 11;
+  localparam int  FABRIC_RESET_READY_EDGE   = 2;
+  localparam int  CORE_RESET_GATED_EDGE     = 6;
   localparam int  CORE_RESET_SETTLE_CYCLES  = 19;
   localparam int  CORE_RESET_SETTLE_FABRIC  = 2;
 
@@ -74,8 +78,15 @@ package rx_group_tb_pkg;
   localparam int  TEST_AM_PERIOD = AM_PERIOD_MIN;
   localparam int  TEST_OH_PERIOD = OH_PERIOD_MIN;
 
-  // MBIST run time bound in core cycles
-  localparam int  MBIST_MAX_CYCLES = 6000;
+  // MBIST run time of one controller, and a bound for the whole run, in
+  // core cycles
+  localparam int  MBIST_CONTROLLER_CYCLES = 1283;
+  localparam int  MBIST_MAX_CYCLES        = 6000;
+
+  // Power windows of the workload and power runs (idle, one PHY up, full
+  // load), each opened once the state has settled
+  localparam int  POWER_WINDOW_CYCLES = 3000;
+  localparam int  POWER_SETTLE_CYCLES = 200;
 
   // --------------------------------------------------------------------------
   // Register map (byte addresses)
@@ -218,7 +229,8 @@ package rx_group_tb_pkg;
   // A pause holds the stream and adds its length to the PHY's delay. A lane
   // hold skips that many valid cycles of one lane and adds to its skew.
   // Corrupt gives the number of data blocks of a logical lane that are sent
-  // with an invalid header.
+  // with an invalid header, and BIP mismatch counts the markers of a logical
+  // lane whose BIP3 then differs from the parity of the blocks on the line.
   bit          tx_start_request [PHYS];
   logic [63:0] tx_seed          [PHYS];
   bit          tx_running       [PHYS];
@@ -235,6 +247,7 @@ package rx_group_tb_pkg;
   int          tx_corrupt       [PHYS][LANES];
   int          tx_corrupted     [PHYS];
   int          tx_corrupted_last[PHYS];
+  int          tx_bip_mismatch  [PHYS][LANES];
 
   // Coding shared by all four PHYs. Markers sit at lane positions
   // am_phase + m * am_period, and every other lane position is a data row.
