@@ -52,6 +52,94 @@ checks: flow-rx_phy-place
 	  --config flow/rx_phy/config.mk --limits signoff/rx_phy.limits.toml \
 	  $(call FLOW_RESULTS,rx_phy)/3_place.odb
 
+# On the routed databases of both levels. Each check runs on, and the target
+# fails at the end if any of them failed.
+PHY_FINAL   = $(call FLOW_RESULTS,rx_phy)/6_final.odb
+GROUP_FINAL = $(call FLOW_RESULTS,rx_group)/6_final.odb
+CHECKS      = $(BUILD)/checks
+
+.PHONY: own-checks scan-shift x-check own-checks-bad-inputs
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift_sim.py --level rx_phy --config flow/rx_phy/config.mk \
+	  --build $(CHECKS)/scan $(PHY_FINAL)
+	$(PYTHON) scripts/scan_shift_sim.py --level rx_group --config flow/rx_group/config.mk \
+	  --build $(CHECKS)/scan --partition $(PHY_FINAL) $(GROUP_FINAL)
+
+x-check:
+	$(PYTHON) scripts/x_check.py --level rx_phy --build $(CHECKS)/xcheck $(PHY_FINAL)
+	$(PYTHON) scripts/x_check.py --level rx_group --build $(CHECKS)/xcheck \
+	  --partition $(PHY_FINAL) $(GROUP_FINAL)
+
+# Layout targets, clock trees, flat timing, memory enables and power ratios.
+# Flat timing reads the netlists and parasitics that signoff writes.
+PHY_SIGNOFF   = $(BUILD)/signoff/rx_phy
+GROUP_SIGNOFF = $(BUILD)/signoff/rx_group
+PHY_SYNTH     = $(call FLOW_RESULTS,rx_phy)/1_synth.odb
+GROUP_SYNTH   = $(call FLOW_RESULTS,rx_group)/1_synth.odb
+
+.PHONY: layout-targets clock-trees flat-timing macro-enables power-ratios
+
+layout-targets:
+	openroad -python -no_splash -exit scripts/check_layout_targets.py --level rx_phy \
+	  --synth $(PHY_SYNTH) $(PHY_FINAL)
+	openroad -python -no_splash -exit scripts/check_layout_targets.py --level rx_group \
+	  --synth $(GROUP_SYNTH) --partition $(PHY_FINAL) $(GROUP_FINAL)
+
+clock-trees:
+	for corner in slow fast; do \
+	  CORNER=$$corner DB=$(PHY_FINAL) SPEF=$(PHY_SIGNOFF)/parasitics/$$corner.spef SDC=flow/rx_phy/func.sdc \
+	    openroad -no_splash -threads 4 -exit scripts/clock_tree_report.tcl || exit 1; \
+	  CORNER=$$corner DB=$(GROUP_FINAL) SPEF=$(GROUP_SIGNOFF)/parasitics/$$corner.spef \
+	    LIBS=$(call FLOW_RESULTS,rx_phy)/rx_phy_$$corner.lib SDC=flow/rx_group/func.sdc \
+	    openroad -no_splash -threads 4 -exit scripts/clock_tree_report.tcl || exit 1; \
+	done
+
+flat-timing:
+	for corner in slow fast; do \
+	  CORNER=$$corner TOP_NETLIST=$(GROUP_SIGNOFF)/layout/final.v TOP_SPEF=$(GROUP_SIGNOFF)/parasitics/$$corner.spef \
+	    PHY_NETLIST=$(PHY_SIGNOFF)/layout/final.v PHY_SPEF=$(PHY_SIGNOFF)/parasitics/$$corner.spef \
+	    REPORT_DIR=$(CHECKS)/flat_$$corner sta -no_splash -threads 4 -exit scripts/flat_timing.tcl || exit 1; \
+	done
+
+macro-enables:
+	$(PYTHON) scripts/macro_enables.py --build $(CHECKS)/power
+
+power-ratios:
+	$(PYTHON) scripts/power_ratios.py --top-netlist $(GROUP_SIGNOFF)/layout/final.v \
+	  --phy-netlist $(PHY_SIGNOFF)/layout/final.v --build $(CHECKS)/power
+
+OWN_LAYOUT_CHECKS = layout-targets clock-trees flat-timing macro-enables power-ratios
+
+own-checks:
+	status=0; \
+	for check in scan-shift x-check $(OWN_LAYOUT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+# Each own check must reject its bad input in tests/cases
+own-checks-bad-inputs:
+	scripts/bad_inputs.sh $(CHECKS)/bad
+
+# ============================================================================
+# Hand-off views of both levels
+# ============================================================================
+
+HANDOFF = $(BUILD)/handoff
+
+.PHONY: handoff
+
+handoff:
+	mkdir -p $(HANDOFF)/rx_phy $(HANDOFF)/rx_group
+	cp $(call FLOW_RESULTS,rx_phy)/6_final.gds $(call FLOW_RESULTS,rx_phy)/6_final.v \
+	  $(call FLOW_RESULTS,rx_phy)/6_final.spef $(call FLOW_RESULTS,rx_phy)/rx_phy.lef \
+	  $(call FLOW_RESULTS,rx_phy)/rx_phy_slow.lib $(call FLOW_RESULTS,rx_phy)/rx_phy_fast.lib \
+	  flow/rx_phy/func.sdc flow/rx_phy/shift.sdc flow/rx_phy/mbist.sdc $(HANDOFF)/rx_phy/
+	cp $(call FLOW_RESULTS,rx_group)/6_final.gds $(call FLOW_RESULTS,rx_group)/6_final.v \
+	  $(call FLOW_RESULTS,rx_group)/6_final.spef \
+	  flow/rx_group/func.sdc flow/rx_group/shift.sdc flow/rx_group/mbist.sdc $(HANDOFF)/rx_group/
+
 # ============================================================================
 # Continuous integration and full sign-off
 # ============================================================================
@@ -59,13 +147,16 @@ checks: flow-rx_phy-place
 ci:
 	.ci/run
 
-signoff-rx_phy:
-	signoff run signoff/rx_phy.toml --out $(BUILD)/signoff/rx_phy
+# Each level from its routed database: the partition first, then the top on
+# the partition's views. A run that ends OPEN or FAIL stops nothing here, so
+# that every result is made; the verdicts are read from the reports.
+signoff-rx_phy: flow-rx_phy-abstract
+	-signoff run signoff/rx_phy.toml --out $(BUILD)/signoff/rx_phy
 
-signoff-rx_group: signoff-rx_phy
-	signoff run signoff/rx_group.toml --out $(BUILD)/signoff/rx_group
+signoff-rx_group: signoff-rx_phy flow-rx_group-final
+	-signoff run signoff/rx_group.toml --out $(BUILD)/signoff/rx_group
 
-signoff: signoff-rx_group
+signoff: signoff-rx_group own-checks
 
 clean:
 	rm -rf $(BUILD)/*

@@ -71,10 +71,18 @@ realign.
 The block is a rectangle with the four partitions in a row along its south
 edge. Signals use M1 to M7. M8 and M9 carry only supply, as a mesh under the
 chip's bumps on a 50 um grid, VDD and VSS in alternate columns. The drop
-share inside the block is 2.4% at full load (0.4% in a partition, 2.0% in the
-top), which leaves the rest of the 3% at 1.25 times full load to the
-package.
+limit of 3% at 1.25 times full load is 2.4% at full load, shared as 0.4%
+inside a partition and 2.0% in the top. The drop analysis feeds each bump as
+points along the M9 strap under its pad (``signoff/rx_group.sources.toml``,
+written by the floorplan script), so a different bump map needs a new
+analysis.
 
 The hand-off views are the GDS, LEF, Liberty at the slow and fast corners,
-the netlist, SPEF and the SDC of each mode, built by ``make`` from the
-repository.
+the netlist, SPEF and the SDC of each mode, built by ``make handoff`` from
+the repository into ``build/handoff``. The partition's Liberty views are
+written from its routed database, one corner a session and without port
+drivers, and carry its clock insertion delay in every arc. The top's tree
+builder balances the top's registers and memories against that insertion
+delay, and the partitions take ``core_clk`` ahead of the group clock gate.
+Each partition receives its own registered copy of the configuration request
+(``cfg_*``), so that each copy can be placed at its partition's pins.

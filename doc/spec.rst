@@ -415,8 +415,9 @@ late, and the macros by 10%.
 
 Flops are swapped to SDFH scan flops after synthesis and stitched by
 location into chains of at most 350 flops. Each chain has one clock, and
-partition and top chains are separate. No chain ends on the first stage of a
-synchronizer. Every clock gate takes ``test_mode`` or ``scan_en`` on its test
+partition and top chains are separate. Every chain ends on a flop with a
+synchronous reset, so that ``scan_out`` is known after reset in the
+functional modes, and no chain ends on the first stage of a synchronizer. Every clock gate takes ``test_mode`` or ``scan_en`` on its test
 pin. The chain counts follow the first synthesis. The
 partition declares 32 chains (about 360 flops a chain before the count is
 reduced) and the top 16 chains, and the top carries the partitions' chains
@@ -435,8 +436,11 @@ the next word is read.
 The partition is a 3:2 rectangle at 52% utilization,
 taken as cell and macro area over core area from the first synthesis. The
 four memories stand in a row flush with the north core edge as two facing
-pairs (MY and R0), so each pair's pins face a shared channel that holds its
-port and read registers. ``pma_data`` and ``pma_valid`` are on the south edge
+pairs (MY and R0), so each pair's pins face a shared channel of 14.04 um.
+The channel and a band 5 um below its mouth are kept free of logic for the
+300 pin connections of the pair, which need every horizontal track there
+because the memories block M2 to M4. The port and read registers stand just
+below the mouth. ``pma_data`` and ``pma_valid`` are on the south edge
 in lane order, lane 0 at the west, and every other port is on the north edge.
 The lane front ends form the south band with each input register within
 10 um of its pin. Signals route on M1 to M5. The grid is M1 and M2 rails with

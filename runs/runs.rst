@@ -25,6 +25,8 @@ no.  level       RTL                       stage      WNS (ps)  TNS (ps)   hold 
 5    ``rx_group`` L = 4, views of run 4     placement  +61.6     0          -26.3 / -51.7          n/a       n/a    3,470.0
 6    ``rx_phy``  e89e9b8                   placement  +17.5     0          n/a / -0.8             n/a       n/a    10,333
 7    ``rx_group`` e89e9b8, views of run 6   placement  +65.5     0          n/a / -51.7            n/a       n/a    3,468
+8    ``rx_phy``  07374e4                   global     -13.7     n/a        -142.6 / n/a           3,271     n/a    see record
+                                              route
 ===  ==========  ========================  =========  ========  =========  =====================  ========  =====  =============
 
 Runs 4 and 5 were made on the RTL of the commit that first records them in
@@ -66,3 +68,41 @@ scan pins to the fourth partition gave -84.8 ps. Excerpts are in
 reach the first partition 630 ps after the clock, over the partition's
 450 ps budget, which is open. The hold misses at the fast corner are shift
 paths on ``fabric_clk`` and one memory pin, for repair after the clock tree.
+
+5. Run 8: global routing overflow at the partition's memories
+==============================================================
+
+Run 8 took the partition from synthesis through the clock tree into global
+routing, the first run to go past placement. Global routing did not converge.
+After 25 of its 30 congestion iterations the report still held 2,539 gcells
+over capacity (3,271 tracks of overflow, 2,398 of them horizontal), and the
+run was stopped there. Every overflowing gcell lay in the north band of the
+partition, over the four memories and in the 10.8 um channels between each
+facing pair, where the memories block M2 to M4 and the 300 memory pins of a
+pair leave towards the crossbar. The rest of the partition had none. The
+following lines show the gcell counts per region of the congestion report
+(18 columns of 9.9 um, north band rows only).
+
+::
+
+   0    0    0  248    0  167    0    0    0    0    0    0  107    0  175    0    0    0
+   0    0    0  252    0   75    0    0    0    0    0    0  126    0  238    0    0    0
+   0    0    0  202    0  174    0    0    0    0    0    0  111    2  207    0    0    0
+   0    0    0  215  249  157    0    0    0    0    0    0  201  214  151    0    0    0
+
+The clock tree of run 8 also showed two faults. The tree builder balanced the
+gated branches with chains of delay buffers, and the registers' clock
+arrival at the slow corner spread from 460 to 620 ps (mean about 525 ps).
+Hold repair after the tree inserted 2,508 buffers and left 235 endpoints
+failing, the worst by 142.6 ps, all on scan inputs (SI). The shift paths from
+``scan_in`` to the first flop of each chain need about 150 ps of delay, but
+the flow timed ``scan_in`` with the functional budget of 750 ps, which left
+those paths only 87 ps of setup slack, so the repair could not add it.
+
+The fixes went into run 9: the channels between facing memories are widened
+to 14.04 um and kept free of logic by soft placement blockages down to 5 um
+below the memories, the tree builder estimates clock wires on M5 and builds
+with BUFx12, the flow times ``scan_in`` with 250 ps (the functional modes
+hold ``scan_en`` at 0, where no ``scan_in`` path is timed), and every chain
+ends on a flop with a synchronous reset, so that ``scan_out`` is known after
+reset.

@@ -2,12 +2,13 @@
 # rx_group.toml  Top sign-off configuration
 # ----------------------------------------------------------------------------
 
-include  = "signoff/rx_group.limits.toml"
+include  = ["signoff/rx_group.limits.toml", "signoff/rx_group.sources.toml"]
 design   = "design.json"
 patience = 4
 
 [vars]
-variant = "base"
+variant   = "base"
+partition = "base"
 
 [files]
 synth = "build/flow/results/asap7/rx_group/$variant/1_2_yosys.v"
@@ -40,9 +41,9 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "rx_phy"
-lef  = "build/flow/results/asap7/rx_phy/$variant/rx_phy.lef"
-gds  = "build/flow/results/asap7/rx_phy/$variant/6_final.gds"
-lib  = { slow = "build/flow/results/asap7/rx_phy/$variant/rx_phy_slow.lib", fast = "build/flow/results/asap7/rx_phy/$variant/rx_phy_fast.lib", typical = "build/flow/results/asap7/rx_phy/$variant/rx_phy_typical.lib" }
+lef  = "build/flow/results/asap7/rx_phy/$partition/rx_phy.lef"
+gds  = "build/flow/results/asap7/rx_phy/$partition/6_final.gds"
+lib  = { slow = "build/flow/results/asap7/rx_phy/$partition/rx_phy_slow.lib", fast = "build/flow/results/asap7/rx_phy/$partition/rx_phy_fast.lib", typical = "build/flow/results/asap7/rx_phy/$partition/rx_phy_typical.lib" }
 
 # ============================================================================
 # Scan

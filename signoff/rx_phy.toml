@@ -6,10 +6,13 @@ include = "signoff/rx_phy.limits.toml"
 design  = "designs/rx_phy.json"
 patience = 3
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/rx_phy/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/rx_phy/base/6_final.odb"
-gds   = "build/flow/results/asap7/rx_phy/base/6_final.gds"
+synth = "build/flow/results/asap7/rx_phy/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/rx_phy/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/rx_phy/$variant/6_final.gds"
 
 # ============================================================================
 # Modes

@@ -95,5 +95,10 @@ export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 # Routing and GDS
 # ============================================================================
 
+# Repair after global routing spent 90 minutes on hold at the memory pins
+# without converging, so setup and hold are repaired on the routed database
+# by the ECO stage instead
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # The project's macro model has no layout
 export GDS_ALLOW_EMPTY = fake.*

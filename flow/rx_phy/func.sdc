@@ -96,3 +96,16 @@ set_input_delay  {*}$core_arrival -max $test_delay [get_ports {test_mode scan_en
 set_input_delay  {*}$core_arrival -min 0           [get_ports {test_mode scan_en}]
 set_output_delay {*}$core_arrival -max 750 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_arrival -min 0   [get_ports {scan_out[*]}]
+
+# ============================================================================
+# Scan ports outside shift
+# ============================================================================
+
+# With scan_en at 0 the chains carry no data and the top takes each scan_out
+# only to its own scan_out port, which the tester reads in shift mode alone
+# (shift.sdc, 10 ns). The scan shift check traces every partition chain to a
+# top port with no other load. Hold stays checked. The flow keeps the setup
+# budget, so that repair holds the chain ends near their pins.
+if {!$flow_sdc} {
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}

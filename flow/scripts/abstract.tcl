@@ -10,6 +10,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 set corner $::env(ABSTRACT_CORNER)
 set source_stage [expr {[env_var_exists_and_non_empty ABSTRACT_SOURCE] ? $::env(ABSTRACT_SOURCE) : "6_final"}]
 set routed [expr {$source_stage eq "6_final"}]
+set built [expr {[string index $source_stage 0] >= 4}]
 
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach library $::env([string toupper $corner]_LIB_FILES) {
@@ -19,21 +20,29 @@ read_db $::env(RESULTS_DIR)/$source_stage.odb
 
 # Port budgets count from the built tree's mean arrival
 set ::abstract_view 1
-set ::clock_tree_built $routed
+set ::clock_tree_built $built
 read_sdc $::env(FLOW_DIR)/rx_phy/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Routed views take the extracted parasitics of this corner's RC
 if {$routed} {
   read_spef $::env(RESULTS_DIR)/6_final.spef
-  set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
+}
+if {$built} {
+  set_propagated_clock [all_clocks]
 }
 
 # The view carries the tree's insertion delay in its arcs
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name rx_phy_$corner $::env(RESULTS_DIR)/rx_phy_$corner.lib
+# Views of an earlier stage go to a folder of their own
+set views $::env(RESULTS_DIR)
+if {!$routed} {
+  set views $::env(RESULTS_DIR)/views_$source_stage
+  file mkdir $views
+}
+write_timing_model -library_name rx_phy_$corner $views/rx_phy_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/rx_phy.lef
+  write_abstract_lef -bloat_occupied_layers $views/rx_phy.lef
 }
