@@ -82,20 +82,20 @@ an RC register returns the count and clears it in the same cycle. An event
 in that cycle is kept, so the counter then holds 1 and no event is lost.
 Counters saturate at their maximum.
 
-=========  ==============  ======  ==========  =====================================================
-address    name            access  reset       fields
-=========  ==============  ======  ==========  =====================================================
-``0x00``   ``PHY_CTRL``    RW      ``0x1``     [0] descrambler enable
-``0x01``   ``AM_PERIOD``   RW      ``16384``   [15:0] marker spacing in blocks per lane, marker
-                                               included, legal 64 to 16384
-``0x02``   ``PHY_STATUS``  RO      0           [0] aligned, [1] lane map error
-``0x03``   ``BLOCK_LOCK``  RO      0           [19:0] block lock per physical lane
-``0x04``   ``AM_LOCK``     RO      0           [19:0] marker lock per physical lane
-``0x05``   ``ALIGN_LOSS``  RC      0           [15:0] losses of alignment
-``0x06``   ``OVERFLOW``    RC      0           [15:0] lane store overflows
-``0x20+p`` ``LANE_MAP``    RO      0           [4:0] logical lane of physical lane p, [8] marker lock
-``0x40+p`` ``BIP_ERRORS``  RC      0           [15:0] BIP-8 errors of physical lane p
-=========  ==============  ======  ==========  =====================================================
+==========  ==============  ======  ==========  ======================================================
+address     name            access  reset       fields
+==========  ==============  ======  ==========  ======================================================
+``0x00``    ``PHY_CTRL``    RW      ``0x1``     [0] descrambler enable
+``0x01``    ``AM_PERIOD``   RW      ``16384``   [15:0] marker spacing in blocks per lane, marker
+                                                included, legal 64 to 16384
+``0x02``    ``PHY_STATUS``  RO      0           [0] aligned, [1] lane map error
+``0x03``    ``BLOCK_LOCK``  RO      0           [19:0] block lock per physical lane
+``0x04``    ``AM_LOCK``     RO      0           [19:0] marker lock per physical lane
+``0x05``    ``ALIGN_LOSS``  RC      0           [15:0] losses of alignment
+``0x06``    ``OVERFLOW``    RC      0           [15:0] lane store overflows
+``0x20+p``  ``LANE_MAP``    RO      0           [4:0] logical lane of physical lane p, [8] marker lock
+``0x40+p``  ``BIP_ERRORS``  RC      0           [15:0] BIP-8 errors of physical lane p
+==========  ==============  ======  ==========  ======================================================
 
 2.3 Transfers and ordering
 --------------------------

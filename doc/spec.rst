@@ -20,13 +20,13 @@ is ASAP7 and every level runs at 1.0625 GHz (941 ps in every constraint).
 The design has two levels, listed in the following table. The partition is
 hardened once and placed four times in the top.
 
-=============  ============  =========  ===========  ===============  ========
-level          module        instances  cells (plan) cells (ceiling)  macros
-=============  ============  =========  ===========  ===============  ========
-partition      ``rx_phy``    4          26,000       52,000           4
-top            ``rx_group``  1          16,000       32,000           8
-group                                   120,000                       24
-=============  ============  =========  ===========  ===============  ========
+=============  ============  =========  ============  ===============  ========
+level          module        instances  cells (plan)  cells (ceiling)  macros
+=============  ============  =========  ============  ===============  ========
+partition      ``rx_phy``    4          26,000        52,000           4
+top            ``rx_group``  1          16,000        32,000           8
+group                                   120,000                        24
+=============  ============  =========  ============  ===============  ========
 
 The ports and registers are specified in the interface document
 (Teramo-PCS receive group: interface). Integration rules are in the
@@ -317,6 +317,13 @@ The two clocks are asynchronous. Every crossing is at the top, inside the
 named synchronizer wrappers. Each partition's ``core_clk`` is taken from the
 top's core root ahead of the group clock gate.
 
+The partition's tree is built from its root gate with BUFx12 buffers, on an
+M5 wire estimate. The tree builder balances the gated branches against each
+other with delay buffers. The partition's timing views carry its insertion
+delay in their arcs, and the top's tree builder balances the top's
+registers and memories against it. The port budgets count from the mean
+clock arrival at each level's registers.
+
 6.2 Resets
 ----------
 
@@ -480,12 +487,12 @@ zero skew, and prints four figures, defined as follows.
     The same count over all four PHYs, taken at ``grp_*``.
 
 ``phy_latency_cycles``
-    The largest end-to-end latency of any block, from the
-cycle that carries its last bit at ``pma_*`` to the cycle in which its word is
-at ``grp_*``, less the top's fixed pipeline of 5 cycles (section 4.5). The
-partition's ``blk_*`` is not visible at the top's ports. The top figure is
-the same end-to-end latency less the partition's depth of 22 cycles, so an
-excess in either level raises both figures.
+    The largest end-to-end latency of any block, from the cycle that
+    carries its last bit at ``pma_*`` to the cycle in which its word is at
+    ``grp_*``, less the top's fixed pipeline of 5 cycles (section 4.5). The
+    partition's ``blk_*`` is not visible at the top's ports. The top figure
+    is the same end-to-end latency less the partition's depth of 22 cycles,
+    so an excess in either level raises both figures.
 
 ``top_latency_cycles``
     The largest end-to-end latency less the partition's depth of 22 cycles

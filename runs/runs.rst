@@ -11,23 +11,26 @@ Teramo-PCS receive group: flow runs
 
 Every run is of the flow in ``flow/`` at the slow (SS, 0.63 V, 100 C) and
 fast corners, with scan flops swapped in, clock gates, 5% derates and the
-locked uncertainty. Placement timing uses ideal clocks. No run has reached
-clock tree synthesis, so the overflow and DRC columns are empty. The runs are
-listed in the following table.
+locked uncertainty. Placement timing uses ideal clocks, later stages the
+built tree. Timing columns are the flow's own figures with estimated or
+global-route parasitics, not sign-off's. The runs are listed in the
+following table.
 
-===  ==========  ========================  =========  ========  =========  =====================  ========  =====  =============
-no.  level       RTL                       stage      WNS (ps)  TNS (ps)   hold WNS slow / fast   overflow  DRC    cell area um2
-===  ==========  ========================  =========  ========  =========  =====================  ========  =====  =============
-1    ``rx_phy``  f51fe54, L = 2            placement  +23.0     0          +6.7 / -0.8            n/a       n/a    10,597.7
-2    ``rx_phy``  f51fe54, L = 1 to 4       synthesis                                                                see record
-3    ``rx_group`` f51fe54, views of run 1   placement  -84.8     -978.0     -26.8 / -51.0          n/a       n/a    3,519.9
-4    ``rx_phy``  L = 4                     placement  +11.7     0          +7.1 / -2.7            n/a       n/a    10,345.5
-5    ``rx_group`` L = 4, views of run 4     placement  +61.6     0          -26.3 / -51.7          n/a       n/a    3,470.0
-6    ``rx_phy``  e89e9b8                   placement  +17.5     0          n/a / -0.8             n/a       n/a    10,333
-7    ``rx_group`` e89e9b8, views of run 6   placement  +65.5     0          n/a / -51.7            n/a       n/a    3,468
-8    ``rx_phy``  07374e4                   global     -13.7     n/a        -142.6 / n/a           3,271     n/a    see record
-                                              route
-===  ==========  ========================  =========  ========  =========  =====================  ========  =====  =============
+===  ============  =======================  ==============  ==========  ========  ====================  ========  =====  =============
+no.  level         RTL                      stage           WNS (ps)    TNS (ps)  hold WNS slow / fast  overflow  DRC    cell area um2
+===  ============  =======================  ==============  ==========  ========  ====================  ========  =====  =============
+1    ``rx_phy``    f51fe54, L = 2           placement       +23.0       0         +6.7 / -0.8           n/a       n/a    10,597.7
+2    ``rx_phy``    f51fe54, L = 1 to 4      synthesis                                                                    see record
+3    ``rx_group``  f51fe54, views of run 1  placement       -84.8       -978.0    -26.8 / -51.0         n/a       n/a    3,519.9
+4    ``rx_phy``    L = 4                    placement       +11.7       0         +7.1 / -2.7           n/a       n/a    10,345.5
+5    ``rx_group``  L = 4, views of run 4    placement       +61.6       0         -26.3 / -51.7         n/a       n/a    3,470.0
+6    ``rx_phy``    e89e9b8                  placement       +17.5       0         n/a / -0.8            n/a       n/a    10,333
+7    ``rx_group``  e89e9b8, views of run 6  placement       +65.5       0         n/a / -51.7           n/a       n/a    3,468
+8    ``rx_phy``    07374e4                  global route    -13.7       n/a       n/a / -142.6          3,271     n/a    see record
+9    ``rx_phy``    42ec3f1                  global route    -96.8       -3,156    n/a / -268.4          0         n/a    11,043
+10   ``rx_phy``    42ec3f1, tree of run 9   detailed route  see record                                  0                11,043
+11   ``rx_group``  42ec3f1, views of run 9  detailed route  -116.9      -3,326    n/a / -31.9           0         6,370  5,105
+===  ============  =======================  ==============  ==========  ========  ====================  ========  =====  =============
 
 Runs 4 and 5 were made on the RTL of the commit that first records them in
 this table. Hold at placement is before the clock tree and hold repair.
@@ -106,3 +109,67 @@ with BUFx12, the flow times ``scan_in`` with 250 ps (the functional modes
 hold ``scan_en`` at 0, where no ``scan_in`` path is timed), and every chain
 ends on a flop with a synchronous reset, so that ``scan_out`` is known after
 reset.
+
+6. Run 9: the partition routes globally, repair does not converge
+=================================================================
+
+Run 9 carried the fixes of run 8. Global routing ended with no overflow
+after its congestion iterations (3,767 tracks over at the fifth, 7 at the
+twentieth). The clock tree at the slow corner, with parasitics estimated
+from placement, now reaches the registers between 325.5 and 441.7 ps (mean
+371.2 ps) and the memories at 345.1 ps, against a spread of 460 to 620 ps in
+run 8 (``scripts/clock_tree_report.tcl`` on ``4_cts.odb``). Repair after the
+tree met setup (+1.7 ps) and left hold within 2 ps of its 10 ps margin, with
+2,719 hold buffers.
+
+Global-route parasitics then showed setup at -152 ps on 2,643 endpoints,
+most of them long crossbar nets between the port groups and the lane
+arbiters. Repair took 40 minutes to reach -96.8 ps (127 endpoints, the worst
+on ``scan_out[7]``, whose chain now ends on a flop further from its pin). Hold
+repair then started at -268.4 ps on 1,000 endpoints, all at the memories'
+write data pins, and after 30 minutes had gained only 20 ps, with a detailed
+placement of 77,000 cells after each batch. The run was stopped there.
+
+The partition's global-route repair is skipped from run 10 on
+(``SKIP_INCREMENTAL_REPAIR``), and setup and hold are to be repaired on the
+routed database by a post-route stage. The ``scan_out`` setup path is false in
+the functional and MBIST modes at both levels, with its reason in the SDC.
+
+7. Run 10: the partition without global-route repair
+====================================================
+
+Run 10 starts from run 9's clock tree database and routes with no repair
+after global routing. Global routing again ended with no overflow (M2 67%,
+M3 56%, M4 44%, M5 23% of the derated tracks). Detailed routing was started
+with 7 threads beside the top's run and was restarted with 14 once the top's
+run had been stopped.
+
+8. Run 11: the top on views of the partition's tree
+===================================================
+
+Run 11 placed and routed the top on partition views written from run 9's
+clock tree database (``ABSTRACT_SOURCE = 4_cts``, one session a corner), so
+that it could start before the partition was routed. Its synthesis gave
+21,614 cells of the top's own logic. Two findings came from it.
+
+First, views written from a placed database without a tree carry a
+``max_clock_tree_path`` of 24.6 ns, the delay of the unbuffered clock net
+over 11,200 sinks, and the tree builder balanced the top's registers to it
+with 4,904 delay buffers (about 24 ns of latency). Views are therefore
+written only from a database with a built tree, with propagated clocks. From
+run 9's tree the view gives 503.6 ps at the slow corner, and the top's tree
+balanced its registers to it.
+
+Second, the top's hold repair needed 4,791 buffers after the tree and 211
+after global routing, and left -31.9 ps at the partitions' ``pma_data``
+pins, where each top pin lies directly below its partition pin and the
+partition's view asks for its internal insertion delay as hold. Global
+routing ended with no overflow (M2 18%, M6 21%, M7 0.1%). The worst setup
+path of the flow (-116.9 ps) runs from ``scan_en`` to the test pin of a clone
+of the group clock gate, which the flow times from the mean clock arrival at
+941 ps; sign-off holds ``scan_en`` constant in the functional modes and
+times it at 10 ns in shift mode.
+
+Detailed routing ended its first iteration with 6,370 violations and its
+second stood at 8,909 after 20% of the die. It was stopped there for time.
+The top has no routed database yet.
