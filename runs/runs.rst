@@ -142,7 +142,9 @@ Run 10 starts from run 9's clock tree database and routes with no repair
 after global routing. Global routing again ended with no overflow (M2 67%,
 M3 56%, M4 44%, M5 23% of the derated tracks). Detailed routing was started
 with 7 threads beside the top's run and was restarted with 14 once the top's
-run had been stopped.
+run had been stopped. The picture of its placement after global routing is
+``rx_phy_grt_run10.png``, where the channels between the facing memories
+stand free of logic.
 
 8. Run 11: the top on views of the partition's tree
 ===================================================
@@ -172,4 +174,5 @@ times it at 10 ns in shift mode.
 
 Detailed routing ended its first iteration with 6,370 violations and its
 second stood at 8,909 after 20% of the die. It was stopped there for time.
-The top has no routed database yet.
+The top has no routed database yet. The picture of its placement after
+global routing is ``rx_group_grt_run11.png``.

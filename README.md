@@ -12,35 +12,34 @@ times. The top `rx_group` holds the four partitions, the overhead lock and
 group deskew of the four PHYs in eight memories, the packer that delivers
 eight blocks a cycle, and an AHB-Lite slave. The design is not signed off.
 
-![rx_phy placed at 941 ps](runs/rx_phy_place.png)
+![rx_group after global routing in run 11: the four partitions along the south edge, the top band with its eight memories above](runs/rx_group_grt_run11.png)
 
 ## Targets and results
 
-The bench figures below come from commit 30941ca and the layout figures from
-placement runs 4 and 5 of `runs/runs.rst`, made on the RTL of commit 35ad1ec
-(the later RTL changes touch only the decode of register writes).
-Bench figures are from the workload run of the top testbench
-(`signoff run signoff/rx_group.toml --only lock,design,bench`), layout
-figures from the flow's placement reports (`make flow-rx_phy-report`,
-`make flow-rx_group-report`).
+Bench figures come from the workload run of the top testbench at commit
+42ec3f1 (`signoff run signoff/rx_group.toml --only lock,design,bench`).
+Layout figures name their run in `runs/runs.rst`. The RTL of every run from
+run 9 on is that of commit 42ec3f1.
 
-| target | limit | result | state |
-|---|---|---|---|
-| `phy_gbps` (lowest PHY) | >= 103.125 | 103.144 | met |
-| `group_gbps` | >= 412.5 | 412.577 | met |
-| `phy_latency_cycles` | <= 22 | 21 (design depth 22, see open items) | met |
-| `top_latency_cycles` | <= 8 | 4 (design depth 5) | met |
-| partition cells (plan 26,000, ceiling 52,000) | | 78,692 synthesized, 70,827 placed, at `LANES_PER_MATCHER` = 4 | over plan |
-| top cells of its own logic (plan 16,000) | | 21,335 synthesized | over plan |
-| placed setup WNS, slow corner, `rx_phy` | about -47 ps | +11.7 ps | met |
-| placed setup WNS, slow corner, `rx_group` | about -47 ps | +61.6 ps | met |
-| SLVT share | <= 25% | 13.7% (`rx_phy`) | met at placement |
-| flops behind clock gates | >= 90% | 95.8% (`rx_phy`) | met at placement |
-| partition utilization at floorplan | 52% | 54.7% after placement | |
-| setup and hold, every mode, both corners, routed | closed | not routed yet | open |
-| static IR drop at 1.25x full load | <= 3% | not run | open |
-| idle and partial-load power | <= 15%, <= 35% | not run | open |
-| MBIST of all 24 memories over AHB | passes | passes in RTL simulation (1,318 cycles) | final netlist open |
+| target | limit | result | source | state |
+|---|---|---|---|---|
+| `phy_gbps` (lowest PHY) | >= 103.125 | 103.144 | bench, 42ec3f1 | met |
+| `group_gbps` | >= 412.5 | 412.577 | bench, 42ec3f1 | met |
+| `phy_latency_cycles` | <= 22 | 21 (design depth 22) | bench, 42ec3f1 | met |
+| `top_latency_cycles` | <= 8 | 4 (top pipeline 5) | bench, 42ec3f1 | met |
+| lines and branches covered | >= 90% | top 98.2% / 97.5%, partition 99.6% / 99.0% | signoff coverage, 42ec3f1 | met |
+| mutants caught | 26 of 30, 14 of 20 | 22 of 30, 18 of 20 (both levels) | signoff mutants, 42ec3f1 | open |
+| partition cells (plan 26,000, ceiling 52,000) | | 78,357 synthesized, 79,248 after the tree and global routing, at `LANES_PER_MATCHER` = 4 | runs 9 and 10 | over plan |
+| top cells of its own logic (plan 16,000) | | 21,614 synthesized | run 11 | over plan |
+| global route overflow, `rx_phy` | 0 | 0 | run 9 | met |
+| setup and hold, every mode, both corners | closed | not signed off; flow figures on global-route parasitics: partition -96.8 ps setup, -268.4 ps hold before repair stopped | run 9 | open |
+| SLVT share | <= 25% | 14.9% (`rx_phy`) | run 10 at global route, `scripts/check_layout_targets.py` | met |
+| flops behind clock gates | >= 90% | 95.8% of 11,200 (`rx_phy`) | run 10 at global route, `scripts/check_layout_targets.py` | met |
+| idle power, standard cells | <= 15% of full load | 6.1% (RTL activity, typical corner, no parasitics) | `scripts/power_ratios.py`, 42ec3f1 | met, estimate |
+| partial-load power, standard cells | <= 35% of full load | 30.0% (as above) | `scripts/power_ratios.py`, 42ec3f1 | met, estimate |
+| no memory enabled in idle, enables only on valid accesses | | 0 and 0 on all 24 memories | `scripts/macro_enables.py`, 42ec3f1 | met in RTL simulation |
+| static IR drop at 1.25x full load | <= 3% | not run |  | open |
+| MBIST of all 24 memories over AHB | passes | passes in RTL simulation (1,318 cycles) | bench, 42ec3f1 | final netlist open |
 
 ## What is closed and what is open
 
@@ -51,47 +50,58 @@ Closed:
 - Two Murphi models of the lane map and relock protocol (`make murphi`,
   outside CI), and a Python reference model of both levels
   (`python3 -m unittest model.test_rxpcs`).
-- Full-size RTL of both levels in `rtl/`, with `LANES_PER_MATCHER` = 4, the
-  value nearest the planned partition size (`runs/rx_phy_lanes_per_matcher.txt`).
-- The top testbench in `tb/`: 12 runs in about 20 s, of which 8 pass. The
-  4 that fail are listed in `tb/pending` with their cause.
-- Constraints by mode (`func`, `shift`, `mbist`) for both levels, and the
-  flow through placement of both levels on the designed floorplan.
+- Full-size RTL of both levels in `rtl/`, with `LANES_PER_MATCHER` = 4.
+- The top testbench in `tb/`: 12 runs in about 36 s, all passing, with
+  coverage above 90% at both levels. Coverage and mutants run in CI.
+- Constraints by mode (`func`, `shift`, `mbist`) for both levels.
+- The project's own checks (`make own-checks`), each seen to reject its bad
+  input in `tests/cases` (`scripts/bad_inputs.sh`, the quick ones in CI).
+
+RTL freeze: the RTL is frozen at commit 42ec3f1. A later RTL change needs a
+reason from a report, a review finding or a failing test.
 
 Open:
 
-- `tb/pending` lists the misses: the group restarts at exactly the stated
-  inter-PHY skew of 224 cycles (220 to 223 align); the end of the fabric
-  reset is one fabric edge later than the specification states; the ERROR
-  window after a core reset ends up to one fabric cycle late.
-- The testbench reads the design's outputs right after each clock edge, where
-  Verilator 5.046 already shows the values of that edge, so its latency
-  figures can read one cycle low. The bus master was changed to sample before
-  the edge; the scoreboard was not yet. The design depths (22 and 5 cycles)
-  still meet both limits.
-- The top's `cfg_*` nets reach the first partition 630 ps after the clock,
-  over the partition's 450 ps input budget. The top's setup false path on
-  `scan_in` and `scan_out` in the functional modes rests on the case analysis
-  of `scan_en` and needs its proof written down.
-- The partition is three times its planned size. Most of it is the 20 lane
-  front ends and the crossbar's two registered stages.
-- Scan chains are stitched but not yet simulated. Clock trees, routing, GDS,
-  the full `signoff run`, flat timing, drop, power and coverage are not run.
-  Mutants are not in CI, because the bench does not yet pass whole.
+- Neither level is signed off. The partition reaches detailed routing in
+  run 10 with no global-route overflow, but with no repair after global
+  routing: run 9 showed setup at -96.8 ps and hold at -268.4 ps (the
+  memories' write data pins) on global-route parasitics, and its repair there
+  did not converge. Setup and hold are to be repaired on the routed database
+  by a post-route ECO stage, which is not written yet.
+- The top was placed, given its tree and globally routed (run 11, no
+  overflow) on partition views from the partition's tree, and stopped in
+  detailed routing for time. It has no routed database or GDS.
+- `signoff run` in full has not been run on either level, so flat timing,
+  the static drop with bump sources (review finding R7), the scan shift and
+  four-state checks on the final netlists, and the gate-level MBIST run are
+  open. The own checks have run on intermediate databases and on their bad
+  inputs only (figures in the table above).
+- Mutants: 22 of 30 are caught at each level against a bar of 26. The
+  survivors are listed in `tb/pending` with their causes.
+- The flow's partition views must come from a database with a built tree:
+  views from placement carry a clock tree path of 24.6 ns (run 11).
+- The partition is three times its planned size, and the top's own logic
+  1.35 times.
+- The top's `cfg_*` copies are now registered per partition; whether they
+  meet the partition's 450 ps input budget is open until the top is routed.
+- The top's hand-off LEF and Liberty are not written yet.
 
 ## Using the repository
 
 `signoff` (installed at /opt/signoff) is the sign-off tool that this project
-needs, with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, OpenROAD, Verilator
-and Python 3. The CI test command is `.ci/run`. Other targets:
+needs, with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, OpenROAD, OpenSTA,
+Verilator, Icarus Verilog and Python 3. The CI test command is `.ci/run`.
+Other targets:
 
 | command | what it does |
 |---|---|
-| `.ci/run` | model tests, floorplan check on a bad input, bench on both levels, `rx_phy` through global placement with its checks, top synthesis, `signoff run --early` on both levels |
+| `.ci/run` | model tests, own checks on their bad inputs, bench, coverage and mutants on both levels, `rx_phy` through global placement with its checks, top synthesis, `signoff run --early` on both levels |
 | `make bench` | builds the top testbench with Verilator and runs every run |
 | `make model` | Python model tests and the Murphi models (needs the rumur package) |
-| `make flow-rx_phy-place`, `make flow-rx_group-place` | the flow of each level through placement |
-| `make flow-rx_phy-abstract` | the partition's LEF and Liberty for the top |
-| `make signoff` | `signoff run` on both levels |
+| `make flow-rx_phy-final`, `make flow-rx_group-final` | the flow of each level to its routed database and GDS |
+| `make flow-rx_phy-abstract` | the partition's LEF and Liberty for the top, one corner a session |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then `make own-checks` |
+| `make own-checks` | scan shift, four-state reset, layout targets, clock trees, flat timing, memory enables and power ratios |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 
 `build/` holds every result and is never committed.
