@@ -28,8 +28,8 @@ no.  level         RTL                      stage           WNS (ps)    TNS (ps)
 7    ``rx_group``  e89e9b8, views of run 6  placement       +65.5       0         n/a / -51.7           n/a       n/a    3,468
 8    ``rx_phy``    07374e4                  global route    -13.7       n/a       n/a / -142.6          3,271     n/a    see record
 9    ``rx_phy``    42ec3f1                  global route    -96.8       -3,156    n/a / -268.4          0         n/a    11,043
-10   ``rx_phy``    42ec3f1, tree of run 9   detailed route  see record                                  0                11,043
-11   ``rx_group``  42ec3f1, views of run 9  detailed route  -116.9      -3,326    n/a / -31.9           0         6,370  5,105
+10   ``rx_phy``    42ec3f1, tree of run 9   detailed route  see record                                  0         10433  11,043
+11   ``rx_group``  42ec3f1, views of run 9  detailed route  -116.9      -3,326    n/a / -31.9           0         6370   5,105
 ===  ============  =======================  ==============  ==========  ========  ====================  ========  =====  =============
 
 Runs 4 and 5 were made on the RTL of the commit that first records them in
@@ -145,6 +145,12 @@ with 7 threads beside the top's run and was restarted with 14 once the top's
 run had been stopped. The picture of its placement after global routing is
 ``rx_phy_grt_run10.png``, where the channels between the facing memories
 stand free of logic.
+
+Detailed routing converged slowly. Its iterations ended with 47,281, then
+34,294 and then 10,433 violations, and the run was stopped at the end of the
+session while the fourth iteration ran. It has no routed database yet. The
+next run restarts detailed routing from its saved global-route database
+(``5_1_grt.odb``).
 
 8. Run 11: the top on views of the partition's tree
 ===================================================

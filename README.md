@@ -27,8 +27,8 @@ run 9 on is that of commit 42ec3f1.
 | `group_gbps` | >= 412.5 | 412.577 | bench, 42ec3f1 | met |
 | `phy_latency_cycles` | <= 22 | 21 (design depth 22) | bench, 42ec3f1 | met |
 | `top_latency_cycles` | <= 8 | 4 (top pipeline 5) | bench, 42ec3f1 | met |
-| lines and branches covered | >= 90% | top 98.2% / 97.5%, partition 99.6% / 99.0% | signoff coverage, 42ec3f1 | met |
-| mutants caught | 26 of 30, 14 of 20 | 22 of 30, 18 of 20 (both levels) | signoff mutants, 42ec3f1 | open |
+| lines and branches covered | >= 90% | top 98.2% / 97.5%, partition 99.6% / 99.0% | `.ci/run` at 9a9698f (bench and RTL of 42ec3f1) | met |
+| mutants caught | 26 of 30, 14 of 20 | 22 of 30, 18 of 20 (both levels) | `.ci/run` at 9a9698f | open |
 | partition cells (plan 26,000, ceiling 52,000) | | 78,357 synthesized, 79,248 after the tree and global routing, at `LANES_PER_MATCHER` = 4 | runs 9 and 10 | over plan |
 | top cells of its own logic (plan 16,000) | | 21,614 synthesized | run 11 | over plan |
 | global route overflow, `rx_phy` | 0 | 0 | run 9 | met |
@@ -37,7 +37,7 @@ run 9 on is that of commit 42ec3f1.
 | flops behind clock gates | >= 90% | 95.8% of 11,200 (`rx_phy`) | run 10 at global route, `scripts/check_layout_targets.py` | met |
 | idle power, standard cells | <= 15% of full load | 6.1% (RTL activity, typical corner, no parasitics) | `scripts/power_ratios.py`, 42ec3f1 | met, estimate |
 | partial-load power, standard cells | <= 35% of full load | 30.0% (as above) | `scripts/power_ratios.py`, 42ec3f1 | met, estimate |
-| no memory enabled in idle, enables only on valid accesses | | 0 and 0 on all 24 memories | `scripts/macro_enables.py`, 42ec3f1 | met in RTL simulation |
+| no memory enabled in idle, enables only on valid accesses | | 0 and 0 on all 24 memories | `scripts/macro_enables.py` at 4fb5b5b | met in RTL simulation |
 | static IR drop at 1.25x full load | <= 3% | not run |  | open |
 | MBIST of all 24 memories over AHB | passes | passes in RTL simulation (1,318 cycles) | bench, 42ec3f1 | final netlist open |
 
@@ -52,7 +52,9 @@ Closed:
   (`python3 -m unittest model.test_rxpcs`).
 - Full-size RTL of both levels in `rtl/`, with `LANES_PER_MATCHER` = 4.
 - The top testbench in `tb/`: 12 runs in about 36 s, all passing, with
-  coverage above 90% at both levels. Coverage and mutants run in CI.
+  coverage above 90% at both levels. Coverage and mutants run in CI, which
+  passed on a clean clone of b18626a with an empty HOME in 37 minutes (with
+  a routing run beside it).
 - Constraints by mode (`func`, `shift`, `mbist`) for both levels.
 - The project's own checks (`make own-checks`), each seen to reject its bad
   input in `tests/cases` (`scripts/bad_inputs.sh`, the quick ones in CI).
@@ -62,12 +64,14 @@ reason from a report, a review finding or a failing test.
 
 Open:
 
-- Neither level is signed off. The partition reaches detailed routing in
-  run 10 with no global-route overflow, but with no repair after global
-  routing: run 9 showed setup at -96.8 ps and hold at -268.4 ps (the
-  memories' write data pins) on global-route parasitics, and its repair there
-  did not converge. Setup and hold are to be repaired on the routed database
-  by a post-route ECO stage, which is not written yet.
+- Neither level is signed off. The partition reached detailed routing in
+  run 10 with no global-route overflow, and was stopped at the end of the
+  session after three router iterations (10,433 violations left). It has no
+  routed database or GDS yet. Run 10 has no repair after global routing:
+  run 9 showed setup at -96.8 ps and hold at -268.4 ps (the memories' write
+  data pins) on global-route parasitics, and its repair there did not
+  converge. Setup and hold are to be repaired on the routed database by a
+  post-route ECO stage, which is not written yet.
 - The top was placed, given its tree and globally routed (run 11, no
   overflow) on partition views from the partition's tree, and stopped in
   detailed routing for time. It has no routed database or GDS.
