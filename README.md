@@ -35,8 +35,8 @@ run 9 on is that of commit 42ec3f1.
 | setup and hold, every mode, both corners | closed | not signed off; flow figures on global-route parasitics: partition -96.8 ps setup, -268.4 ps hold before repair stopped | run 9 | open |
 | SLVT share | <= 25% | 14.9% (`rx_phy`) | run 10 at global route, `scripts/check_layout_targets.py` | met |
 | flops behind clock gates | >= 90% | 95.8% of 11,200 (`rx_phy`) | run 10 at global route, `scripts/check_layout_targets.py` | met |
-| idle power, standard cells | <= 15% of full load | 6.1% (RTL activity, typical corner, no parasitics) | `scripts/power_ratios.py`, 42ec3f1 | met, estimate |
-| partial-load power, standard cells | <= 35% of full load | 30.0% (as above) | `scripts/power_ratios.py`, 42ec3f1 | met, estimate |
+| idle power, standard cells | <= 15% of full load | 7.6% (12.4 of 164.3 mW; RTL activity, typical corner, no parasitics) | `scripts/power_ratios.py` at 4761316, netlists of runs 10 and 11 after global routing | met, estimate |
+| partial-load power, standard cells | <= 35% of full load | 34.4% (56.6 mW; as above) | as above | met, estimate, 0.6 points of margin |
 | no memory enabled in idle, enables only on valid accesses | | 0 and 0 on all 24 memories | `scripts/macro_enables.py` at 4fb5b5b | met in RTL simulation |
 | static IR drop at 1.25x full load | <= 3% | not run |  | open |
 | MBIST of all 24 memories over AHB | passes | passes in RTL simulation (1,318 cycles) | bench, 42ec3f1 | final netlist open |
