@@ -130,14 +130,15 @@ HANDOFF = $(BUILD)/handoff
 
 .PHONY: handoff
 
-handoff:
+handoff: flow-rx_group-abstract
 	mkdir -p $(HANDOFF)/rx_phy $(HANDOFF)/rx_group
 	cp $(call FLOW_RESULTS,rx_phy)/6_final.gds $(call FLOW_RESULTS,rx_phy)/6_final.v \
 	  $(call FLOW_RESULTS,rx_phy)/6_final.spef $(call FLOW_RESULTS,rx_phy)/rx_phy.lef \
 	  $(call FLOW_RESULTS,rx_phy)/rx_phy_slow.lib $(call FLOW_RESULTS,rx_phy)/rx_phy_fast.lib \
 	  flow/rx_phy/func.sdc flow/rx_phy/shift.sdc flow/rx_phy/mbist.sdc $(HANDOFF)/rx_phy/
 	cp $(call FLOW_RESULTS,rx_group)/6_final.gds $(call FLOW_RESULTS,rx_group)/6_final.v \
-	  $(call FLOW_RESULTS,rx_group)/6_final.spef \
+	  $(call FLOW_RESULTS,rx_group)/6_final.spef $(call FLOW_RESULTS,rx_group)/rx_group.lef \
+	  $(call FLOW_RESULTS,rx_group)/rx_group_slow.lib $(call FLOW_RESULTS,rx_group)/rx_group_fast.lib \
 	  flow/rx_group/func.sdc flow/rx_group/shift.sdc flow/rx_group/mbist.sdc $(HANDOFF)/rx_group/
 
 # ============================================================================

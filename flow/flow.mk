@@ -54,6 +54,15 @@ flow-%-final:
 flow-%-report: flow-%-place
 	$(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report
 
+# Post-route repair as a stage of its own, for a routed database written
+# without the POST_DETAIL_ROUTE_TCL hook; the stages from 5_3_fillcell on
+# then continue from it (ORFS_TARGET=do-5_3_fillcell ... or finish)
+.PHONY: flow-%-eco
+
+flow-%-eco:
+	$(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco_stage.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco
+
 # Layout picture of a saved stage
 PICTURE_STAGE ?= 3_place
 
@@ -74,19 +83,19 @@ flow-%-outline:
 	  $(call FLOW_RESULTS,$*)/1_synth.odb
 
 # ============================================================================
-# Partition views for the top
+# Hardened views: the partition's for the top, the top's for hand-off
 # ============================================================================
 
-.PHONY: flow-rx_phy-abstract
+.PHONY: flow-%-abstract
 
 # One session a corner: with several corners loaded, every view gets the slow
 # clock-to-output
-flow-rx_phy-abstract: flow-rx_phy-final
-	$(call flow_orfs,rx_phy) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/abstract.tcl \
+flow-%-abstract: flow-%-final
+	$(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_CORNER=slow
-	$(call flow_orfs,rx_phy) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/abstract.tcl \
+	$(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_CORNER=fast
-	$(call flow_orfs,rx_phy) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/abstract.tcl \
+	$(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_CORNER=typical
 
 # ============================================================================

@@ -31,6 +31,9 @@ export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PARTITION_DIR)/rx_phy_slow.lib
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PARTITION_DIR)/rx_phy_fast.lib
 
+# The typical corner serves only the top's hand-off timing view
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PARTITION_DIR)/rx_phy_typical.lib
+
 # ============================================================================
 # Synthesis
 # ============================================================================
@@ -81,12 +84,19 @@ export MAX_ROUTING_LAYER              = M7
 # Clock tree
 # ============================================================================
 
+# BUFx12 on the M5 wire estimate, as in the partition: with the platform's
+# clock wire estimate and buffers the top's registers spread over 188 ps
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 
 # ============================================================================
 # Routing, GDS and final report
 # ============================================================================
+
+# Setup and hold repaired again on the extracted routed database
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_route_eco.tcl
 
 # The partition's own layout joins the merge, the memory model has none
 export ADDITIONAL_GDS  = $(PARTITION_DIR)/6_final.gds

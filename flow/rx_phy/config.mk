@@ -99,6 +99,7 @@ export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 # without converging, so setup and hold are repaired on the routed database
 # by the ECO stage instead
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/scripts/post_route_eco.tcl
 
 # The project's macro model has no layout
 export GDS_ALLOW_EMPTY = fake.*

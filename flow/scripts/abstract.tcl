@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# abstract.tcl  Partition LEF and Liberty for the top
+# abstract.tcl  LEF and Liberty views of a hardened level
 # ----------------------------------------------------------------------------
 # One corner a session (ABSTRACT_CORNER), because with several corners loaded
 # every view gets the slow clock-to-output. The SDC is read without drivers,
@@ -21,7 +21,8 @@ read_db $::env(RESULTS_DIR)/$source_stage.odb
 # Port budgets count from the built tree's mean arrival
 set ::abstract_view 1
 set ::clock_tree_built $built
-read_sdc $::env(FLOW_DIR)/rx_phy/func.sdc
+set design $::env(DESIGN_NAME)
+read_sdc $::env(FLOW_DIR)/$design/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Routed views take the extracted parasitics of this corner's RC
@@ -42,7 +43,7 @@ if {!$routed} {
   set views $::env(RESULTS_DIR)/views_$source_stage
   file mkdir $views
 }
-write_timing_model -library_name rx_phy_$corner $views/rx_phy_$corner.lib
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/rx_phy.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

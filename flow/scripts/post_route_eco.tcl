@@ -1,0 +1,148 @@
+# ----------------------------------------------------------------------------
+# post_route_eco.tcl  Setup and hold repair on the routed database
+# ----------------------------------------------------------------------------
+# Sourced after detailed routing (POST_DETAIL_ROUTE_TCL), or by eco_stage.tcl
+# on a saved 5_2_route.odb. Timing is read from parasitics extracted from the
+# routed wires, each corner's SPEF read for its own corner. Only new and
+# resized cells move; the nets on their pins lose their wires and are routed
+# again, incrementally. Global-route repair is skipped in this flow, since
+# its estimates did not converge on the memories' pins (runs table, run 9).
+
+proc eco_log {message} {
+  puts "ECO: $message"
+}
+
+# Extraction runs in a session of its own on a copy of the database, since
+# extract_parasitics drops the router's patches, after which the router
+# found pins of untouched nets unvisited
+proc eco_extract {name} {
+  set odb $::env(RESULTS_DIR)/$name.odb
+  set spef $::env(RESULTS_DIR)/$name.spef
+  set script $::env(RESULTS_DIR)/$name.tcl
+  orfs_write_db $odb
+  set channel [open $script w]
+  puts $channel "read_db $odb"
+  puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $channel "write_spef $spef"
+  close $channel
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $script >@ stdout 2>@ stderr
+  file delete $odb
+  if {![env_var_exists_and_non_empty CORNERS]} {
+    log_cmd read_spef $spef
+    return
+  }
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $spef
+  }
+}
+
+proc eco_report {label} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  set tns [total_negative_slack -max]
+  eco_log [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    $label [expr {$setup}] [expr {$tns}] [expr {$hold}]]
+  report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+  report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+  return [list $setup $hold]
+}
+
+proc eco_run {} {
+  set block [ord::get_db_block]
+  set ::clock_tree_built 1
+  log_cmd read_sdc $::env(FLOW_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+
+  # Cells and their masters before repair
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  eco_extract 5_2_eco_before
+  eco_report "before"
+
+  # A database read afresh may have lost the global routes of its nets
+  if {![grt::have_routes]} {
+    log_cmd read_guides $::env(RESULTS_DIR)/route.guide
+  }
+  log_cmd global_route -start_incremental
+
+  source $::env(FLOW_DIR)/scripts/memory_clock_gates.tcl
+  upsize_memory_clock_gates
+  log_cmd repair_design -verbose
+  set hold_margin $::env(HOLD_SLACK_MARGIN)
+  log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -repair_tns 100 -skip_buffer_removal -verbose
+  log_cmd repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+
+  # New and resized cells are legalized around the fixed rest. Where they
+  # don't fit, the rest may move too, and moved cells count as changed.
+  set changed {}
+  set locked {}
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set places $name [$inst getLocation]
+    if {![dict exists $before $name] ||
+        [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  eco_log "[llength $changed] new or resized cells"
+  if {[llength $changed] == 0} {
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    log_cmd global_route -end_incremental
+    return
+  }
+  set fitted [expr {![catch {detailed_placement}]}]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {!$fitted} {
+    eco_log "new cells did not fit among fixed ones, legalizing all"
+    log_cmd detailed_placement
+  }
+  foreach inst $locked {
+    if {[$inst getLocation] ne [dict get $places [$inst getName]]} {
+      lappend changed $inst
+    }
+  }
+  eco_log "[llength $changed] new, resized or moved cells"
+
+  # Nets on the pins of changed cells are routed again
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  eco_log "[dict size $nets] nets to route again"
+  log_cmd global_route -end_incremental
+  set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  log_cmd detailed_route {*}$arguments
+
+  eco_extract 5_2_eco_after
+  eco_report "after"
+}
+
+eco_run
