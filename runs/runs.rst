@@ -182,3 +182,44 @@ Detailed routing ended its first iteration with 6,370 violations and its
 second stood at 8,909 after 20% of the die. It was stopped there for time.
 The top has no routed database yet. The picture of its placement after
 global routing is ``rx_group_grt_run11.png``.
+
+9. Run 10's global route read one corner at a time
+==================================================
+
+Run 10's global-route database was timed again in a session of its own for
+each corner, with the flow SDC, propagated clocks and global-route
+parasitics (``read_guides``, ``estimate_parasitics -global_routing``). The
+figures differ widely from those that run 9's flow printed after its repair
+of slews at the same stage:
+
+==============================  ==================  ===================
+reading                         setup WNS (ps)      hold WNS (ps)
+==============================  ==================  ===================
+run 9, flow, after slew repair  -269.0 (2,643)      -268.4 (1,000)
+run 10, slow corner alone       -5.3 (2)            -37.9
+run 10, fast corner alone       met                 -32.0
+run 10, both corners loaded     -5.3                -37.9
+==============================  ==================  ===================
+
+Run 9's repair of slews inserted 847 buffers in 434 nets before its timing
+repair, and run 10 has no such repair, so the two databases are not the
+same. Which of those buffers moved the memories' clock arrival was not
+traced. On run 10 every hold miss is on a ``scan_en`` path, which sign-off
+holds constant in every mode, and the two setup misses are a ``scan_out``
+path (false in the functional and MBIST modes) and one ``pma_data`` input
+at -0.5 ps.
+
+The slew check of the same database found 16 pins over the slow corner's
+limit of 320 ps. Eight are the memories' clock pins, each driven alone by
+its ICGx1 gate (357 ps), and the rest lie on one register output with a
+large fanout. The memories' clock gates are now ICGx4, set in the tree
+step and, for run 10's database, in the post-route repair stage, which also
+runs ``repair_design`` ahead of its timing repair.
+
+The post-route repair stage (``flow/scripts/post_route_eco.tcl``) was
+first tried on a small routed block of the flow's own examples. With the
+parasitics extracted in the same session, detailed routing afterwards
+stopped on pins of untouched nets ("pin not visited"), because
+``extract_parasitics`` drops the router's patches. Extraction now runs in a
+session of its own on a copy of the database. The stage then inserted and
+routed a hold buffer with no violation left.

@@ -743,7 +743,8 @@ module rx_group_tb;
   // Three streams with reordered lanes. First, evenly spread valid with the
   // latest lane of every PHY at the spread tolerance, and one lane of PHY 2
   // locking at least a marker period after the others. Second, the same with
-  // PHY 2 one block beyond it. Third, bursty valid at the held tolerance,
+  // PHY 2 one block beyond it, and PHY 0 with a single early lane one block
+  // beyond it. Third, bursty valid at the held tolerance,
   // with the PHYs apart by up to 111 cycles; then one lane of PHY 0 four
   // blocks further.
   //
@@ -765,7 +766,7 @@ module rx_group_tb;
     int      first;
     int      second;
     int      delay [PHYS];
-    bit      aligned_seen;
+    bit      beyond_aligned [2];
     logic [31:0] status;
 
     watchdog_cycles = 32000;
@@ -823,25 +824,35 @@ module rx_group_tb;
                 $sformatf("lane skew at the spread tolerance: phy_gbps %.3f below %.3f", phy_rate, PHY_GBPS_LIMIT));
     expect_that(u_score.restarts == 0, "lane skew at the spread tolerance: group restarted");
 
-    // One block beyond on PHY 2: it never aligns or it overflows. The other
-    // PHYs stay down, as nothing is measured on them.
+    // One block beyond: a late lane on PHY 2, and on PHY 0 one early lane
+    // (physical lane 4, logical lane 15) with every other lane late. Each
+    // never aligns or it overflows. The other PHYs stay down, as nothing is
+    // measured on them.
     stop_traffic();
     tx_lane_skew[2][6] = spread_bits + BLOCK_BITS;
+    for (int lane = 0; lane < LANES; lane++) begin
+      tx_lane_skew[0][lane] = lane == 4 ? 0 : spread_bits + BLOCK_BITS;
+    end
     start_plain_traffic(PATTERN_LINE);
     for (int phy = 0; phy < PHYS; phy++) begin
-      tx_down[phy] = phy != 2;
+      tx_down[phy] = phy != 0 && phy != 2;
     end
-    aligned_seen = 1'b0;
+    beyond_aligned = '{1'b0, 1'b0};
     repeat (40) begin
       core_cycles(100);
-      bus_read(phy_address(2, REG_PHY_STATUS), status);
-      aligned_seen |= status[0];
+      for (int side = 0; side < 2; side++) begin
+        bus_read(phy_address(2 * side, REG_PHY_STATUS), status);
+        beyond_aligned[side] |= status[0];
+      end
     end
-    overflow = 0;
-    read_counter(phy_address(2, REG_OVERFLOW), overflow);
-    $display("lane skew one block beyond: PHY 2 aligned %0d, %0d overflows", aligned_seen, overflow);
-    expect_that(!aligned_seen || overflow > 0,
-                "PHY 2 aligned and did not overflow one block beyond the spread lane skew tolerance");
+    for (int side = 0; side < 2; side++) begin
+      overflow = 0;
+      read_counter(phy_address(2 * side, REG_OVERFLOW), overflow);
+      $display("lane skew one block beyond: PHY %0d aligned %0d, %0d overflows", 2 * side, beyond_aligned[side], overflow);
+      expect_that(!beyond_aligned[side] || overflow > 0,
+                  $sformatf("PHY %0d aligned and did not overflow one block beyond the spread lane skew tolerance",
+                            2 * side));
+    end
 
     // Bursty valid at the held tolerance, the PHYs' bursts at different
     // phases. A PHY early by as much as the group stores hold, with bursty
@@ -936,16 +947,17 @@ module rx_group_tb;
   // Four lane maps at zero skew, among them the R1 worst case, with their
   // latency. Then every PHY loses lock at once: a lane loses block lock with
   // blocks in flight (PHY 0), two lanes exchange numbers one after the other
-  // (PHY 2), and on PHY 1 and PHY 3 a lane loses block lock before three
-  // lanes claim one number. The group returns once every PHY has realigned.
+  // (PHY 2), and on PHY 1 and PHY 3 a lane loses block lock before lanes
+  // claim one number (two neighbours on PHY 1, three lanes on PHY 3). The
+  // group returns once every PHY has realigned.
   //
   // Covers: R1 (worst lane map latency at the partition's own
   // LANES_PER_MATCHER); R6; T1 (flush with the lane's last blocks in flight);
-  // T2 (logical lane 1 lost next to pair 0, map p to p + 1); T3 (relock under
-  // another lane's number, that lane four rows late, OVERFLOW stays 0); T7
-  // (duplicate numbers raise the map error and hold the PHY out of
-  // alignment until all but one lane relock); group restart when members
-  // return.
+  // T2 (logical lane 1 lost next to pair 0); T3 (relock under another lane's
+  // number, that lane four rows late, OVERFLOW stays 0, and no loss of
+  // alignment from the flushed stores afterwards); T7 (duplicate numbers
+  // raise the map error and hold the PHY out of alignment until all but one
+  // lane relock); group restart when members return.
   task automatic run_lane_map();
     real     phy_rate;
     real     group_rate;
@@ -958,6 +970,7 @@ module rx_group_tb;
     int      latency;
     int      errors;
     int      losses;
+    int      exchange_losses;
     int      overflow;
 
     watchdog_cycles = 32000;
@@ -987,21 +1000,32 @@ module rx_group_tb;
         used[next_free] = 1;
       end
     end
+
+    // PHY 0 takes a scattered map, with low logical lanes on high physical
+    // lanes. PHY 2 takes a stride of nine. PHY 3 is the identity except for
+    // logical lanes 1, 8 and 0 on physical lanes 0, 1 and 8, so that two
+    // blocks of write port 0 meet in lane group 0 while a lower lane of that
+    // port, in another group, holds the port.
     for (int lane = 0; lane < LANES; lane++) begin
-      tx_lane_map[0][lane] = lane;
+      tx_lane_map[0][lane] = SCATTERED_MAP[lane];
       tx_lane_map[1][lane] = worst[lane];
-      tx_lane_map[2][lane] = LANES - 1 - lane;
-      tx_lane_map[3][lane] = (lane + 1) % LANES;
+      tx_lane_map[2][lane] = (9 * lane + 1) % LANES;
+      tx_lane_map[3][lane] = lane;
     end
+    tx_lane_map[3][0] = 1;
+    tx_lane_map[3][1] = 8;
+    tx_lane_map[3][8] = 0;
     start_plain_traffic(PATTERN_LINE);
     wait_group(0, 8000, "permuted lane maps");
     core_cycles(600);
     fork
       measure_window(4, phy_rate, group_rate, from_ns, to_ns);
       begin
+        expect_all_aligned("permuted lane maps");
         for (int lane = 0; lane < LANES; lane++) begin
           bus_expect(phy_address(1, REG_LANE_MAP + lane), 32'h100 | worst[lane], 32'h11F, "R1 lane map");
-          bus_expect(phy_address(3, REG_LANE_MAP + lane), 32'h100 | tx_lane_map[3][lane], 32'h11F, "rotated lane map");
+          bus_expect(phy_address(0, REG_LANE_MAP + lane), 32'h100 | SCATTERED_MAP[lane], 32'h11F, "scattered lane map");
+          bus_expect(phy_address(3, REG_LANE_MAP + lane), 32'h100 | tx_lane_map[3][lane], 32'h11F, "PHY 3 lane map");
         end
       end
     join
@@ -1023,12 +1047,12 @@ module rx_group_tb;
       end
       begin
         lose_block_lock(1, 1, "T1 on PHY 1 lane 1");
-        duplicate_numbers(1);
+        duplicate_numbers(1, 14, 15, -1);
       end
-      relock_exchange(2);
+      relock_exchange(2, exchange_losses);
       begin
         lose_block_lock(3, 0, "T2 on PHY 3 lane 0");
-        duplicate_numbers(3);
+        duplicate_numbers(3, 2, 7, 12);
       end
     join
     wait_group(since, 6000, "after the lock losses");
@@ -1042,6 +1066,9 @@ module rx_group_tb;
       overflow = 0;
       read_counter(phy_address(phy, REG_ALIGN_LOSS), losses);
       read_counter(phy_address(phy, REG_OVERFLOW), overflow);
+      if (phy == 2) begin
+        losses += exchange_losses;
+      end
       expect_that(losses > 0, $sformatf("PHY %0d counted no loss of alignment", phy));
 
       // A map error may overrun a staging register, which counts as an overflow
@@ -1055,7 +1082,8 @@ module rx_group_tb;
   // holds it, and A, four rows late, gives it up four rows later and takes
   // B's old number. Four mismatched markers lose a number, and the search
   // needs two more markers, so B relocks at marker m + 6 and A at m + 8.
-  task automatic relock_exchange(int phy);
+  // Lane C is down from before marker m until A changes lanes.
+  task automatic relock_exchange(input int phy, output int losses);
     int          lane_a;
     int          lane_b;
     int          lane_c;
@@ -1068,7 +1096,7 @@ module rx_group_tb;
     logic [31:0] status;
 
     lane_a      = 11;
-    lane_b      = 3;
+    lane_b      = 1;
     lane_c      = 15;
     number_a    = tx_lane_map[phy][lane_a];
     number_b    = tx_lane_map[phy][lane_b];
@@ -1081,7 +1109,6 @@ module rx_group_tb;
     core_cycles(LOSS_OF_SIGNAL_CYCLES + 40);
     tx_lane_hold[phy][lane_a] = 4 * BLOCK_BITS / 8;
     core_cycles(100);
-    tx_lane_down[phy][lane_c] = 1'b0;
 
     // B carries A's lane from just after marker m
     row = markers_seen(phy);
@@ -1092,6 +1119,16 @@ module rx_group_tb;
     wait_marker(phy, row + 2);
     core_cycles(late_cycles);
     tx_lane_map[phy][lane_a] = number_b;
+
+    // C returns only now and locks after B has lost its number, so B's
+    // lane store is flushed while the PHY waits on its marker. No loss of
+    // alignment may follow from marker m + 5 on, as the PHY stays out of
+    // alignment until A relocks.
+    tx_lane_down[phy][lane_c] = 1'b0;
+    wait_marker(phy, row + 5);
+    core_cycles(100);
+    losses = 0;
+    read_counter(phy_address(phy, REG_ALIGN_LOSS), losses);
 
     // Aligned again within two marker periods of A's relock
     aligned = 1'b0;
@@ -1105,32 +1142,54 @@ module rx_group_tb;
     overflow = 0;
     read_counter(phy_address(phy, REG_OVERFLOW), overflow);
     expect_that(overflow == 0, $sformatf("T3: PHY %0d counted %0d overflows", phy, overflow));
+
+    // The flushed lane stores of A and B held markers, and none of them may
+    // surface once the PHY has realigned
+    core_cycles(2 * marker_period_cycles());
+    bus_expect(phy_address(phy, REG_PHY_STATUS), 32'h1, 32'h3, "T3: PHY_STATUS two marker periods after realigning");
+    bus_expect(phy_address(phy, REG_ALIGN_LOSS), 32'h0, 32'hFFFF, "T3: ALIGN_LOSS from marker m + 5 on");
   endtask
 
-  // T7 on one PHY: lanes 7 and 12 take lane 2's number, then both take their
-  // own numbers back
-  task automatic duplicate_numbers(int phy);
-    int shared;
-    int original [2];
+  // T7 on one PHY: lanes take the owner's number and then their own numbers
+  // back. With second at -1 only the owner and the first lane claim it.
+  task automatic duplicate_numbers(int phy, int owner, int first, int second);
+    int          shared;
+    int          claimants [$];
+    int          original [$];
+    logic [31:0] locked;
 
-    shared   = tx_lane_map[phy][2];
-    original = '{tx_lane_map[phy][7], tx_lane_map[phy][12]};
+    shared    = tx_lane_map[phy][owner];
+    claimants = '{owner, first};
+    if (second >= 0) begin
+      claimants.push_back(second);
+    end
+    locked = 0;
+    foreach (claimants[index]) begin
+      locked |= 32'h1 << claimants[index];
+      original.push_back(tx_lane_map[phy][claimants[index]]);
+    end
+
     fork
-      lane_outage(phy, 7, shared, 300);
-      lane_outage(phy, 12, shared, 300);
+      lane_outage(phy, first, shared, 300);
+      if (second >= 0) begin
+        lane_outage(phy, second, shared, 300);
+      end
     join
-    wait_register(phy_address(phy, REG_AM_LOCK), 32'h1084, 32'h1084, 9000, "T7: lanes 2, 7 and 12 locked");
-    bus_expect(phy_address(phy, REG_PHY_STATUS), 32'h2, 32'h3, "T7: map error with three lanes on one number");
-    for (int lane = 2; lane <= 12; lane += 5) begin
-      bus_expect(phy_address(phy, REG_LANE_MAP + lane), 32'h100 | shared, 32'h11F, "T7: lane on the shared number");
+    wait_register(phy_address(phy, REG_AM_LOCK), locked, locked, 9000, "T7: lanes on the shared number locked");
+    bus_expect(phy_address(phy, REG_PHY_STATUS), 32'h2, 32'h3, "T7: map error with lanes on one number");
+    foreach (claimants[index]) begin
+      bus_expect(phy_address(phy, REG_LANE_MAP + claimants[index]), 32'h100 | shared, 32'h11F,
+                 "T7: lane on the shared number");
     end
     core_cycles(300);
-    bus_expect(phy_address(phy, REG_PHY_STATUS), 32'h2, 32'h3, "T7: PHY_STATUS while three lanes share a number");
-    bus_expect(ADDR_GRP_STATUS, 32'h0, 32'h100 | (1 << phy), "T7: GRP_STATUS while three lanes share a number");
+    bus_expect(phy_address(phy, REG_PHY_STATUS), 32'h2, 32'h3, "T7: PHY_STATUS while lanes share a number");
+    bus_expect(ADDR_GRP_STATUS, 32'h0, 32'h100 | (1 << phy), "T7: GRP_STATUS while lanes share a number");
 
     fork
-      lane_outage(phy, 7, original[0], 300);
-      lane_outage(phy, 12, original[1], 300);
+      lane_outage(phy, first, original[1], 300);
+      if (second >= 0) begin
+        lane_outage(phy, second, original[2], 300);
+      end
     join
     wait_register(phy_address(phy, REG_PHY_STATUS), 32'h3, 32'h1, 9000, "T7: realigned once the numbers are distinct");
   endtask

@@ -78,6 +78,11 @@ package rx_group_tb_pkg;
   localparam int  TEST_AM_PERIOD = AM_PERIOD_MIN;
   localparam int  TEST_OH_PERIOD = OH_PERIOD_MIN;
 
+  // Lane map with no pattern: logical lane of each physical lane
+  localparam int  SCATTERED_MAP [LANES] = '{
+    7, 12, 3, 18, 9, 2, 15, 5, 11, 1, 17, 14, 4, 19, 8, 13, 0, 10, 6, 16
+  };
+
   // MBIST run time of one controller, and a bound for the whole run, in
   // core cycles
   localparam int  MBIST_CONTROLLER_CYCLES = 1283;
