@@ -955,7 +955,8 @@ module rx_group_tb;
   // LANES_PER_MATCHER); R6; T1 (flush with the lane's last blocks in flight);
   // T2 (logical lane 1 lost next to pair 0); T3 (relock under another lane's
   // number, that lane four rows late, OVERFLOW stays 0, and no loss of
-  // alignment from the flushed stores afterwards); T7 (duplicate numbers
+  // alignment from the flushed stores afterwards, one of which holds the
+  // marker that lost the number); T7 (duplicate numbers
   // raise the map error and hold the PHY out of alignment until all but one
   // lane relock); group restart when members return.
   task automatic run_lane_map();
@@ -1082,7 +1083,8 @@ module rx_group_tb;
   // holds it, and A, four rows late, gives it up four rows later and takes
   // B's old number. Four mismatched markers lose a number, and the search
   // needs two more markers, so B relocks at marker m + 6 and A at m + 8.
-  // Lane C is down from before marker m until A changes lanes.
+  // Lane C is down from before marker m until A changes lanes, and B runs
+  // half a block late.
   task automatic relock_exchange(input int phy, output int losses);
     int          lane_a;
     int          lane_b;
@@ -1108,6 +1110,12 @@ module rx_group_tb;
     tx_lane_down[phy][lane_c] = 1'b1;
     core_cycles(LOSS_OF_SIGNAL_CYCLES + 40);
     tx_lane_hold[phy][lane_a] = 4 * BLOCK_BITS / 8;
+
+    // B falls half a block behind, off the other lanes' block grid, so that
+    // its markers meet no other lane at their write port. Its fourth
+    // mismatched marker then reaches the lane store before the flush, and
+    // only the store's flush removes it.
+    tx_lane_hold[phy][lane_b] = BLOCK_BITS / 16;
     core_cycles(100);
 
     // B carries A's lane from just after marker m
