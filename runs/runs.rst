@@ -30,6 +30,9 @@ no.  level         RTL                      stage           WNS (ps)    TNS (ps)
 9    ``rx_phy``    42ec3f1                  global route    -96.8       -3,156    n/a / -268.4          0         n/a    11,043
 10   ``rx_phy``    42ec3f1, tree of run 9   detailed route  see record                                  0         10433  11,043
 11   ``rx_group``  42ec3f1, views of run 9  detailed route  -116.9      -3,326    n/a / -31.9           0         6370   5,105
+12   ``rx_phy``    42ec3f1, run 10 routed   final, GDS      -558.9      -893,220  see section 12        0         2      see record
+13   ``rx_phy``    42ec3f1, repair of 12    post-route      -142.5      -14,176   n/a / -11.5           n/a       n/a    see record
+14   ``rx_group``  42ec3f1, views of run 9  detailed route  -111.3      -45,327   n/a / -10.0           0         1118   see record
 ===  ============  =======================  ==============  ==========  ========  ====================  ========  =====  =============
 
 Runs 4 and 5 were made on the RTL of the commit that first records them in
@@ -183,43 +186,115 @@ second stood at 8,909 after 20% of the die. It was stopped there for time.
 The top has no routed database yet. The picture of its placement after
 global routing is ``rx_group_grt_run11.png``.
 
-9. Run 10's global route read one corner at a time
-==================================================
+9. Run 12: the partition's routing finished
+===========================================
 
-Run 10's global-route database was timed again in a session of its own for
-each corner, with the flow SDC, propagated clocks and global-route
-parasitics (``read_guides``, ``estimate_parasitics -global_routing``). The
-figures differ widely from those that run 9's flow printed after its repair
-of slews at the same stage:
+Run 12 continued run 10's detailed routing from its saved global-route
+database with 12 threads. The router's violations fell from 47,281 after
+its first iteration to 10,433, 9,048 and then 17 by the stubborn-tiles
+iterations, and it ended after 64 iterations and 3 h 9 min with 2 (one
+short between ``blk_data[109]`` and a memory's obstruction on M4). The
+stock stages then filled the rows, wrote the final database, its SPEF and
+the GDS (``flow-rx_phy-orfs FLOW_VARIANT=r9g ORFS_TARGET=finish``). Run 12
+has no timing repair after the tree, so its timing is that of the placed
+netlist on routed wires. The picture of the routed partition is
+``rx_phy_final_run12.png``.
 
-==============================  ==================  ===================
-reading                         setup WNS (ps)      hold WNS (ps)
-==============================  ==================  ===================
-run 9, flow, after slew repair  -269.0 (2,643)      -268.4 (1,000)
-run 10, slow corner alone       -5.3 (2)            -37.9
-run 10, fast corner alone       met                 -32.0
-run 10, both corners loaded     -5.3                -37.9
-==============================  ==================  ===================
+The flow's final report gives setup WNS -558.9 ps and TNS -893.2 ns at the
+slow corner. The worst path runs from ``u_rd.flush_all`` across the
+partition, where an AND3x1 drives 34 fF over 67 um and takes 307 ps.
+``signoff run`` was then run in full on run 12 (section 12).
 
-Run 9's repair of slews inserted 847 buffers in 434 nets before its timing
-repair, and run 10 has no such repair, so the two databases are not the
-same. Which of those buffers moved the memories' clock arrival was not
-traced. On run 10 every hold miss is on a ``scan_en`` path, which sign-off
-holds constant in every mode, and the two setup misses are a ``scan_out``
-path (false in the functional and MBIST modes) and one ``pma_data`` input
-at -0.5 ps.
+A first attempt to read run 10's global route one corner at a time, from
+``read_guides`` and ``estimate_parasitics -global_routing`` in a session
+of its own, gave -5.3 ps of setup. That figure is not valid: the tool
+warned that parasitics are not estimated from a guides file (GRT-0008), so
+the nets carried no wire load. The slews from the same reading are lower
+bounds for the same reason.
 
-The slew check of the same database found 16 pins over the slow corner's
-limit of 320 ps. Eight are the memories' clock pins, each driven alone by
-its ICGx1 gate (357 ps), and the rest lie on one register output with a
-large fanout. The memories' clock gates are now ICGx4, set in the tree
-step and, for run 10's database, in the post-route repair stage, which also
-runs ``repair_design`` ahead of its timing repair.
+10. Run 13: post-route repair of run 12
+=======================================
 
-The post-route repair stage (``flow/scripts/post_route_eco.tcl``) was
-first tried on a small routed block of the flow's own examples. With the
-parasitics extracted in the same session, detailed routing afterwards
-stopped on pins of untouched nets ("pin not visited"), because
-``extract_parasitics`` drops the router's patches. Extraction now runs in a
-session of its own on a copy of the database. The stage then inserted and
-routed a hold buffer with no violation left.
+Run 13 applies the post-route repair stage (``flow/scripts/post_route_eco.tcl``,
+``make flow-rx_phy-eco``) to a copy of run 12's routed database (variant
+``r12``). It reads parasitics extracted from the routed wires, one SPEF
+read for each corner, and repairs slews, setup and hold:
+
+==================================  ================  ================
+flow reading, routed database       setup WNS (ps)    hold WNS (ps)
+==================================  ================  ================
+before repair                       -558.9            -232.4
+after slew, setup and hold repair   -142.5 (836)      -11.5
+==================================  ================  ================
+
+The repair fixed 582 slews with 250 buffers and resized the eight memories'
+clock gates from ICGx1 to ICGx4 (each drives one memory clock pin alone,
+so the tree builder adds no buffer there). Setup repair resized 970 cells
+and cloned 53, and hold repair added 2,266 buffers. The worst setup path
+left is ``scan_out[7]``, which is false in the functional and MBIST modes.
+These figures are estimates before the 5,743 changed nets are routed again.
+The incremental global route of those nets took 75 minutes, and the
+detailed routing after it was still running at the end of the session, so
+run 13 has no routed database yet.
+
+The stage was first tried on a small routed block of the flow's own
+examples. With the parasitics extracted in the same session, detailed
+routing afterwards stopped on pins of untouched nets ("pin not visited"),
+because ``extract_parasitics`` drops the router's patches. Extraction now
+runs in a session of its own on a copy of the database.
+
+11. Run 14: the top with the new tree settings
+==============================================
+
+Run 14 reuses run 11's placement (the top's RTL, constraints and placement
+scripts are unchanged since) and builds the tree with BUFx12 on the M5
+wire estimate, as in the partition, on views of run 9's tree. The top's
+registers now spread over 95.6 ps at the slow corner with placement
+parasitics, against 188.4 ps in run 11, and the memories over 19.7 ps
+(``scripts/clock_tree_report.tcl``):
+
+===========  ========  ============  ============  ============
+sinks        count     run 11 mean   run 14 mean   run 14 skew
+===========  ========  ============  ============  ============
+registers    4,576     609.8         630.3         95.6
+memories     16        584.1         608.9         19.7
+partitions   4         131.9         129.5         52.1
+===========  ========  ============  ============  ============
+
+Hold repair after the tree needed 3,507 buffers (4,791 in run 11) and 338
+after global routing, with -10.0 ps left at ``u_phy2/pma_data[7]``. Global
+routing ended with no overflow. Detailed routing ended its first iteration
+with 9,875 violations and its second with 1,118, and was stopped in its
+third to free the cores for the partition's sign-off run. The top has no
+routed database yet.
+
+12. Sign-off of run 12
+======================
+
+``signoff run signoff/rx_phy.toml -D variant=r9g --record`` ran every check
+on run 12 in 46 minutes, with the configuration of commit 4bf1613, and
+ended SIGNOFF FAIL: 21 checks passed, and gatesim, structure, routing, ir,
+slack, clocks and electrical failed. The console output is in
+``signoff_rx_phy_run12.txt`` and its figures in ``signoff.csv``.
+
+==========  ==========================================================
+check       result
+==========  ==========================================================
+slack       setup -558.9 ps (slow), -282.4 ps (typical), -146.4 ps
+            (fast); hold -232.5 ps at the memories' write data pins
+electrical  1,721 pins over the slew limit at the slow corner, 11 over
+            the capacitance limit
+clocks      port registers up to 128.0 ps from the mean arrival
+            (47.0 ps allowed), one clock pin at 129.4 ps of slew
+ir          0.61% on VDD and 0.74% on VSS (0.4% allowed)
+routing     one M4 short at a memory's obstruction
+gatesim     every run fails from the all-ones start
+structure   12 constant outputs, ``sts_rdata[31:20]``
+==========  ==========================================================
+
+The first four follow from the missing repair after the tree and are the
+subject of run 13. The constant outputs are unused register bits, which
+the interface defines as 0; they are now allowed in the configuration,
+and no run has checked that yet. The gate-level failure from the all-ones
+start is not traced yet. Equivalence, the RTL proof, crossings, DRC, LVS,
+the SDC checks, mutants (26 of 30) and coverage passed.

@@ -39,6 +39,15 @@ name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
 # ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["sts_rdata[20]", "sts_rdata[21]", "sts_rdata[22]", "sts_rdata[23]", "sts_rdata[24]", "sts_rdata[25]", "sts_rdata[26]", "sts_rdata[27]", "sts_rdata[28]", "sts_rdata[29]", "sts_rdata[30]", "sts_rdata[31]"]
+reason = "no partition register has a field above bit 19, and unused bits read as 0 (interface, section 2.2)"
+
+# ============================================================================
 # Scan
 # ============================================================================
 

@@ -12,14 +12,16 @@ times. The top `rx_group` holds the four partitions, the overhead lock and
 group deskew of the four PHYs in eight memories, the packer that delivers
 eight blocks a cycle, and an AHB-Lite slave. The design is not signed off.
 
-![rx_group after global routing in run 11: the four partitions along the south edge, the top band with its eight memories above](runs/rx_group_grt_run11.png)
+![rx_phy after detailed routing in run 12: the four memories along the north edge, signal routing on M2 to M5 under the M5 and M6 straps](runs/rx_phy_final_run12.png)
 
 ## Targets and results
 
 Bench figures come from the workload run of the top testbench at commit
-42ec3f1 (`signoff run signoff/rx_group.toml --only lock,design,bench`).
-Layout figures name their run in `runs/runs.rst`. The RTL of every run from
-run 9 on is that of commit 42ec3f1.
+42ec3f1. Layout figures name their run in `runs/runs.rst`. The RTL of every
+run from run 9 on is that of commit 42ec3f1. Sign-off figures of the
+partition come from `signoff run signoff/rx_phy.toml -D variant=r9g` on
+run 12, with the configuration of commit 4bf1613 (record in
+`runs/signoff_rx_phy_run12.txt`).
 
 | target | limit | result | source | state |
 |---|---|---|---|---|
@@ -27,19 +29,23 @@ run 9 on is that of commit 42ec3f1.
 | `group_gbps` | >= 412.5 | 412.577 | bench, 42ec3f1 | met |
 | `phy_latency_cycles` | <= 22 | 21 (design depth 22) | bench, 42ec3f1 | met |
 | `top_latency_cycles` | <= 8 | 4 (top pipeline 5) | bench, 42ec3f1 | met |
-| lines and branches covered | >= 90% | top 98.2% / 97.5%, partition 99.6% / 99.0% | `.ci/run` at 9a9698f (bench and RTL of 42ec3f1) | met |
-| mutants caught | 26 of 30, 14 of 20 | 22 of 30, 18 of 20 (both levels) | `.ci/run` at 9a9698f | open |
-| partition cells (plan 26,000, ceiling 52,000) | | 78,357 synthesized, 79,248 after the tree and global routing, at `LANES_PER_MATCHER` = 4 | runs 9 and 10 | over plan |
+| lines and branches covered | >= 90% | top 98.2% / 97.5%, partition 99.6% / 99.0% | `.ci/run` at 9a9698f | met |
+| mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 18 of 20; top 25 of 30 and 18 of 20 | `signoff --only mutants` at 4bf1613's bench | partition met, top open |
+| partition cells (plan 26,000, ceiling 52,000) | | 78,357 synthesized, signoff `size` passes | run 12 | over plan |
 | top cells of its own logic (plan 16,000) | | 21,614 synthesized | run 11 | over plan |
-| global route overflow, `rx_phy` | 0 | 0 | run 9 | met |
-| setup and hold, every mode, both corners | closed | not signed off; flow figures on global-route parasitics: partition -96.8 ps setup, -268.4 ps hold before repair stopped | run 9 | open |
+| global route overflow | 0 | 0 at both levels | runs 10 and 14 | met |
+| partition routed, GDS | clean | routed and streamed, 1 short left (M4, `blk_data[109]` at a memory) | run 12, signoff `routing`, `drc` passes, `lvs` passes | open |
+| partition setup, slow corner | >= 0 | -558.9 ps (no repair after the tree); -142.5 ps after the post-route repair, before rerouting | signoff on run 12; flow figure of run 13 | open |
+| partition hold | >= 0 | -232.5 ps (memory write data); -11.5 ps after the post-route repair, before rerouting | signoff on run 12; run 13 | open |
+| top routed, GDS | | global route with no overflow, detailed routing stopped at 1,118 violations | run 14 | open |
 | SLVT share | <= 25% | 14.9% (`rx_phy`) | run 10 at global route, `scripts/check_layout_targets.py` | met |
-| flops behind clock gates | >= 90% | 95.8% of 11,200 (`rx_phy`) | run 10 at global route, `scripts/check_layout_targets.py` | met |
-| idle power, standard cells | <= 15% of full load | 7.6% (12.4 of 164.3 mW; RTL activity, typical corner, no parasitics) | `scripts/power_ratios.py` at 4761316, netlists of runs 10 and 11 after global routing | met, estimate |
-| partial-load power, standard cells | <= 35% of full load | 34.4% (56.6 mW; as above) | as above | met, estimate, 0.6 points of margin |
+| flops behind clock gates | >= 90% | 95.8% of 11,200 (`rx_phy`) | run 10 at global route | met |
+| idle power, standard cells | <= 15% of full load | 7.6% (RTL activity, typical corner, no parasitics) | `scripts/power_ratios.py` at 4761316 | met, estimate |
+| partial-load power, standard cells | <= 35% of full load | 34.4% (as above) | as above | met, estimate, 0.6 points of margin |
 | no memory enabled in idle, enables only on valid accesses | | 0 and 0 on all 24 memories | `scripts/macro_enables.py` at 4fb5b5b | met in RTL simulation |
-| static IR drop at 1.25x full load | <= 3% | not run |  | open |
-| MBIST of all 24 memories over AHB | passes | passes in RTL simulation (1,318 cycles) | bench, 42ec3f1 | final netlist open |
+| static drop, partition share at full load | <= 0.4% | 0.61% VDD, 0.74% VSS | signoff `ir` on run 12 | open |
+| static drop at 1.25x full load, whole group | <= 3% | not run: the top has no routed grid yet | | open |
+| MBIST of all 24 memories over AHB | passes | passes in RTL simulation (1,318 cycles); gate-level runs fail from the all-ones start | bench, 42ec3f1; signoff `gatesim` on run 12 | open |
 
 ## What is closed and what is open
 
@@ -51,44 +57,49 @@ Closed:
   outside CI), and a Python reference model of both levels
   (`python3 -m unittest model.test_rxpcs`).
 - Full-size RTL of both levels in `rtl/`, with `LANES_PER_MATCHER` = 4.
-- The top testbench in `tb/`: 12 runs in about 36 s, all passing, with
-  coverage above 90% at both levels. Coverage and mutants run in CI, which
-  passed on a clean clone of b18626a with an empty HOME in 37 minutes (with
-  a routing run beside it).
+- The top testbench in `tb/`: 12 runs, all passing, with coverage above
+  90% at both levels. The runs took 33 s with `tb/run_bench.sh` and 48 s
+  in signoff's bench check, both on a loaded machine, against a limit of
+  40 s, which CI's idle run is to show.
 - Constraints by mode (`func`, `shift`, `mbist`) for both levels.
-- The project's own checks (`make own-checks`), each seen to reject its bad
-  input in `tests/cases` (`scripts/bad_inputs.sh`, the quick ones in CI).
+- The partition routed to GDS (run 12). `signoff run` in full on it passes
+  lock, design, bench, coverage, mutants, size, equiv, crossings,
+  placement, macros, grid, drc, lvs, parasitics, corners, sdc,
+  constrained, exceptions and power.
+- A post-route repair stage (`flow/scripts/post_route_eco.tcl`, as the
+  partition's `POST_DETAIL_ROUTE_TCL` and as `make flow-LEVEL-eco`).
 
 RTL freeze: the RTL is frozen at commit 42ec3f1. A later RTL change needs a
 reason from a report, a review finding or a failing test.
 
-Open:
+Open (each sign-off miss has its row and figure in `signoff/pending`):
 
-- Neither level is signed off. The partition reached detailed routing in
-  run 10 with no global-route overflow, and was stopped at the end of the
-  session after three router iterations (10,433 violations left). It has no
-  routed database or GDS yet. Run 10 has no repair after global routing:
-  run 9 showed setup at -96.8 ps and hold at -268.4 ps (the memories' write
-  data pins) on global-route parasitics, and its repair there did not
-  converge. Setup and hold are to be repaired on the routed database by a
-  post-route ECO stage, which is not written yet.
-- The top was placed, given its tree and globally routed (run 11, no
-  overflow) on partition views from the partition's tree, and stopped in
-  detailed routing for time. It has no routed database or GDS.
-- `signoff run` in full has not been run on either level, so flat timing,
-  the static drop with bump sources (review finding R7), the scan shift and
-  four-state checks on the final netlists, and the gate-level MBIST run are
-  open. The own checks have run on intermediate databases and on their bad
-  inputs only (figures in the table above).
-- Mutants: 22 of 30 are caught at each level against a bar of 26. The
-  survivors are listed in `tb/pending` with their causes.
-- The flow's partition views must come from a database with a built tree:
-  views from placement carry a clock tree path of 24.6 ns (run 11).
+- Partition timing, slews and clocks: run 12 was routed with no repair
+  after the tree, and misses setup by 558.9 ps and hold by 232.5 ps. The
+  placement's wire estimate hid long paths across the partition, which
+  the routed wires show. Run 13 repairs run 12's routed database
+  (-142.5 ps setup, -11.5 ps hold before rerouting); its detailed routing
+  was running at the end of the session and it has no database yet. The
+  partition's port registers sit up to 128 ps from the mean clock arrival
+  against 47 ps.
+- Partition static drop (0.61% and 0.74% against 0.4%), one router short,
+  and the gate-level runs, which fail from the all-ones start on both the
+  synthesized and the final netlist.
+- The structure check listed 12 constant outputs (`sts_rdata[31:20]`,
+  unused by every register); they are now allowed in the configuration
+  with their reason, which no run has checked yet.
+- The top was placed, given its tree and globally routed with no overflow
+  (run 14, on views of the partition's tree), and was stopped in detailed
+  routing. It has no routed database, GDS or sign-off run, so flat timing,
+  the group's drop with bump sources at 1.25 times full load (review
+  finding R7), the scan shift and four-state checks on the final netlists
+  and the top's hand-off views are open. The own checks have run only on
+  earlier databases and on their bad inputs.
+- Top mutants: 25 of 30 against 26, survivors in `signoff/pending`.
 - The partition is three times its planned size, and the top's own logic
   1.35 times.
-- The top's `cfg_*` copies are now registered per partition; whether they
-  meet the partition's 450 ps input budget is open until the top is routed.
-- The top's hand-off LEF and Liberty are not written yet.
+- The top's `cfg_*` copies are registered per partition; whether they meet
+  the partition's 450 ps input budget is open until the top is routed.
 
 ## Using the repository
 
