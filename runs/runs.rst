@@ -234,8 +234,11 @@ and cloned 53, and hold repair added 2,266 buffers. The worst setup path
 left is ``scan_out[7]``, which is false in the functional and MBIST modes.
 These figures are estimates before the 5,743 changed nets are routed again.
 The incremental global route of those nets took 75 minutes, and the
-detailed routing after it was still running at the end of the session, so
-run 13 has no routed database yet.
+detailed routing after it stood at 45,421 violations at 60% of its first
+iteration at the end of the session, since every net near a changed cell
+is routed again. Run 13 has no routed database yet. Repair at this scale
+is better made before routing, with a wire estimate that matches the
+routed wires, than on the routed database.
 
 The stage was first tried on a small routed block of the flow's own
 examples. With the parasitics extracted in the same session, detailed
