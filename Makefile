@@ -55,6 +55,7 @@ checks: flow-rx_phy-place
 # On the routed databases of both levels. Each check runs on, and the target
 # fails at the end if any of them failed.
 PHY_FINAL   = $(call FLOW_RESULTS,rx_phy)/6_final.odb
+PHY_VIEWS   = $(call FLOW_RESULTS,rx_phy)
 GROUP_FINAL = $(call FLOW_RESULTS,rx_group)/6_final.odb
 CHECKS      = $(BUILD)/checks
 
@@ -88,17 +89,19 @@ layout-targets:
 
 clock-trees:
 	for corner in slow fast; do \
-	  CORNER=$$corner DB=$(PHY_FINAL) SPEF=$(PHY_SIGNOFF)/parasitics/$$corner.spef SDC=flow/rx_phy/func.sdc \
+	  spef=$$(echo $$corner | sed 's/slow/SS/;s/fast/FF/'); \
+	  CORNER=$$corner DB=$(PHY_FINAL) SPEF=$(PHY_SIGNOFF)/parasitics/$$spef.spef SDC=flow/rx_phy/func.sdc \
 	    openroad -no_splash -threads 4 -exit scripts/clock_tree_report.tcl || exit 1; \
-	  CORNER=$$corner DB=$(GROUP_FINAL) SPEF=$(GROUP_SIGNOFF)/parasitics/$$corner.spef \
-	    LIBS=$(call FLOW_RESULTS,rx_phy)/rx_phy_$$corner.lib SDC=flow/rx_group/func.sdc \
+	  CORNER=$$corner DB=$(GROUP_FINAL) SPEF=$(GROUP_SIGNOFF)/parasitics/$$spef.spef \
+	    LIBS=$(PHY_VIEWS)/rx_phy_$$corner.lib SDC=flow/rx_group/func.sdc \
 	    openroad -no_splash -threads 4 -exit scripts/clock_tree_report.tcl || exit 1; \
 	done
 
 flat-timing:
 	for corner in slow fast; do \
-	  CORNER=$$corner TOP_NETLIST=$(GROUP_SIGNOFF)/layout/final.v TOP_SPEF=$(GROUP_SIGNOFF)/parasitics/$$corner.spef \
-	    PHY_NETLIST=$(PHY_SIGNOFF)/layout/final.v PHY_SPEF=$(PHY_SIGNOFF)/parasitics/$$corner.spef \
+	  spef=$$(echo $$corner | sed 's/slow/SS/;s/fast/FF/'); \
+	  CORNER=$$corner TOP_NETLIST=$(GROUP_SIGNOFF)/layout/final.v TOP_SPEF=$(GROUP_SIGNOFF)/parasitics/$$spef.spef \
+	    PHY_NETLIST=$(PHY_SIGNOFF)/layout/final.v PHY_SPEF=$(PHY_SIGNOFF)/parasitics/$$spef.spef \
 	    REPORT_DIR=$(CHECKS)/flat_$$corner sta -no_splash -threads 4 -exit scripts/flat_timing.tcl || exit 1; \
 	done
 
@@ -108,6 +111,12 @@ macro-enables:
 power-ratios:
 	$(PYTHON) scripts/power_ratios.py --top-netlist $(GROUP_SIGNOFF)/layout/final.v \
 	  --phy-netlist $(PHY_SIGNOFF)/layout/final.v --build $(CHECKS)/power
+
+# Bump feed points of the top's drop analysis, from the straps of its grid
+.PHONY: bump-sources
+
+bump-sources:
+	openroad -python -no_splash -exit scripts/bump_sources.py $(GROUP_FINAL) signoff/rx_group.sources.toml
 
 OWN_LAYOUT_CHECKS = layout-targets clock-trees flat-timing macro-enables power-ratios
 

@@ -46,6 +46,15 @@ gds  = "build/flow/results/asap7/rx_phy/$partition/6_final.gds"
 lib  = { slow = "build/flow/results/asap7/rx_phy/$partition/rx_phy_slow.lib", fast = "build/flow/results/asap7/rx_phy/$partition/rx_phy_fast.lib", typical = "build/flow/results/asap7/rx_phy/$partition/rx_phy_typical.lib" }
 
 # ============================================================================
+# Bus inputs that the slave ignores
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]", "ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]"]
+reason = "NONSEQ and SEQ are served alike and IDLE and BUSY not at all, so htrans[1] alone decides; single transfers only, so burst beats are taken one by one; protection is ignored (interface, AHB-Lite slave ports)"
+
+# ============================================================================
 # Scan
 # ============================================================================
 
@@ -64,3 +73,33 @@ scheme = "reset"
 from   = ["core_rst_n", "fabric_rst_n"]
 modes  = ["func", "mbist"]
 reason = "asynchronous reset pins, released through cdc_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_busy", "fabric_busy", "u_bus_cross.request_toggle", "u_bus_cross.ack_toggle"]
+reason = "reset-busy levels and handshake toggles, each through a two-flop cdc_sync2 (specification, section 6.4)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bus_cross.dst_request"]
+to     = ["u_grp_regs.command_addr", "u_grp_regs.command_wdata", "u_grp_regs.command_write"]
+reason = "request held from its toggle until the next request and taken only on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bus_cross.src_response"]
+to     = ["u_ahb_regs.ahb_hrdata"]
+reason = "read data held from its toggle and taken only on the synchronized toggle"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_phy*.sts_rdata"]
+to     = ["u_bus_cross.src_response"]
+reason = "the partition ties sts_rdata[31:20] to 0, so its timing view gives those bits no clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_phy*.scan_in"]
+modes  = ["func", "mbist"]
+reason = "scan data of the partitions' chains, selected by no scan flop while scan_en is 0; mode shift times it"

@@ -482,23 +482,7 @@ def grid_partition(design, lines):
     memory_grid(lines, design)
 
 
-def bumps(design):
-    x0, y0, x1, y1 = design.die()
-    found = []
-    column = 0
-    x = x0 + BUMP_PITCH / 2
-    while x < x1:
-        y = y0 + BUMP_PITCH / 2
-        while y < y1:
-            found.append(("VDD" if column % 2 == 0 else "VSS", round(x, 3), round(y, 3)))
-            y += BUMP_PITCH
-        x += BUMP_PITCH
-        column += 1
-    return found
-
-
-def grid_top(design, lines, sources):
-    x0, y0, x1, y1 = design.die()
+def grid_top(design, lines):
     master = partition_master(design)
     grid_common(lines, "M9")
     stripe(lines, "core", "M5")
@@ -525,18 +509,6 @@ def grid_top(design, lines, sources):
         "add_pdn_connect -grid {partitions} -layers {M6 M7} -cut_pitch {0.078}",
     ]
 
-    # Drop analysis sources: points along the M9 strap under each pad
-    with open(sources, "w") as handle:
-        handle.write("# Bump feed points of the drop analysis, written by flow/floorplan/floorplan.py\n")
-        handle.write("[power]\n")
-        points = {"VDD": [], "VSS": []}
-        for net, x, y in bumps(design):
-            for offset in (-6.0, -2.0, 2.0, 6.0):
-                if y0 < y + offset < y1:
-                    points[net].append(f'["M9", {x:.3f}, {y + offset:.3f}]')
-        for net, entries in points.items():
-            handle.write(f"sources.{net} = [{', '.join(entries)}]\n")
-
 
 # ============================================================================
 # Main
@@ -560,7 +532,6 @@ def main():
     parser.add_argument("level", choices=["rx_phy", "rx_group"])
     parser.add_argument("database")
     parser.add_argument("output", nargs="?")
-    parser.add_argument("--sources", help="bump source points for the drop analysis (top only)")
     arguments = parser.parse_args(sys.argv[1:])
 
     design = Design(arguments.database)
@@ -569,10 +540,7 @@ def main():
         step(design)
         return
     lines = [f"# {arguments.step} for {arguments.level}, written by floorplan.py"]
-    if (arguments.step, arguments.level) == ("grid", "rx_group"):
-        step(design, lines, arguments.sources)
-    else:
-        step(design, lines)
+    step(design, lines)
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
