@@ -196,11 +196,21 @@ module rx_dsk_lane #(
     read_row  = 7'(BASE) + {2'd0, read_pointer};
   end
 
+  // The checks start after the first reset, since a gate-level run starts
+  // every register at a random value. This register feeds them alone.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   // A block is never chosen for a full store, and a read never meets an
   // empty one.
-  assert property (@(posedge clk) disable iff (rst || flush) !issue || !full);
-  assert property (@(posedge clk) disable iff (rst) occupancy == fill + 5'(write));
-  assert property (@(posedge clk) disable iff (rst || flush) !read || present);
-  assert property (@(posedge clk) disable iff (rst) nonempty == (fill != 5'd0));
+  assert property (@(posedge clk) disable iff (rst || flush || !checking) !issue || !full);
+  assert property (@(posedge clk) disable iff (rst || !checking) occupancy == fill + 5'(write));
+  assert property (@(posedge clk) disable iff (rst || flush || !checking) !read || present);
+  assert property (@(posedge clk) disable iff (rst || !checking) nonempty == (fill != 5'd0));
 
 endmodule

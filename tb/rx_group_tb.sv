@@ -43,6 +43,7 @@ module rx_group_tb;
   logic [639:0] transmit_data;
   logic [79:0]  transmit_valid;
   bit           playback;
+  bit           reset_acted;
 
   real          period_ns;
   real          fabric_period_ns;
@@ -103,7 +104,7 @@ module rx_group_tb;
     .cycle     (cycle),
     .grp_data  (grp_data),
     .grp_type  (grp_type),
-    .grp_valid (grp_valid && !playback)
+    .grp_valid (grp_valid && !playback && reset_acted)
   );
 
   ahb_master u_ahb (
@@ -176,6 +177,15 @@ module rx_group_tb;
 
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
+  end
+
+  // Group outputs are judged only once the power-on reset has reached the
+  // gated regions, since every register starts at an unknown value
+  initial begin
+    reset_acted = 1'b0;
+    wait (core_rst_n === 1'b0);
+    core_cycles(CORE_RESET_GATED_EDGE);
+    reset_acted = 1'b1;
   end
 
   // ==========================================================================
@@ -1945,7 +1955,7 @@ module rx_group_tb;
   // The design may align on a later overhead frame than the untimed model,
   // so its first word is looked up and every word from there must follow
   always @(core_cb) begin
-    if (playback && core_cb.grp_valid === 1'b1) begin
+    if (playback && reset_acted && core_cb.grp_valid === 1'b1) begin
       if (vector_first < 0) begin
         for (int index = 0; index < vector_count && vector_first < 0; index++) begin
           if ({core_cb.grp_type, core_cb.grp_data} === vector_words[index]) begin
