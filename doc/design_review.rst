@@ -46,9 +46,10 @@ R6     At 4 lanes per matcher a registered          medium    The read side's re
        write pointers one cycle late, for 23                                                               2 and 4
        cycles.
 R7     Scaled from the kit's recorded drops, the    medium    The drop is shared 0.4% partition and       Partition: signoff ``ir`` on run 12, 0.61%
-       top would drop 2.0 to 4.0%, over its share.             2.0% top. Bumps are fed as points along     on VDD and 0.74% on VSS, over its share
-                                                               the straps under each pad, and M8 and M9    (open). Top with bump sources and at 1.25
-                                                               straps are widened.                         times full load: not run, no routed top
+       top would drop 2.0 to 4.0%, over its share.             2.0% top. Bumps are fed as points along    on VDD and 0.74% on VSS (open). Top: signoff
+                                                               the straps under each pad, and M8 and M9   ``ir`` on run 15 with bump sources, 6.52%
+                                                               straps are widened.                        on VDD and 5.93% on VSS, so 8.15% and 7.41%
+                                                                                                          at 1.25 times full load (open)
 R8     Two memories stacked against each side       medium    The four memories stand in a row flush      ``scripts/check_floorplan.py`` in CI
        edge take 67 um of an 84 um partition and               with the north edge as two facing pairs.    (input registers within 10 um of their
        push the corner lanes' input registers                  Their channels are 14.04 um wide and kept   pins, macro orientation and position),
@@ -99,4 +100,4 @@ not reached. ``fabric_reset`` and ``both_resets`` find the end of the fabric res
 one fabric edge later than the specification states. ``core_reset`` finds
 the ERROR window after a core reset ending up to one fabric cycle late. In the
 three reset runs every failing check is of that one kind, so none of these
-misses is a replayed access, a lost block or a repeated block. R7 is covered at the partition only, where it fails.
+misses is a replayed access, a lost block or a repeated block. R7 is covered at both levels, where it fails.

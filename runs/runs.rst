@@ -33,6 +33,7 @@ no.  level         RTL                      stage           WNS (ps)    TNS (ps)
 12   ``rx_phy``    42ec3f1, run 10 routed   final, GDS      -558.9      -893,220  see section 12        0         2      see record
 13   ``rx_phy``    42ec3f1, repair of 12    post-route      -142.5      -14,176   n/a / -11.5           n/a       n/a    see record
 14   ``rx_group``  42ec3f1, views of run 9  detailed route  -111.3      -45,327   n/a / -10.0           0         1118   see record
+15   ``rx_group``  42ec3f1, run 14 routed   final, GDS      -169.0      -30,923   see section 13        0         0      see record
 ===  ============  =======================  ==============  ==========  ========  ====================  ========  =====  =============
 
 Runs 4 and 5 were made on the RTL of the commit that first records them in
@@ -298,6 +299,122 @@ structure   12 constant outputs, ``sts_rdata[31:20]``
 The first four follow from the missing repair after the tree and are the
 subject of run 13. The constant outputs are unused register bits, which
 the interface defines as 0; they are now allowed in the configuration,
-and no run has checked that yet. The gate-level failure from the all-ones
-start is not traced yet. Equivalence, the RTL proof, crossings, DRC, LVS,
+and a structure run on run 12 with that configuration passed 7 of 7
+items. The gate-level failure from the all-ones start is traced in
+section 14. Equivalence, the RTL proof, crossings, DRC, LVS,
 the SDC checks, mutants (26 of 30) and coverage passed.
+
+13. Run 15: the top routed to GDS and its sign-off
+=================================================
+
+Run 15 continues run 14 (variant ``r12``) from its global route with the
+final views of run 12 (LEF unchanged from run 9's, so the routing guides
+stand). Detailed routing with 12 threads took 1 h 38 min and ended with
+no violation after 7 iterations (9,875, 1,118, 661, 26, 1, 1 and 0). The
+flow's final report gives setup WNS -169.0 ps and TNS -30.9 ns at the
+slow corner, 73% utilization and 91,544 um2 of design area. The GDS holds
+the four partitions from run 12's GDS. The layout picture is
+``rx_group_final_run15.png``: the four partitions in a row under the top
+band with its eight memories, the M9 straps running north to south.
+
+``signoff run signoff/rx_group.toml -D variant=r12 -D partition=r9g
+--record`` then ran every check (console output in
+``signoff_rx_group_run15.txt``) in 81 minutes, of which DRC took most. It
+ended SIGNOFF FAIL, with 20 checks passing (among them placement, size,
+design, grid, equiv, coverage, bench, routing, exceptions, constrained,
+power, sdc, rtl, lvs and drc) and the following misses:
+
+==========  ==========================================================
+check       result
+==========  ==========================================================
+slack       setup -169.0 ps at the slow corner (769 of 11,491
+            endpoints), worst from the packer's ``blk_ready`` register to
+            ``u_phy0/blk_ready``; hold -7.0 ps (``scan_in[5]`` to a scan
+            input), -2.8 ps at the fast corner
+electrical  52 pins over the slew limit at the slow corner (worst
+            449.5 ps)
+clocks      one port register 55.4 ps from the mean (47.05 ps allowed);
+            72 register clock pins over 60 ps of slew at typical (worst
+            170.8 ps)
+ir          the bump points lay on no wire of their net (see below)
+crossings   256 crossings unlisted: the top's configuration listed only
+            the resets
+structure   8 bus inputs that the slave ignores were unlisted
+gatesim     every run failed at time 0 on an assertion in the lane store
+levels      the partition's report is FAIL
+mutants     25 of 30 (26 needed), as before
+==========  ==========================================================
+
+The worst setup path leaves the packer at 786 ps of clock latency and
+reaches the partition's pin at 1,126 ps through a BUFx3 that drives 46 fF,
+with 374 ps of slew at the pin. The partition's view asks 196 ps of setup
+there. Repair after detailed routing is the subject of run 16.
+
+The drop analysis could not run, because the bump points given to it lay
+on no wire of their net. The points had been computed from the bump map
+(VDD in the first column), while the grid put VSS under the first column
+and the straps span 23.4 to 25.0 um, not 24.2 to 25.8 um. The points are
+now found on the routed grid by ``scripts/bump_sources.py`` (``make
+bump-sources``), with each bump feeding the strap under it. With them the
+drop is 6.52% on VDD (45.6 mV at a memory of ``g_member[3]``) and 5.93%
+on VSS against the level's 2.0%. The drop is spread over the whole top:
+the partitions' supply pins are at 40.5 mV and the worst standard cell
+at 41.0 mV, so the M7 to M9 mesh itself carries it, not the memories'
+local connection. The finding for review R7 at 1.25 times full load
+follows from the same figure, since a static drop is linear in the load
+current: 8.15% on VDD and 7.41% on VSS against 3%. The grid needs
+denser or wider M7 and M8 straps and more feed points, which means a new
+floorplan stage of the top.
+
+The top's crossings are now listed with their schemes (the busy levels and
+the handshake toggles as synchronisers, the held request and response as
+qualified data, the partitions' constant status bits as static, and the
+scan data into the partitions as other), and the ignored bus inputs
+(``ahb_htrans[0]``, ``ahb_hburst``, ``ahb_hprot``) are allowed with their
+reason. A run of structure and crossings on run 15 with that configuration
+passed both.
+
+14. Gate-level runs from all ones
+=================================
+
+The partition's gate-level runs of run 12 failed from the all-ones start,
+on both netlists, with one word at cycle 0 that did not start at an
+overhead block. The partition's netlist takes no part: the same failure
+comes from the RTL alone started at all ones. The packer's ``grp_valid``
+register and the group gate's ``grp_gate_on`` (which has no reset) both
+power up at 1, and the testbench took the first sample, before any reset
+had acted, as a delivered word. The specification resets the gated regions
+at the sixth core edge after ``core_rst_n`` falls and says nothing of the
+outputs before that, so the design is within it and the testbench was at
+fault. About one start in four powers up both registers at 1, so the
+three random starts of run 12 passed by chance. The testbench now judges
+the group outputs from that sixth edge on.
+
+The top's gate-level runs failed for another reason: the lane store's
+assertions, on a synchronous reset that itself starts at a random value,
+fired at time 0. They now start after the first reset, through a register
+that only they read and that synthesis removes; the RTL's logic is
+unchanged. ``signoff run --only gatesim`` then passed 24 of 24 runs on the
+partition (run 12) and 24 of 24 on the top (run 15).
+
+The project's own checks ran on runs 12 and 15 (``make flat-timing
+clock-trees layout-targets x-check scan-shift`` with the databases and
+sign-off folders of both runs):
+
+==================  ========  ===============================================
+check               verdict   figures
+==================  ========  ===============================================
+flat timing         FAIL      slow corner setup -558.9 ps, hold -232.4 ps,
+                              0 unconstrained endpoints (the partition's own
+                              paths); the fast corner did not run after it
+clock trees         PASS      slow corner: partition registers mean 465.5 ps,
+                              skew 179.1 ps; top registers mean 762.5 ps,
+                              skew 104.5 ps; partition pins 246.8 ps, skew
+                              29.5 ps; memories 737.2 ps, skew 55.9 ps
+layout targets      PASS      top utilization 72.7%, SLVT 8.3%, 96.7% of the
+                              top's registers and 95.9% of the group's
+                              behind a clock gate
+four-state reset    PASS      no control output unknown after reset on
+                              either final netlist (3,000 samples on the
+                              partition, 1,374 on the top with partitions)
+==================  ========  ===============================================

@@ -12,6 +12,8 @@ times. The top `rx_group` holds the four partitions, the overhead lock and
 group deskew of the four PHYs in eight memories, the packer that delivers
 eight blocks a cycle, and an AHB-Lite slave. The design is not signed off.
 
+![rx_group after detailed routing in run 15: the four partitions in a row under the top band with its eight memories, M9 straps north to south](runs/rx_group_final_run15.png)
+
 ![rx_phy after detailed routing in run 12: the four memories along the north edge, signal routing on M2 to M5 under the M5 and M6 straps](runs/rx_phy_final_run12.png)
 
 ## Targets and results
@@ -21,7 +23,11 @@ Bench figures come from the workload run of the top testbench at commit
 run from run 9 on is that of commit 42ec3f1. Sign-off figures of the
 partition come from `signoff run signoff/rx_phy.toml -D variant=r9g` on
 run 12, with the configuration of commit 4bf1613 (record in
-`runs/signoff_rx_phy_run12.txt`).
+`runs/signoff_rx_phy_run12.txt`). Sign-off figures of the top come from
+`signoff run signoff/rx_group.toml -D variant=r12 -D partition=r9g` on
+run 15, with the configuration of commit 73575a6 (record in
+`runs/signoff_rx_group_run15.txt`), and from the runs of single checks at
+commits 1b8cc1c and e6ad9f2 that `runs/runs.rst` names.
 
 | target | limit | result | source | state |
 |---|---|---|---|---|
@@ -37,15 +43,20 @@ run 12, with the configuration of commit 4bf1613 (record in
 | partition routed, GDS | clean | routed and streamed, 1 short left (M4, `blk_data[109]` at a memory) | run 12, signoff `routing`, `drc` passes, `lvs` passes | open |
 | partition setup, slow corner | >= 0 | -558.9 ps (no repair after the tree); -142.5 ps after the post-route repair, before rerouting | signoff on run 12; flow figure of run 13 | open |
 | partition hold | >= 0 | -232.5 ps (memory write data); -11.5 ps after the post-route repair, before rerouting | signoff on run 12; run 13 | open |
-| top routed, GDS | | global route with no overflow, detailed routing stopped at 1,118 violations | run 14 | open |
+| top routed, GDS | clean | routed with no violation and streamed with the partitions' layout; signoff `routing`, `drc` and `lvs` pass | run 15 | met |
+| top setup, slow corner | >= 0 | -169.0 ps (769 endpoints, packer to the partitions' `blk_ready`) | signoff on run 15 | open |
+| top hold | >= 0 | -7.0 ps slow, -2.8 ps fast (a scan input, a configuration register) | signoff on run 15 | open |
+| flat timing across both levels, slow corner | >= 0 | setup -558.9 ps, hold -232.4 ps (the partition's own paths) | `make flat-timing` on runs 12 and 15 | open |
 | SLVT share | <= 25% | 14.9% (`rx_phy`) | run 10 at global route, `scripts/check_layout_targets.py` | met |
 | flops behind clock gates | >= 90% | 95.8% of 11,200 (`rx_phy`) | run 10 at global route | met |
 | idle power, standard cells | <= 15% of full load | 7.6% (RTL activity, typical corner, no parasitics) | `scripts/power_ratios.py` at 4761316 | met, estimate |
 | partial-load power, standard cells | <= 35% of full load | 34.4% (as above) | as above | met, estimate, 0.6 points of margin |
 | no memory enabled in idle, enables only on valid accesses | | 0 and 0 on all 24 memories | `scripts/macro_enables.py` at 4fb5b5b | met in RTL simulation |
 | static drop, partition share at full load | <= 0.4% | 0.61% VDD, 0.74% VSS | signoff `ir` on run 12 | open |
-| static drop at 1.25x full load, whole group | <= 3% | not run: the top has no routed grid yet | | open |
-| MBIST of all 24 memories over AHB | passes | passes in RTL simulation (1,318 cycles); gate-level runs fail from the all-ones start | bench, 42ec3f1; signoff `gatesim` on run 12 | open |
+| static drop, top share at full load | <= 2.0% | 6.52% VDD, 5.93% VSS, with the bumps as sources | signoff `ir` on run 15 at 1b8cc1c | open |
+| static drop at 1.25x full load, top | <= 3% | 8.15% VDD, 7.41% VSS (the full-load figure times 1.25, since a static drop is linear in current) | as above | open |
+| MBIST of all 24 memories over AHB | passes | passes in RTL simulation (1,318 cycles) and in every gate-level run | bench, 42ec3f1; signoff `gatesim` on runs 12 and 15 at e6ad9f2 | met |
+| gate-level runs, synthesized and final netlists | pass | 24 of 24 on each level, from three random starts and all ones | signoff `gatesim` at e6ad9f2 | met |
 
 ## What is closed and what is open
 
@@ -66,11 +77,23 @@ Closed:
   lock, design, bench, coverage, mutants, size, equiv, crossings,
   placement, macros, grid, drc, lvs, parasitics, corners, sdc,
   constrained, exceptions and power.
+- The top routed to GDS on the partition's final views (run 15), with
+  its hand-off views (LEF and Liberty, one corner a session). `signoff
+  run` in full on it passes lock, placement, size, design, grid,
+  parasitics, macros, corners, equiv, coverage, bench, routing,
+  exceptions, constrained, power, sdc, rtl, lvs, drc and goals; later
+  runs of single checks pass structure, crossings and gatesim.
+- Gate-level runs of both levels, from random starts and from all ones.
+- The own checks on the final databases: clock trees, layout targets
+  and the four-state reset check pass; flat timing runs and fails
+  (below).
 - A post-route repair stage (`flow/scripts/post_route_eco.tcl`, as the
   partition's `POST_DETAIL_ROUTE_TCL` and as `make flow-LEVEL-eco`).
 
 RTL freeze: the RTL is frozen at commit 42ec3f1. A later RTL change needs a
-reason from a report, a review finding or a failing test.
+reason from a report, a review finding or a failing test. Since then only
+the lane store's assertions changed (e6ad9f2, after the gate-level check
+found them firing before the first reset); the logic is unchanged.
 
 Open (each sign-off miss has its row and figure in `signoff/pending`):
 
@@ -82,24 +105,27 @@ Open (each sign-off miss has its row and figure in `signoff/pending`):
   was running at the end of the session and it has no database yet. The
   partition's port registers sit up to 128 ps from the mean clock arrival
   against 47 ps.
-- Partition static drop (0.61% and 0.74% against 0.4%), one router short,
-  and the gate-level runs, which fail from the all-ones start on both the
-  synthesized and the final netlist.
-- The structure check listed 12 constant outputs (`sts_rdata[31:20]`,
-  unused by every register); they are now allowed in the configuration
-  with their reason, which no run has checked yet.
-- The top was placed, given its tree and globally routed with no overflow
-  (run 14, on views of the partition's tree), and was stopped in detailed
-  routing. It has no routed database, GDS or sign-off run, so flat timing,
-  the group's drop with bump sources at 1.25 times full load (review
-  finding R7), the scan shift and four-state checks on the final netlists
-  and the top's hand-off views are open. The own checks have run only on
-  earlier databases and on their bad inputs.
+- Partition static drop (0.61% and 0.74% against 0.4%) and one router
+  short.
+- The top's timing: setup -169.0 ps from the packer into the partitions'
+  `blk_ready` (a BUFx3 drives 46 fF to the pin), hold -7.0 ps, 52 slews
+  over the limit, 72 register clock pins over 60 ps of slew at typical and
+  one port register 55.4 ps from the mean clock arrival (47.05 ps
+  allowed). The top was routed without repair after global routing.
+- The top's static drop, 6.52% on VDD and 5.93% on VSS against 2.0% (and
+  so 8.15% and 7.41% at 1.25 times full load, review finding R7). The
+  drop is spread over the whole top, so the M7 to M9 mesh needs more
+  metal and feed points (runs record, section 13).
+- Flat timing across both levels fails on the partition's own paths
+  (-558.9 ps setup, -232.4 ps hold at the slow corner).
+- The partition's full sign-off report predates the assertion change, so
+  the top's `levels` check fails until the partition is signed off again.
 - Top mutants: 25 of 30 against 26, survivors in `signoff/pending`.
 - The partition is three times its planned size, and the top's own logic
   1.35 times.
-- The top's `cfg_*` copies are registered per partition; whether they meet
-  the partition's 450 ps input budget is open until the top is routed.
+- The top's `cfg_*` copies are registered per partition. Whether they
+  meet the partition's 450 ps input budget was not read out of the flat
+  timing run, which stopped at the slow corner's failure.
 
 ## Using the repository
 
