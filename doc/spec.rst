@@ -365,6 +365,10 @@ value without acting on it, so a toggle left over from before the reset is
 never taken as a new request. The synchronizers of the toggles and of the
 reset-active flags are never reset.
 
+From power-up until edge 6 after ``core_rst_n`` falls, the group and
+partition outputs hold whatever their registers started with, and
+``grp_valid`` may be high. They are defined from that edge on.
+
 6.3 Clock gating
 ----------------
 
