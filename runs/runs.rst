@@ -34,6 +34,7 @@ no.  level         RTL                      stage           WNS (ps)    TNS (ps)
 13   ``rx_phy``    42ec3f1, repair of 12    post-route      -142.5      -14,176   n/a / -11.5           n/a       n/a    see record
 14   ``rx_group``  42ec3f1, views of run 9  detailed route  -111.3      -45,327   n/a / -10.0           0         1118   see record
 15   ``rx_group``  42ec3f1, run 14 routed   final, GDS      -169.0      -30,923   see section 13        0         0      see record
+16   ``rx_group``  42ec3f1, repair of 15    post-route      -142.4      -18,875   +9.5 (slow)           n/a       3555   see record
 ===  ============  =======================  ==============  ==========  ========  ====================  ========  =====  =============
 
 Runs 4 and 5 were made on the RTL of the commit that first records them in
@@ -418,3 +419,36 @@ four-state reset    PASS      no control output unknown after reset on
                               either final netlist (3,000 samples on the
                               partition, 1,374 on the top with partitions)
 ==================  ========  ===============================================
+
+15. Run 16: post-route repair of run 15
+======================================
+
+Run 16 applies the post-route repair stage to a copy of run 15's routed
+database (variant ``r16``), with 10 threads. Extracted from the routed
+wires, the flow read setup -169.0 ps (TNS -18.5 ns) and hold -14.5 ps
+before repair:
+
+==================================  ================  ================
+flow reading, routed database       setup WNS (ps)    hold WNS (ps)
+==================================  ================  ================
+before repair                       -169.0            -14.5
+after slew, setup and hold repair   -142.4 (757)      +9.5
+==================================  ================  ================
+
+Slew repair resized 9 cells and added 2 buffers for 17 slews, setup
+repair resized 26 cells, and hold repair added 91 buffers. Setup repair
+could not buffer the nets from the packer's ``blk_ready`` registers into
+the partitions' pins ("makeBufferedNet failed", seven times), which hold
+the worst paths. The 16 clock gates in front of the top's memories, which
+run 15 left at ICGx1 with about 380 ps of slew at the memories' clock
+pins in the flow's slow-corner reading, went to ICGx4. In all 123 cells were new or resized. Those figures
+are estimates before the 250 changed nets were routed again.
+
+Detailed routing then went over the whole block: its first iteration took
+66 minutes and left 4,011 violations, the second 3,555, and the third
+stopped with DRT-1231 (no access point) on the scan input of
+``u_grp_core.g_member[0].u_deskew.type_even[115][1]``, a register that the
+repair did not touch. Run 16 has no routed database. The cause of the
+slow convergence was not traced; the stop is the router's known failure
+on untouched pins after an ECO, which is met by destroying those nets'
+wires too and routing again. That retry was not made for lack of time.

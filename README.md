@@ -111,7 +111,11 @@ Open (each sign-off miss has its row and figure in `signoff/pending`):
   `blk_ready` (a BUFx3 drives 46 fF to the pin), hold -7.0 ps, 52 slews
   over the limit, 72 register clock pins over 60 ps of slew at typical and
   one port register 55.4 ps from the mean clock arrival (47.05 ps
-  allowed). The top was routed without repair after global routing.
+  allowed). The top was routed without repair after global routing. The
+  post-route repair of run 16 reached -142.4 ps of setup and +9.5 ps of
+  hold before rerouting (the nets into the partitions' pins could not be
+  buffered), and its detailed routing stopped in the third iteration with
+  DRT-1231 on an untouched pin, so it has no routed database.
 - The top's static drop, 6.52% on VDD and 5.93% on VSS against 2.0% (and
   so 8.15% and 7.41% at 1.25 times full load, review finding R7). The
   drop is spread over the whole top, so the M7 to M9 mesh needs more
