@@ -405,9 +405,12 @@ sign-off folders of both runs):
 ==================  ========  ===============================================
 check               verdict   figures
 ==================  ========  ===============================================
-flat timing         FAIL      slow corner setup -558.9 ps, hold -232.4 ps,
-                              0 unconstrained endpoints (the partition's own
-                              paths); the fast corner did not run after it
+flat timing         FAIL      setup -558.9 ps slow, -146.4 ps fast; hold
+                              -232.4 ps slow, -150.0 ps fast; 0 unconstrained
+                              endpoints (the worst are the partition's own
+                              paths; the fast corner was run on its own,
+                              since the target stops at the first failing
+                              corner)
 clock trees         PASS      slow corner: partition registers mean 465.5 ps,
                               skew 179.1 ps; top registers mean 762.5 ps,
                               skew 104.5 ps; partition pins 246.8 ps, skew
@@ -452,3 +455,22 @@ repair did not touch. Run 16 has no routed database. The cause of the
 slow convergence was not traced; the stop is the router's known failure
 on untouched pins after an ECO, which is met by destroying those nets'
 wires too and routing again. That retry was not made for lack of time.
+
+Paths through the partitions' pins, read from the same flat timing at the
+slow corner with a probe of ``find_timing_paths -through`` each group of
+pins, are given in the following table.
+
+=============  ==============  =============
+pins           setup (ps)      hold (ps)
+=============  ==============  =============
+``cfg_*``      +64.0           +208.7
+``sts_*``      +33.5           +70.4
+``pma_*``      -40.0           +21.6
+``bist_*``     -35.8           +107.1
+``blk_ready``  -247.1          +150.1
+=============  ==============  =============
+
+The configuration copies, registered per partition, meet their path from
+the top's register block across both levels. The worst, ``blk_ready``, is
+the path that the top's own sign-off reads at -169.0 ps from the
+partition's view.

@@ -46,7 +46,7 @@ commits 1b8cc1c and e6ad9f2 that `runs/runs.rst` names.
 | top routed, GDS | clean | routed with no violation and streamed with the partitions' layout; signoff `routing`, `drc` and `lvs` pass | run 15 | met |
 | top setup, slow corner | >= 0 | -169.0 ps (769 endpoints, packer to the partitions' `blk_ready`) | signoff on run 15 | open |
 | top hold | >= 0 | -7.0 ps slow, -2.8 ps fast (a scan input, a configuration register) | signoff on run 15 | open |
-| flat timing across both levels, slow corner | >= 0 | setup -558.9 ps, hold -232.4 ps (the partition's own paths) | `make flat-timing` on runs 12 and 15 | open |
+| flat timing across both levels | >= 0 | setup -558.9 ps slow, -146.4 ps fast; hold -232.4 ps slow, -150.0 ps fast (the partition's own paths) | `scripts/flat_timing.tcl` on runs 12 and 15 | open |
 | SLVT share | <= 25% | 14.9% (`rx_phy`) | run 10 at global route, `scripts/check_layout_targets.py` | met |
 | flops behind clock gates | >= 90% | 95.8% of 11,200 (`rx_phy`) | run 10 at global route | met |
 | idle power, standard cells | <= 15% of full load | 7.6% (RTL activity, typical corner, no parasitics) | `scripts/power_ratios.py` at 4761316 | met, estimate |
@@ -121,15 +121,16 @@ Open (each sign-off miss has its row and figure in `signoff/pending`):
   drop is spread over the whole top, so the M7 to M9 mesh needs more
   metal and feed points (runs record, section 13).
 - Flat timing across both levels fails on the partition's own paths
-  (-558.9 ps setup, -232.4 ps hold at the slow corner).
+  (-558.9 ps setup and -232.4 ps hold at the slow corner).
 - The partition's full sign-off report predates the assertion change, so
   the top's `levels` check fails until the partition is signed off again.
 - Top mutants: 25 of 30 against 26, survivors in `signoff/pending`.
 - The partition is three times its planned size, and the top's own logic
   1.35 times.
-- The top's `cfg_*` copies are registered per partition. Whether they
-  meet the partition's 450 ps input budget was not read out of the flat
-  timing run, which stopped at the slow corner's failure.
+- Flat timing through the partitions' pins at the slow corner (runs 12
+  and 15): `cfg_*` +64.0 ps, `sts_*` +33.5 ps, `pma_*` -40.0 ps,
+  `bist_*` -35.8 ps and `blk_ready` -247.1 ps of setup. The `cfg_*`
+  copies, registered per partition, meet their path across both levels.
 
 ## Using the repository
 
