@@ -400,7 +400,7 @@ partition (run 12) and 24 of 24 on the top (run 15).
 
 The project's own checks ran on runs 12 and 15 (``make flat-timing
 clock-trees layout-targets x-check scan-shift`` with the databases and
-sign-off folders of both runs):
+sign-off folders of both runs), with the results in the following table.
 
 ==================  ========  ===============================================
 check               verdict   figures
@@ -418,6 +418,8 @@ clock trees         PASS      slow corner: partition registers mean 465.5 ps,
 layout targets      PASS      top utilization 72.7%, SLVT 8.3%, 96.7% of the
                               top's registers and 95.9% of the group's
                               behind a clock gate
+scan shift          PASS      32 of 32 chains of the partition and 144 of 144
+                              of the top with its partitions shift through
 four-state reset    PASS      no control output unknown after reset on
                               either final netlist (3,000 samples on the
                               partition, 1,374 on the top with partitions)

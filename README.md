@@ -84,9 +84,10 @@ Closed:
   exceptions, constrained, power, sdc, rtl, lvs, drc and goals; later
   runs of single checks pass structure, crossings and gatesim.
 - Gate-level runs of both levels, from random starts and from all ones.
-- The own checks on the final databases: clock trees, layout targets
-  and the four-state reset check pass; flat timing runs and fails
-  (below).
+- The own checks on the final databases: scan shift through all 32
+  partition chains and all 144 chains of the top, the four-state reset
+  check, clock trees and layout targets pass; flat timing runs and fails
+  (below). Memory enables and power ratios ran on RTL activity only.
 - A post-route repair stage (`flow/scripts/post_route_eco.tcl`, as the
   partition's `POST_DETAIL_ROUTE_TCL` and as `make flow-LEVEL-eco`).
 
@@ -148,6 +149,7 @@ Other targets:
 | `make flow-rx_phy-abstract` | the partition's LEF and Liberty for the top, one corner a session |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then `make own-checks` |
 | `make own-checks` | scan shift, four-state reset, layout targets, clock trees, flat timing, memory enables and power ratios |
+| `make bump-sources` | the top's bump feed points for the drop analysis, found on the M9 straps of its routed database |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 
 `build/` holds every result and is never committed.
