@@ -237,8 +237,8 @@ left is ``scan_out[7]``, which is false in the functional and MBIST modes.
 These figures are estimates before the 5,743 changed nets are routed again.
 The incremental global route of those nets took 75 minutes, and the
 detailed routing after it stood at 45,421 violations at 60% of its first
-iteration at the end of the session (its cause was not traced, since only
-5,743 nets lost their wires). Run 13 has no routed database yet. Repair at this scale
+iteration when it was stopped (its cause was not traced, since only
+5,743 nets lost their wires). Run 13 has no routed database. Repair at this scale
 is better made before routing, with a wire estimate that matches the
 routed wires, than on the routed database.
 

@@ -102,8 +102,8 @@ Open (each sign-off miss has its row and figure in `signoff/pending`):
   after the tree, and misses setup by 558.9 ps and hold by 232.5 ps. The
   placement's wire estimate hid long paths across the partition, which
   the routed wires show. Run 13 repairs run 12's routed database
-  (-142.5 ps setup, -11.5 ps hold before rerouting); its detailed routing
-  was running at the end of the session and it has no database yet. The
+  (-142.5 ps setup, -11.5 ps hold before rerouting), but its detailed
+  routing did not finish and it has no routed database. The
   partition's port registers sit up to 128 ps from the mean clock arrival
   against 47 ps.
 - Partition static drop (0.61% and 0.74% against 0.4%) and one router
@@ -123,8 +123,8 @@ Open (each sign-off miss has its row and figure in `signoff/pending`):
   metal and feed points (runs record, section 13).
 - Flat timing across both levels fails on the partition's own paths
   (-558.9 ps setup and -232.4 ps hold at the slow corner).
-- The partition's full sign-off report predates the assertion change, so
-  the top's `levels` check fails until the partition is signed off again.
+- The top's `levels` check fails, since the partition's own sign-off
+  fails.
 - Top mutants: 25 of 30 against 26, survivors in `signoff/pending`.
 - The partition is three times its planned size, and the top's own logic
   1.35 times.
