@@ -49,8 +49,8 @@ commits 1b8cc1c and e6ad9f2 that `runs/runs.rst` names.
 | flat timing across both levels | >= 0 | setup -558.9 ps slow, -146.4 ps fast; hold -232.4 ps slow, -150.0 ps fast (the partition's own paths) | `scripts/flat_timing.tcl` on runs 12 and 15 | open |
 | SLVT share | <= 25% | 14.9% (`rx_phy`) | run 10 at global route, `scripts/check_layout_targets.py` | met |
 | flops behind clock gates | >= 90% | 95.8% of 11,200 (`rx_phy`) | run 10 at global route | met |
-| idle power, standard cells | <= 15% of full load | 7.6% (RTL activity, typical corner, no parasitics) | `scripts/power_ratios.py` at 4761316 | met, estimate |
-| partial-load power, standard cells | <= 35% of full load | 34.4% (as above) | as above | met, estimate, 0.6 points of margin |
+| idle power, standard cells | <= 15% of full load | 7.1% (RTL activity on the final netlists with their typical-corner parasitics) | `scripts/power_ratios.py` on runs 12 and 15 | met, estimate |
+| partial-load power, standard cells | <= 35% of full load | 33.2% (as above) | as above | met, estimate |
 | no memory enabled in idle, enables only on valid accesses | | 0 and 0 on all 24 memories | `scripts/macro_enables.py` at 4fb5b5b | met in RTL simulation |
 | static drop, partition share at full load | <= 0.4% | 0.61% VDD, 0.74% VSS | signoff `ir` on run 12 | open |
 | static drop, top share at full load | <= 2.0% | 6.52% VDD, 5.93% VSS, with the bumps as sources | signoff `ir` on run 15 at 1b8cc1c | open |
@@ -87,7 +87,8 @@ Closed:
 - The own checks on the final databases: scan shift through all 32
   partition chains and all 144 chains of the top, the four-state reset
   check, clock trees and layout targets pass; flat timing runs and fails
-  (below). Memory enables and power ratios ran on RTL activity only.
+  (below). The power ratios pass on the final netlists with RTL
+  activity; memory enables are checked in RTL simulation.
 - A post-route repair stage (`flow/scripts/post_route_eco.tcl`, as the
   partition's `POST_DETAIL_ROUTE_TCL` and as `make flow-LEVEL-eco`).
 
