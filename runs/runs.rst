@@ -476,3 +476,15 @@ The configuration copies, registered per partition, meet their path from
 the top's register block across both levels. The worst, ``blk_ready``, is
 the path that the top's own sign-off reads at -169.0 ps from the
 partition's view.
+
+16. Sign-off of run 12 at 15f1d98
+=================================
+
+``signoff run signoff/rx_phy.toml -D variant=r9g --record`` ran every
+check on run 12 again in 47 minutes at commit 15f1d98, with the
+testbench and assertions of e6ad9f2 (console output
+in ``signoff_rx_phy_run12_15f1d98.txt``). It ended SIGNOFF OPEN: 23 checks
+passed, gatesim (24 of 24) and structure among them, and routing, ir,
+slack, clocks and electrical missed with the figures of section 12, each
+under its row in the pending list. Mutants passed again with the changed
+testbench.

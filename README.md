@@ -23,7 +23,9 @@ Bench figures come from the workload run of the top testbench at commit
 run from run 9 on is that of commit 42ec3f1. Sign-off figures of the
 partition come from `signoff run signoff/rx_phy.toml -D variant=r9g` on
 run 12, with the configuration of commit 4bf1613 (record in
-`runs/signoff_rx_phy_run12.txt`). Sign-off figures of the top come from
+`runs/signoff_rx_phy_run12.txt`), run again at commit 15f1d98 with the
+same figures, gatesim and structure now passing, and the verdict SIGNOFF
+OPEN (`runs/signoff_rx_phy_run12_15f1d98.txt`). Sign-off figures of the top come from
 `signoff run signoff/rx_group.toml -D variant=r12 -D partition=r9g` on
 run 15, with the configuration of commit 73575a6 (record in
 `runs/signoff_rx_group_run15.txt`), and from the runs of single checks at
@@ -74,9 +76,10 @@ Closed:
   40 s, which CI's idle run is to show.
 - Constraints by mode (`func`, `shift`, `mbist`) for both levels.
 - The partition routed to GDS (run 12). `signoff run` in full on it passes
-  lock, design, bench, coverage, mutants, size, equiv, crossings,
-  placement, macros, grid, drc, lvs, parasitics, corners, sdc,
-  constrained, exceptions and power.
+  23 checks, among them lock, design, bench, coverage, mutants, gatesim,
+  structure, size, equiv, crossings, placement, macros, grid, drc, lvs,
+  parasitics, corners, sdc, constrained, exceptions and power, and ends
+  SIGNOFF OPEN on routing, ir, slack, clocks and electrical.
 - The top routed to GDS on the partition's final views (run 15), with
   its hand-off views (LEF and Liberty, one corner a session). `signoff
   run` in full on it passes lock, placement, size, design, grid,
