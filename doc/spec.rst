@@ -85,7 +85,9 @@ a lane running at line rate never reaches the limit.
 -----------------
 
 A marker engine serves ``LANES_PER_MATCHER`` lanes (1 to 4, set to
-4, the value nearest the planned partition size (section 10)). Its matcher compares each block of a locked lane with the 20 lane
+4, the value nearest the planned partition size (section 10)). The lanes of
+a matcher are served in physical order, so the lane in position k (from 0)
+leaves the engine k cycles after the first. Its matcher compares each block of a locked lane with the 20 lane
 codes of Clause 82 (Table 82-2), and its BIP-8 tree folds each block into the
 lane's parity (Table 82-3). A marker matches lane n when its bytes M0, M1, M2,
 M4, M5 and M6 equal the code of lane n and its complement exactly.

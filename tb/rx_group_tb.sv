@@ -631,7 +631,8 @@ module rx_group_tb;
   // Covers: throughput and latency limits; R3 (spread valid, a duplicate
   // fails the scoreboard); R5 (zero-skew top latency, markers and overhead
   // blocks leaving the PMA together); R6 (latency at the partition's own
-  // LANES_PER_MATCHER).
+  // LANES_PER_MATCHER); R1 (read-order port grants: the first pair of every
+  // row leaves at its stage latency, with no port queue).
   task automatic run_workload();
     real     phy_rate;
     real     group_rate;
@@ -674,6 +675,9 @@ module rx_group_tb;
                 $sformatf("phy_latency_cycles %0d over %0d", phy_latency, PHY_LATENCY_LIMIT));
     expect_that(top_latency <= TOP_LATENCY_LIMIT,
                 $sformatf("top_latency_cycles %0d over %0d", top_latency, TOP_LATENCY_LIMIT));
+    expect_that(u_score.latency_min <= FIRST_PAIR_DEPTH_CYCLES + TOP_DEPTH_CYCLES,
+                $sformatf("earliest word %0d cycles after its last bit, a row's first pair takes %0d",
+                          u_score.latency_min, FIRST_PAIR_DEPTH_CYCLES + TOP_DEPTH_CYCLES));
     expect_that(u_score.restarts == 0, "group restarted during the workload");
   endtask
 

@@ -39,6 +39,13 @@ package rx_group_tb_pkg;
   localparam int  PHY_DEPTH_CYCLES   = 18 + LANES_PER_MATCHER;
   localparam int  TOP_DEPTH_CYCLES   = 5;
 
+  // A row's first pair at zero skew with the identity lane map: input
+  // register and gearbox 2, marker engine 1 and one more for lane 1, which
+  // leaves its matcher after lane 0, crossbar 2, memory 3, descrambler and
+  // output register 2. Lanes 0 and 1 come first on their write ports in read
+  // order and are the first pair read, so they have no queue or read wait.
+  localparam int  FIRST_PAIR_DEPTH_CYCLES = 2 + 2 + 2 + 3 + 2;
+
   // Lane skew tolerance in blocks, inter-PHY skew in cycles at blk_*
   localparam int  LANE_SKEW_SPREAD_BLOCKS  = 21;
   localparam int  LANE_SKEW_HELD_BLOCKS    = 17;
