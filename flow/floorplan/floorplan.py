@@ -28,10 +28,16 @@ RAILS = (0.018, 0.54)
 STRAPS = {
     "M5": (0.12, 0.072, 5.4, 0.3),
     "M6": (0.288, 0.096, 5.4, 0.513),
-    "M7": (0.544, 4.856, 10.8, 2.0),
-    "M8": (1.6, 8.4, 20.0, 4.0),
+    "M7": (0.544, 2.156, 5.4, 2.0),
+    "M8": (2.0, 1.0, 6.0, 4.0),
 }
 STRAP_CLEARANCE = 0.1
+
+# Straps over each memory, from its own lower left corner (M7 at the top only)
+MEMORY_STRAPS = {
+    "M5": (0.12, 0.072, 2.88, 1.0),
+    "M7": (0.544, 0.806, 2.7, 1.0),
+}
 
 # ============================================================================
 # Partition rx_phy
@@ -57,7 +63,9 @@ BELOW_MEMORIES = 4.32        # input registers between a partition and its memor
 ABOVE_MEMORIES = 8.64        # packer and output registers under the north pins
 BUMP_PITCH = 50.0
 BUMP_PAD = 16.0
-M9_STRAP = 1.6
+M9_STRAP = 2.0               # widest that the kit allows on M8 and M9
+M9_STRAPS = 5                # under each bump column, 3 um apart
+M9_STRAP_STEP = 3.0
 
 
 def snap(value, step):
@@ -460,14 +468,24 @@ def stripe(lines, grid, layer, values=None):
                  f"-pitch {{{pitch}}} -offset {{{offset:.3f}}}")
 
 
-def memory_grid(lines, design, exclude=None):
+def memory_grid(lines, design, exclude=None, upper=False):
     names = sorted({inst.getMaster().getName() for inst in design.macros() if inst.getMaster() != exclude})
     lines += [
         "",
-        "# Memories: their M4 supply pins meet the M5 straps",
+        "# Memories: three M5 strap pairs over each one meet its M4 supply pins",
         f"define_pdn_grid -name {{memories}} -voltage_domains {{CORE}} -macro -cells {{{' '.join(names)}}} -halo {{1.0 1.0 1.0 1.0}}",
-        "add_pdn_connect -grid {memories} -layers {M4 M5}",
     ]
+    stripe(lines, "memories", "M5", MEMORY_STRAPS["M5"])
+    lines += [
+        "add_pdn_connect -grid {memories} -layers {M4 M5}",
+        "add_pdn_connect -grid {memories} -layers {M5 M6}",
+    ]
+    if upper:
+        stripe(lines, "memories", "M7", MEMORY_STRAPS["M7"])
+        lines += [
+            "add_pdn_connect -grid {memories} -layers {M6 M7} -cut_pitch {0.078}",
+            "add_pdn_connect -grid {memories} -layers {M7 M8}",
+        ]
 
 
 def grid_partition(design, lines):
@@ -490,9 +508,11 @@ def grid_top(design, lines):
     stripe(lines, "core", "M7")
     stripe(lines, "core", "M8")
 
-    # One wide M9 strap under each bump column, VDD and VSS in turn
-    m9 = (M9_STRAP, BUMP_PITCH - M9_STRAP, 2 * BUMP_PITCH, BUMP_PITCH / 2 - M9_STRAP / 2)
-    stripe(lines, "core", "M9", m9)
+    # A group of M9 straps centred under each bump column, VSS and VDD in turn.
+    # The kit allows no M9 wider than 2 um, so the column is several straps.
+    for index in range(M9_STRAPS):
+        offset = BUMP_PITCH / 2 + (index - (M9_STRAPS - 1) / 2) * M9_STRAP_STEP
+        stripe(lines, "core", "M9", (M9_STRAP, BUMP_PITCH - M9_STRAP, 2 * BUMP_PITCH, offset))
     lines += [
         "add_pdn_connect -grid {core} -layers {M1 M2}",
         "add_pdn_connect -grid {core} -layers {M2 M5}",
@@ -501,7 +521,7 @@ def grid_top(design, lines):
         "add_pdn_connect -grid {core} -layers {M7 M8}",
         "add_pdn_connect -grid {core} -layers {M8 M9} -cut_pitch {0.114}",
     ]
-    memory_grid(lines, design, exclude=master)
+    memory_grid(lines, design, exclude=master, upper=True)
     lines += [
         "",
         "# Partitions: the M7 straps land on their M6 supply pins",
