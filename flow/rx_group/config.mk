@@ -80,6 +80,9 @@ export PLACE_DENSITY                  = 0.55
 export MIN_ROUTING_LAYER              = M2
 export MAX_ROUTING_LAYER              = M7
 
+# Placement-based timing with the routed wires' capacitance (wire_rc.tcl)
+export LAYER_PARASITICS_FILE          = $(FLOW_DIR)/scripts/wire_rc.tcl
+
 # ============================================================================
 # Clock tree
 # ============================================================================
@@ -95,8 +98,9 @@ export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 # Routing, GDS and final report
 # ============================================================================
 
-# Setup and hold repaired again on the extracted routed database
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_route_eco.tcl
+# Repair on the routed database is a stage of its own (make
+# flow-rx_group-eco), since rerouting inside the routing stage stopped run
+# 16 with DRT-1231.
 
 # The partition's own layout joins the merge, the memory model has none
 export ADDITIONAL_GDS  = $(PARTITION_DIR)/6_final.gds

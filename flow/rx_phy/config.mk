@@ -80,6 +80,9 @@ export PLACE_DENSITY                  = 0.62
 export MIN_ROUTING_LAYER              = M2
 export MAX_ROUTING_LAYER              = M5
 
+# Placement-based timing with the routed wires' capacitance (wire_rc.tcl)
+export LAYER_PARASITICS_FILE          = $(FLOW_DIR)/scripts/wire_rc.tcl
+
 # ============================================================================
 # Clock tree
 # ============================================================================
@@ -95,11 +98,10 @@ export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 # Routing and GDS
 # ============================================================================
 
-# Repair after global routing spent 90 minutes on hold at the memory pins
-# without converging, so setup and hold are repaired on the routed database
-# by the ECO stage instead
-export SKIP_INCREMENTAL_REPAIR = 1
-export POST_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/scripts/post_route_eco.tcl
+# Routed nets of run 12 were far longer than the placement estimate, so
+# they are repaired on global-route parasitics. Repair on the routed
+# database is a stage of its own (make flow-rx_phy-eco).
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # The project's macro model has no layout
 export GDS_ALLOW_EMPTY = fake.*

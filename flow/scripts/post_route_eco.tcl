@@ -47,6 +47,39 @@ proc eco_report {label} {
   return [list $setup $hold]
 }
 
+# Placed cells within a margin (um) of the given cells, in their rows and
+# the rows above and below
+proc eco_neighbours {block cells margin} {
+  set units [$block getDbUnitsPerMicron]
+  set reach [expr {int($margin * $units)}]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set found [dict create]
+  foreach cell $cells {
+    set box [$cell getBBox]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
+      if {![dict exists $rows $y]} {
+        continue
+      }
+      foreach entry [dict get $rows $y] {
+        lassign $entry left right inst
+        if {$right >= [$box xMin] - $reach && $left <= [$box xMax] + $reach} {
+          dict set found [$inst getName] $inst
+        }
+      }
+    }
+  }
+  eco_log "[dict size $found] cells beside changed ones"
+  return [dict values $found]
+}
+
 proc eco_run {} {
   set block [ord::get_db_block]
   set ::clock_tree_built 1
@@ -118,9 +151,11 @@ proc eco_run {} {
   }
   eco_log "[llength $changed] new, resized or moved cells"
 
-  # Nets on the pins of changed cells are routed again
+  # Nets on the pins of changed cells are routed again, and those of their
+  # neighbours too: run 16 stopped with DRT-1231 (no access point) on an
+  # untouched pin beside a new cell, whose old wire blocked the new access.
   set nets [dict create]
-  foreach inst $changed {
+  foreach inst [concat $changed [eco_neighbours $block $changed 1.0]] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
