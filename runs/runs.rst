@@ -35,10 +35,12 @@ no.  level         RTL                      stage           WNS (ps)    TNS (ps)
 14   ``rx_group``  42ec3f1, views of run 9  detailed route  -111.3      -45,327   n/a / -10.0           0         1118   see record
 15   ``rx_group``  42ec3f1, run 14 routed   final, GDS      -169.0      -30,923   see section 13        0         0      see record
 16   ``rx_group``  42ec3f1, repair of 15    post-route      -142.4      -18,875   +9.5 (slow)           n/a       3555   see record
+17   ``rx_phy``    42ec3f1, variant r17f    global route    -289.2      -74,524   -75.0 (slow)          0         n/a    see record
 ===  ============  =======================  ==============  ==========  ========  ====================  ========  =====  =============
 
 Runs 4 and 5 were made on the RTL of the commit that first records them in
 this table. Hold at placement is before the clock tree and hold repair.
+Run 17's row is its variant ``r17f`` before the repair at global routing.
 
 2. Run 2: lanes per matcher
 ===========================
@@ -306,7 +308,7 @@ section 14. Equivalence, the RTL proof, crossings, DRC, LVS,
 the SDC checks, mutants (26 of 30) and coverage passed.
 
 13. Run 15: the top routed to GDS and its sign-off
-=================================================
+==================================================
 
 Run 15 continues run 14 (variant ``r12``) from its global route with the
 final views of run 12 (LEF unchanged from run 9's, so the routing guides
@@ -426,7 +428,7 @@ four-state reset    PASS      no control output unknown after reset on
 ==================  ========  ===============================================
 
 15. Run 16: post-route repair of run 15
-======================================
+=======================================
 
 Run 16 applies the post-route repair stage to a copy of run 15's routed
 database (variant ``r16``), with 10 threads. Extracted from the routed
@@ -488,3 +490,187 @@ passed, gatesim (24 of 24) and structure among them, and routing, ir,
 slack, clocks and electrical missed with the figures of section 12, each
 under its row in the pending list. Mutants passed again with the changed
 testbench.
+
+17. Run 17: repair at global routing, the memories' clock gates
+===============================================================
+
+Run 12's final database was read twice at the slow corner, once with its
+extracted parasitics and once with the placement estimate. Setup read
+-558.9 ps against -162.1 ps. On the worst path an AND3x1 drives a net of
+172.7 um routed, whose wire capacitance the placement estimate gives as
+11.8 fF and the extraction as 33.8 fF. Over all nets the routed wire
+capacitance was 1.42 times the estimate, as the following table gives
+(``est`` is the placement estimate of a net's wire capacitance).
+
+=================  ========  ======================  ========  ========
+estimate           nets      routed/est, all nets    median    90th pc
+=================  ========  ======================  ========  ========
+under 1 fF         58,294    1.10                    1.01      1.41
+1 to 2 fF          5,309     1.20                    1.19      1.42
+2 to 5 fF          6,203     1.27                    1.21      1.46
+5 to 10 fF         2,703     1.61                    1.27      2.80
+10 to 20 fF        1,278     1.69                    1.37      2.64
+20 fF and more     53        1.65                    1.43      2.31
+=================  ========  ======================  ========  ========
+
+The capacitance per routed micron was close to the estimate's (0.196
+against 0.173 fF/um), so the difference is mostly length: long nets
+detour. Run 17 therefore times placement with 1.3 times the signal
+capacitance (``flow/scripts/wire_rc.tcl``), repairs again on global-route
+parasitics, and makes the memories' clock gates ICGx4 before the tree. It
+starts from run 12's synthesis and floorplan (variant ``r17``). The placed
+design met setup with ideal clocks, and the repair after the tree read
++3.9 ps of setup and +10.0 ps of hold with 2,594 hold buffers.
+
+Global routing was then tried with the following settings, each from the
+same tree database.
+
+=======  ==========================================  ====================================
+variant  global routing                              outcome
+=======  ==========================================  ====================================
+r17      M2 to M5 capacity cut by 0.55, 0.40,        2,420 gcells over after 15
+         0.20, 0.15, resistance-aware                 iterations (68 in run 9); stopped
+r17      cut by 0.40, 0.30, 0.20, 0.10               4 tracks over after 30 iterations,
+                                                     stopped (GRT-0116); M2 demand 264k
+                                                     against 319k, M5 194k against 112k
+r17c     the same, congestion allowed                the incremental route after slew
+                                                     repair stopped on congestion
+r17b     stock 0.25, resistance-aware                no overflow; slew repair stopped
+                                                     with GRT-0183 (heap underflow) on a
+                                                     memory read-enable net
+r17d     stock 0.25                                  no overflow; setup -327.3 ps before
+                                                     and -239.4 ps after repair (304
+                                                     endpoints); hold -152.7 ps at the
+                                                     memories' write data, -146.4 ps
+                                                     after 45 minutes of repair, stopped
+=======  ==========================================  ====================================
+
+A setting that keeps clock nets on M4 and M5 at global routing gave
+congestion reports identical to r17d's and was not kept. The worst paths
+of r17d were both at the memories: hold into their write data, and setup
+from their read data to the MBIST compare. The same paths on run 12's
+final database show the cause. Each memory's write and read clock gate
+stood far from its memory, an ICGx1 drove 47.6 fF with 765 ps of slew at
+its output, and the memory clock arrived at 719 ps while the register that
+feeds its write data was clocked at 427 ps (hold -189.8 ps). The read
+clock arrived at 694 ps, and its data missed the MBIST compare by
+296.8 ps. The tree builder leaves the gate's output net alone, and
+placement had pulled the gate towards its enable logic. The flow now
+places each memory clock gate beside its memory's clock pin before the
+tree (``place_memory_clock_gates`` in ``flow/scripts/memory_clock_gates.tcl``).
+
+Variant ``r17f`` repeats the tree and global routing with the gates so
+placed (eight gates moved, no other cell displaced), and reads timing on
+the global-route parasitics before any repair there, in the following
+table.
+
+===================================  ===============  ===============
+global-route parasitics, slow        r17d             r17f
+===================================  ===============  ===============
+setup WNS before repair              -327.3 ps        -289.2 ps
+setup TNS before repair              n/a              -74.5 ns
+hold WNS before repair               -152.7 ps        -75.0 ps
+worst hold endpoint                  memory write     scan input of a
+                                     data             lane register
+===================================  ===============  ===============
+
+The memories' paths no longer lead either list. The worst setup paths
+now run across the crossbar (``fifo_flush`` and the group rounds into
+the lanes' ``candidate_round``), through gates that drive long nets
+(an OR5x1 takes 269 ps and an OA211x2 310 ps), which is what the repair
+at global routing is for. That repair (variant ``r17g``) had not ended
+when this record was written, and no variant of run 17 has been routed
+in detail, so run 17 has no routed database.
+
+18. Supply grid study for both levels
+=====================================
+
+The drop misses of runs 12 and 15 were studied with the flow's own drop
+analysis (``analyze_power_grid``) on copies of their final databases, with
+the grid removed and built again from the grid generator. Instance powers
+came from the typical corner with default activity, scaled to the totals
+of sign-off's power reading (57.7 mW for the partition, its memories at
+5.65 mW each; 291.1 mW for the top), and the sources were placed as
+sign-off places them (the partition's M6 supply pins, the top's bump
+points). On the present grids this setup read 0.61% and 0.73% for the
+partition and 6.43% and 6.09% for the top, against sign-off's 0.61% and
+0.74%, and 6.52% and 5.93%.
+
+In the partition, each memory was crossed by one or two of the 5.4 um
+pitch M5 straps, so its current entered through a few V4 and V5 cuts. At
+the top, the partitions' supply pins hung on M7 straps 10.8 um apart, and
+M8 at a 20 um pitch spread the current sideways to one 1.6 um M9 strap per
+bump column. The grid generator now gives each memory three M5 strap pairs
+of its own (2.88 um pitch) joined to its M4 pins and to M6, and at the top
+halves the M7 pitch to 5.4 um, puts M7 straps over the memories, widens M8
+to 2.0 um at a 6 um pitch (the widest and densest that the rules allow)
+and puts five 2.0 um M9 straps under each bump column, since the rules
+allow no M9 wider than 2 um. The estimates are given in the following
+table.
+
+==============  =====  ===============  ===============  =======
+level           net    present grid     new grid         limit
+==============  =====  ===============  ===============  =======
+``rx_phy``      VDD    0.61%            0.26%            0.4%
+``rx_phy``      VSS    0.73%            0.28%            0.4%
+``rx_group``    VDD    6.43%            1.65%            2.0%
+``rx_group``    VSS    6.09%            2.10%            2.0%
+==============  =====  ===============  ===============  =======
+
+The top's VSS still misses by 0.10 points. Its worst nodes are the top
+band's memory pairs, which lie under VDD bump columns about 35 to 50 um
+from the nearest VSS column, so their ground current crosses M8 sideways.
+An uneven M8 split (two VSS straps to one VDD) was tried, but the grid
+builder then laid only one VDD strap, and that trial was discarded. The
+new grid takes 8.9% of the partition's M5 tracks (8.6% before) and 26.4%
+of the top's M7 tracks (13.0% before). Its rules and routability are not
+checked yet: a floorplan stage of both levels built it without error
+(the partition's floorplan and placement checks pass), and the figures
+stand as estimates until a routed run is signed off. The study scripts
+were kept outside the repository.
+
+19. Clock arrival of the partition's port registers
+===================================================
+
+Sign-off's clocks item found 61 of the partition's 893 port-path
+registers of run 12 more than 47 ps from the mean clock arrival. On run
+9's tree database (the tree of run 12), with placement parasitics, every
+one of them was inside the window (slow corner: -4.3 to +42.6 ps). The
+misses come from routing. The upper nets of the tree were routed mostly on
+M3 and M4, not on the M5 that the tree builder's estimate assumes, and one
+of about 55 um took 89.6 ps routed against 18.7 ps estimated, which moved
+``u_ctrl.bist_request`` from +37 to +128 ps. Every outlier is late. The
+ungated branch (474 registers) also stands 15 to 42 ps late already at the
+tree, since the builder balanced it against the gated branch with 12 delay
+buffers and overshot.
+
+A balancing step that gives late port registers a leaf buffer of their
+own, fed higher up their branch, brought the tree database to -21.9 to
++36.7 ps at the slow corner but made the fast corner worse (+40.7 ps) and
+moved 239 other registers by up to 13.8 ps, so it was not taken into the
+flow. The fix belongs in the tree's routing (its upper nets on M5 with a
+wider rule, or an estimate that matches the routed layers), and is open.
+
+20. Top mutants with the first-pair check
+=========================================
+
+The top's survivors were traced to their changes. One of them, a crossbar
+candidate round that keeps its last value while a lane is idle, lets a
+new block of lane 9 pass logical lane 1 on their shared write port, so
+lane 1, and with it the first pair of every row, is written one cycle
+late. The latency limit does not show it (the maximum stays within 22),
+but the earliest word does. The workload run now requires the earliest
+word to leave at most 16 cycles after its last bit (11 in the partition's
+stages for lanes 0 and 1, which have no queue or read wait, and the top's
+5). The real RTL gives 16 and the mutant 17, also from random power-up
+values. The specification now states that a matcher serves its lanes in
+physical order, on which the figure rests. ``signoff run --only mutants``
+at commit 4fa0ebc then caught 26 of 30 (26 needed) and 18 of 20 in control
+logic, and passed (``mutants_rx_group_4fa0ebc.txt``).
+
+The other survivors stay unreachable at the ports: the partition gate
+enables and a lane's power-on input valid change only power and the
+unspecified block-lock time, the core reset synchronizer's first stage
+releases one edge early within the reset table's service window, and the
+overhead lock's input register reset value reaches only the memories'
+write data while nothing is written.

@@ -38,7 +38,7 @@ commits 1b8cc1c and e6ad9f2 that `runs/runs.rst` names.
 | `phy_latency_cycles` | <= 22 | 21 (design depth 22) | bench, 42ec3f1 | met |
 | `top_latency_cycles` | <= 8 | 4 (top pipeline 5) | bench, 42ec3f1 | met |
 | lines and branches covered | >= 90% | top 98.2% / 97.5%, partition 99.6% / 99.0% | `.ci/run` at 9a9698f | met |
-| mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 18 of 20; top 25 of 30 and 18 of 20 | `signoff --only mutants` at 4bf1613's bench | partition met, top open |
+| mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 18 of 20 (bench of 4bf1613); top 26 of 30 and 18 of 20 (bench of 4fa0ebc) | `signoff --only mutants` | met |
 | partition cells (plan 26,000, ceiling 52,000) | | 78,357 synthesized, signoff `size` passes | run 12 | over plan |
 | top cells of its own logic (plan 16,000) | | 21,614 synthesized | run 11 | over plan |
 | global route overflow | 0 | 0 at both levels | runs 10 and 14 | met |
@@ -54,8 +54,8 @@ commits 1b8cc1c and e6ad9f2 that `runs/runs.rst` names.
 | idle power, standard cells | <= 15% of full load | 7.1% (RTL activity on the final netlists with their typical-corner parasitics) | `scripts/power_ratios.py` on runs 12 and 15 | met, estimate |
 | partial-load power, standard cells | <= 35% of full load | 33.2% (as above) | as above | met, estimate |
 | no memory enabled in idle, enables only on valid accesses | | 0 and 0 on all 24 memories | `scripts/macro_enables.py` at 4fb5b5b | met in RTL simulation |
-| static drop, partition share at full load | <= 0.4% | 0.61% VDD, 0.74% VSS | signoff `ir` on run 12 | open |
-| static drop, top share at full load | <= 2.0% | 6.52% VDD, 5.93% VSS, with the bumps as sources | signoff `ir` on run 15 at 1b8cc1c | open |
+| static drop, partition share at full load | <= 0.4% | 0.61% VDD, 0.74% VSS; new grid estimated at 0.26% and 0.28% | signoff `ir` on run 12; estimate in `runs/runs.rst` section 18 | open |
+| static drop, top share at full load | <= 2.0% | 6.52% VDD, 5.93% VSS, with the bumps as sources; new grid estimated at 1.65% and 2.10% | signoff `ir` on run 15 at 1b8cc1c; estimate in section 18 | open |
 | static drop at 1.25x full load, top | <= 3% | 8.15% VDD, 7.41% VSS (the full-load figure times 1.25, since a static drop is linear in current) | as above | open |
 | MBIST of all 24 memories over AHB | passes | passes in RTL simulation (1,318 cycles) and in every gate-level run | bench, 42ec3f1; signoff `gatesim` on runs 12 and 15 at e6ad9f2 | met |
 | gate-level runs, synthesized and final netlists | pass | 24 of 24 on each level, from three random starts and all ones | signoff `gatesim` at e6ad9f2 | met |
@@ -92,8 +92,11 @@ Closed:
   check, clock trees and layout targets pass; flat timing runs and fails
   (below). The power ratios pass on the final netlists with RTL
   activity; memory enables are checked in RTL simulation.
-- A post-route repair stage (`flow/scripts/post_route_eco.tcl`, as the
-  partition's `POST_DETAIL_ROUTE_TCL` and as `make flow-LEVEL-eco`).
+- A post-route repair stage (`flow/scripts/post_route_eco.tcl`, run as
+  `make flow-LEVEL-eco` on a routed database), which also reroutes the
+  nets of the cells beside each changed cell.
+- Top mutants: 26 of 30 and 18 of 20 in control logic, passing at
+  commit 4fa0ebc (`runs/mutants_rx_group_4fa0ebc.txt`).
 
 RTL freeze: the RTL is frozen at commit 42ec3f1. A later RTL change needs a
 reason from a report, a review finding or a failing test. Since then only
@@ -103,15 +106,21 @@ found them firing before the first reset); the logic is unchanged.
 Open (each sign-off miss has its row and figure in `signoff/pending`):
 
 - Partition timing, slews and clocks: run 12 was routed with no repair
-  after the tree, and misses setup by 558.9 ps and hold by 232.5 ps. The
-  placement's wire estimate hid long paths across the partition, which
-  the routed wires show. Run 13 repairs run 12's routed database
-  (-142.5 ps setup, -11.5 ps hold before rerouting), but its detailed
-  routing did not finish and it has no routed database. The
+  after the tree, and misses setup by 558.9 ps and hold by 232.5 ps. Its
+  routed nets carry 1.42 times the wire capacitance of the placement
+  estimate (long nets detour), and each memory's clock gate stood far from
+  its memory, so the memory clocks arrived about 300 ps late. Run 17
+  times placement with that capacitance, places the memory clock gates
+  beside their memories and repairs at global routing: before that repair
+  it reads -289.2 ps of setup (crossbar nets) and -75.0 ps of hold on
+  global-route parasitics. Run 17 has not been routed in detail. The
   partition's port registers sit up to 128 ps from the mean clock arrival
-  against 47 ps.
+  against 47 ps, a spread that routing adds to the tree; its cause in the
+  routed tree is not settled (runs record, section 19).
 - Partition static drop (0.61% and 0.74% against 0.4%) and one router
-  short.
+  short. A denser grid over the memories is in the grid generator,
+  estimated at 0.26% and 0.28% (runs record, section 18), and not yet
+  routed or signed off.
 - The top's timing: setup -169.0 ps from the packer into the partitions'
   `blk_ready` (a BUFx3 drives 46 fF to the pin), hold -7.0 ps, 52 slews
   over the limit, 72 register clock pins over 60 ps of slew at typical and
@@ -123,13 +132,15 @@ Open (each sign-off miss has its row and figure in `signoff/pending`):
   DRT-1231 on an untouched pin, so it has no routed database.
 - The top's static drop, 6.52% on VDD and 5.93% on VSS against 2.0% (and
   so 8.15% and 7.41% at 1.25 times full load, review finding R7). The
-  drop is spread over the whole top, so the M7 to M9 mesh needs more
-  metal and feed points (runs record, section 13).
+  grid generator now makes the M7 to M9 mesh denser and wider, estimated
+  at 1.65% on VDD and 2.10% on VSS, still over on VSS (section 18); no
+  top run has used it yet.
+- `make signoff` (both levels from a clean checkout to GDS and sign-off)
+  has not been run end to end.
 - Flat timing across both levels fails on the partition's own paths
   (-558.9 ps setup and -232.4 ps hold at the slow corner).
 - The top's `levels` check fails, since the partition's own sign-off
   fails.
-- Top mutants: 25 of 30 against 26, survivors in `signoff/pending`.
 - The partition is three times its planned size, and the top's own logic
   1.35 times.
 - Flat timing through the partitions' pins at the slow corner (runs 12
