@@ -40,7 +40,8 @@ no.  level         RTL                      stage           WNS (ps)    TNS (ps)
 
 Runs 4 and 5 were made on the RTL of the commit that first records them in
 this table. Hold at placement is before the clock tree and hold repair.
-Run 17's row is its variant ``r17f`` before the repair at global routing.
+Run 17's row is its variant ``r17f`` before the repair at global routing;
+after that repair (``r17g``) it read -94.2 ps of setup and -14.0 ps of hold.
 
 2. Run 2: lanes per matcher
 ===========================
@@ -578,9 +579,16 @@ The memories' paths no longer lead either list. The worst setup paths
 now run across the crossbar (``fifo_flush`` and the group rounds into
 the lanes' ``candidate_round``), through gates that drive long nets
 (an OR5x1 takes 269 ps and an OA211x2 310 ps), which is what the repair
-at global routing is for. That repair (variant ``r17g``) had not ended
-when this record was written, and no variant of run 17 has been routed
-in detail, so run 17 has no routed database.
+at global routing is for. Variant ``r17g`` ran that repair on the same
+tree in 50 minutes: 355 buffers for 203 slews, setup repair down to
+-70.5 ps in its own reading, and hold repair with only 35 buffers (run 9
+had started at -268.4 ps of hold there and gained 20 ps in 30 minutes).
+Read afterwards on global-route parasitics at the slow corner, by a short
+report hook outside the flow, setup is -94.2 ps (TNS -7.6 ns, worst again
+the crossbar's ``candidate_round``) and hold -14.0 ps, with no overflow.
+Excerpts are in ``rx_phy_run17_grt.txt``. Detailed routing of ``r17g``
+has not been started, since it took over three hours in run 12, so run
+17 has no routed database.
 
 18. Supply grid study for both levels
 =====================================

@@ -71,9 +71,10 @@ Closed:
   (`python3 -m unittest model.test_rxpcs`).
 - Full-size RTL of both levels in `rtl/`, with `LANES_PER_MATCHER` = 4.
 - The top testbench in `tb/`: 12 runs, all passing, with coverage above
-  90% at both levels. The runs took 33 s with `tb/run_bench.sh` and 48 s
-  in signoff's bench check, both on a loaded machine, against a limit of
-  40 s, which CI's idle run is to show.
+  90% at both levels. Against the limit of 40 s, the runs took 33 s with
+  `tb/run_bench.sh` on a quiet machine, and 41 s in signoff's bench check
+  of a clean-checkout `.ci/run` at a0558d8 while a flow job shared the
+  machine, so the limit is not shown met.
 - Constraints by mode (`func`, `shift`, `mbist`) for both levels.
 - The partition routed to GDS (run 12). `signoff run` in full on it passes
   23 checks, among them lock, design, bench, coverage, mutants, gatesim,
@@ -111,9 +112,11 @@ Open (each sign-off miss has its row and figure in `signoff/pending`):
   estimate (long nets detour), and each memory's clock gate stood far from
   its memory, so the memory clocks arrived about 300 ps late. Run 17
   times placement with that capacitance, places the memory clock gates
-  beside their memories and repairs at global routing: before that repair
-  it reads -289.2 ps of setup (crossbar nets) and -75.0 ps of hold on
-  global-route parasitics. Run 17 has not been routed in detail. The
+  beside their memories and repairs at global routing: on global-route
+  parasitics it reads -289.2 ps of setup and -75.0 ps of hold before that
+  repair, and -94.2 ps and -14.0 ps after it, with no overflow (the worst
+  paths cross the crossbar). Run 17 has not been routed in detail, and
+  it does not yet carry the new supply grid. The
   partition's port registers sit up to 128 ps from the mean clock arrival
   against 47 ps, a spread that routing adds to the tree; its cause in the
   routed tree is not settled (runs record, section 19).
