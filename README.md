@@ -29,7 +29,10 @@ OPEN (`runs/signoff_rx_phy_run12_15f1d98.txt`). Sign-off figures of the top come
 `signoff run signoff/rx_group.toml -D variant=r12 -D partition=r9g` on
 run 15, with the configuration of commit 73575a6 (record in
 `runs/signoff_rx_group_run15.txt`), and from the runs of single checks at
-commits 1b8cc1c and e6ad9f2 that `runs/runs.rst` names.
+commits 1b8cc1c and e6ad9f2 that `runs/runs.rst` names. Run 17's figures come from
+the flow of commit 947875f (placement and the tree at the partition's
+settings of that commit) and are global-route estimates, not sign-off's.
+A clean-checkout `.ci/run` passed at commit a0558d8.
 
 | target | limit | result | source | state |
 |---|---|---|---|---|
