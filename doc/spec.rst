@@ -432,10 +432,13 @@ partition and top chains are separate. Every chain ends on a flop with a
 synchronous reset, so that ``scan_out`` is known after reset in the
 functional modes, and no chain ends on the first stage of a synchronizer.
 In the functional and MBIST modes ``scan_en`` is 0, the chains carry no
-data, and the setup paths to ``scan_out`` are false at both levels, with
-hold still checked. The scan shift check (``scripts/scan_shift_sim.py``)
-traces every partition chain to a top ``scan_out`` port with no other load,
-which is the proof that nothing else reads those paths. Every clock gate takes ``test_mode`` or ``scan_en`` on its test
+data, and the setup paths from ``scan_in`` and to ``scan_out`` are false
+at both levels, with hold still checked. The scan shift check
+(``scripts/scan_shift_sim.py``) traces every partition chain to a top
+``scan_out`` port with no other load, and fails a ``scan_in`` port that
+reaches any load other than a scan flop's SI pin or a partition's
+``scan_in`` pin (through buffers and inverters), which is the proof that
+nothing else reads those paths. Every clock gate takes ``test_mode`` or ``scan_en`` on its test
 pin. The chain counts follow the first synthesis. The
 partition declares 32 chains (about 360 flops a chain before the count is
 reduced) and the top 16 chains, and the top carries the partitions' chains

@@ -48,13 +48,20 @@ flow-%-route:
 	$(call flow_orfs,$*) route
 
 # Routed database, post-route repair, GDS, extracted parasitics and the
-# final reports. The repair runs once on each new routed database; its
-# stamp is newer than the database that it wrote.
+# final reports. The repair runs once on each new routed database: its stamp
+# holds the checksum of the database that it wrote, so that a database
+# routed again, whatever its date, is repaired again. A dry run (make -n)
+# neither repairs nor stamps.
+FLOW_DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 flow-%-final:
 	$(call flow_orfs,$*) 5_2_route
 	results=$(call FLOW_RESULTS,$*); \
-	if [ ! -f $$results/5_2_eco.stamp ] || [ $$results/5_2_route.odb -nt $$results/5_2_eco.stamp ]; then \
-	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-$*-eco && touch $$results/5_2_eco.stamp; \
+	if [ -n "$(FLOW_DRY_RUN)" ]; then \
+	  echo "post-route repair of $$results/5_2_route.odb when its checksum differs from 5_2_eco.stamp"; \
+	elif [ "$$(cat $$results/5_2_eco.stamp 2>/dev/null)" != "$$(md5sum < $$results/5_2_route.odb)" ]; then \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-$*-eco && \
+	  md5sum < $$results/5_2_route.odb > $$results/5_2_eco.stamp; \
 	fi
 	$(call flow_orfs,$*) finish
 

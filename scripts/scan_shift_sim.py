@@ -317,7 +317,8 @@ class Design:
 
     def next_stages(self, net):
         """Scan inputs, partition chain inputs and scan outputs that a net
-        reaches through buffers and inverters, with the inverters counted."""
+        reaches through buffers and inverters, with the inverters counted,
+        and every other load it reaches, as kind "other"."""
         found = []
         pending = [(net, 0)]
         seen = set()
@@ -339,6 +340,8 @@ class Design:
                     output = self.output_of(instance)
                     if output:
                         pending.append((output, inversions + (1 if INVERT_CELL.match(master) else 0)))
+                else:
+                    found.append(("other", f"{instance}/{pin}", inversions))
         return found
 
 
@@ -369,8 +372,13 @@ class Chains:
         chain = Chain(index)
         start = f"scan_in[{index}]"
         net = self.module.find(start)
+        # A scan input reaches scan inputs only: the functional modes take its
+        # setup paths as false on that ground (func.sdc, scan ports)
+        others = [target for kind, target, _ in design.next_stages(net) if kind == "other"]
+        if others:
+            chain.errors.append(f"{start} also drives {others[0]}, not only scan inputs")
         while True:
-            stages = design.next_stages(net)
+            stages = [stage for stage in design.next_stages(net) if stage[0] != "other"]
             if not stages:
                 chain.errors.append(f"broken after {chain.flops[-1] if chain.flops else start}: reaches no scan input or scan_out")
                 break

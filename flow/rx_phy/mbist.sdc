@@ -93,5 +93,8 @@ set_input_delay  {*}$core_arrival -min 0   [get_ports {test_mode scan_en}]
 # With scan_en at 0 the chains carry no data and the top takes each scan_out
 # only to its own scan_out port, which the tester reads in shift mode alone
 # (shift.sdc, 10 ns). The scan shift check traces every partition chain to a
-# top port with no other load. Hold stays checked.
+# top port with no other load, and every scan_in port to scan inputs alone,
+# so no scan flop in this mode reads what scan_in carries. Hold stays
+# checked.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]

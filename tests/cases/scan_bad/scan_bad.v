@@ -4,7 +4,8 @@
 // Chains 0 and 7 are sound. Chain 1 is over the limit of config.mk, chain 2
 // is cut, chain 3 has a flop whose SE is tied low, chain 4 ends on a
 // synchronizer's first stage, chain 5 mixes clocks and chain 6 sits behind a
-// clock gate that test_mode does not open.
+// clock gate that test_mode does not open. The scan input of chain 8 also
+// drives a functional flop.
 
 module scan_bad (core_clk, fabric_clk, core_rst_n, test_mode, scan_en, scan_in, scan_out);
   input core_clk;
@@ -12,8 +13,8 @@ module scan_bad (core_clk, fabric_clk, core_rst_n, test_mode, scan_en, scan_in, 
   input core_rst_n;
   input test_mode;
   input scan_en;
-  input [7:0] scan_in;
-  output [7:0] scan_out;
+  input [8:0] scan_in;
+  output [8:0] scan_out;
 
   wire low;
   wire c0_q0, c0_q1;
@@ -24,6 +25,7 @@ module scan_bad (core_clk, fabric_clk, core_rst_n, test_mode, scan_en, scan_in, 
   wire c5_q0, c5_q1;
   wire c6_clk, c6_q0;
   wire c7_q0, c7_n0, c7_q1;
+  wire c8_q0, c8_fq;
 
   TIELOx1_ASAP7_75t_R tie (.L(low));
 
@@ -67,4 +69,9 @@ module scan_bad (core_clk, fabric_clk, core_rst_n, test_mode, scan_en, scan_in, 
   INVx1_ASAP7_75t_R c7_invert (.A(c7_q0), .Y(c7_n0));
   SDFHx1_ASAP7_75t_R c7_1 (.CLK(fabric_clk), .D(low), .QN(c7_q1), .SE(scan_en), .SI(c7_n0));
   BUFx2_ASAP7_75t_R c7_buffer (.A(c7_q1), .Y(scan_out[7]));
+
+  // The scan input also reaches a functional flop's data pin
+  SDFHx1_ASAP7_75t_R c8_0 (.CLK(fabric_clk), .D(low), .QN(scan_out[8]), .SE(scan_en), .SI(scan_in[8]));
+  BUFx2_ASAP7_75t_R c8_buffer (.A(scan_in[8]), .Y(c8_q0));
+  DFFHQNx1_ASAP7_75t_R c8_f (.CLK(fabric_clk), .D(c8_q0), .QN(c8_fq));
 endmodule
