@@ -107,8 +107,12 @@ set_output_delay {*}$core_arrival -min 0   [get_ports {scan_out[*]}]
 # top port with no other load, and every scan_in port to scan inputs alone,
 # so no scan flop in this mode reads what scan_in carries. Hold stays
 # checked. The flow keeps the setup budgets, so that repair holds the chain
-# ends near their pins.
+# ends near their pins. The timing views keep the scan_in setup arcs, which
+# the top's shift mode times.
+set abstract_view [expr {[info exists ::abstract_view] && $::abstract_view}]
 if {!$flow_sdc} {
-  set_false_path -setup -from [get_ports {scan_in[*]}]
+  if {!$abstract_view} {
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+  }
   set_false_path -setup -to [get_ports {scan_out[*]}]
 }
