@@ -33,6 +33,13 @@ STRAPS = {
 }
 STRAP_CLEARANCE = 0.1
 
+# Rails stop at each memory's halo and at the core edge. Where the regular pitch
+# leaves such an end fed from one side over more than END_REACH, the end gets
+# its own strap pair, with its outer edge a row inside the end.
+MEMORY_HALO = 1.0
+END_REACH = 2.0
+END_INSET = 0.27
+
 # Straps over each memory, from its own lower left corner (M7 at the top only)
 MEMORY_STRAPS = {
     "M5": (0.12, 0.072, 2.88, 1.0),
@@ -176,6 +183,47 @@ def strap_spans(layer, low, high, origin=0.0):
     return spans
 
 
+def snap_track(value, track, up):
+    offset, pitch = track
+    steps = (value - offset) / pitch
+    steps = math.ceil(steps - 1e-6) if up else math.floor(steps + 1e-6)
+    return round(offset + steps * pitch, 4)
+
+
+def end_pairs(layer, low, high, blocked, track=None):
+    """Centres of the first strap of each added pair along one axis."""
+    width, spacing, pitch, offset = STRAPS[layer]
+    step = width + spacing
+    edges = [low]
+    for left, right in sorted(blocked):
+        if left <= edges[-1]:
+            edges[-1] = max(edges[-1], right)
+        else:
+            edges += [left, right]
+    edges.append(high)
+    track = track or (0.0, 0.001)
+    centres = []
+    for start, end in zip(edges[0::2], edges[1::2]):
+        if end - start < 2 * END_REACH:
+            continue
+        regular = [low + offset + index * pitch for index in range(int((end - low) / pitch) + 1)]
+        regular = [centre for centre in regular if centre - width / 2 >= start and centre + step + width / 2 <= end]
+        if not regular or regular[0] + step - start > END_REACH:
+            centres.append(snap_track(start + END_INSET + width / 2, track, True))
+        if not regular or end - regular[-1] > END_REACH:
+            centres.append(round(snap_track(end - END_INSET - width / 2, track, False) - step, 4))
+    return centres
+
+
+def pair_spans(layer, centres):
+    width, spacing = STRAPS[layer][:2]
+    spans = []
+    for centre in centres:
+        for middle in (centre, centre + width + spacing):
+            spans.append((middle - width / 2, middle + width / 2))
+    return spans
+
+
 def place_pin(lines, name, layer, x, y):
     """A pin whose outer end lies on the edge at y, and the rest inside the die."""
     size = f"{PIN_WIDTH[layer]} {PIN_DEPTH}"
@@ -238,7 +286,11 @@ def outline_top(design):
 
 def pins_partition(design, lines):
     x0, y0, x1, y1 = design.die()
-    straps = strap_spans("M5", x0, x1)
+    core_x0, _, core_x1, _ = design.core()
+    blocked = [(x - MEMORY_HALO, x + design.um(inst.getMaster().getWidth()) + MEMORY_HALO)
+               for inst, x, y, orientation in memory_places(design)]
+    ends = end_pairs("M5", core_x0, core_x1, blocked, TRACKS["M5"])
+    straps = strap_spans("M5", x0, x1) + pair_spans("M5", ends)
     south = Edge("M5", x0, x1, straps)
     north = Edge("M5", x0, x1, straps)
     ports = {port.getName(): port for port in design.signal_ports()}
@@ -388,15 +440,14 @@ def place_macro(lines, design, inst, x, y, orientation):
     lines.append(f"place_macro -macro_name {{{inst.getName()}}} -location {{{x:.4f} {y:.4f}}} -orientation {orientation}")
 
 
-def facing_pair(lines, design, pair, centre, y, channel=MEMORY_CHANNEL):
+def facing_pair(design, pair, centre, y, channel=MEMORY_CHANNEL):
     width = design.um(pair[0].getMaster().getWidth())
     left = snap(centre - channel / 2 - width, SITE)
     right = snap(centre + channel / 2, SITE)
-    place_macro(lines, design, pair[0], left, y, "MY")
-    place_macro(lines, design, pair[1], right, y, "R0")
+    return [(pair[0], left, y, "MY"), (pair[1], right, y, "R0")]
 
 
-def macros_partition(design, lines):
+def memory_places(design):
     x0, y0, x1, y1 = design.core()
     memories = design.macros()
     if len(memories) != 4:
@@ -407,8 +458,13 @@ def macros_partition(design, lines):
     y = snap_down(y1 - height, 0.048)
 
     # Memories 0 and 1 are read together, as are 2 and 3
-    facing_pair(lines, design, memories[0:2], x0 + (x1 - x0) / 4, y, PARTITION_MEMORY_CHANNEL)
-    facing_pair(lines, design, memories[2:4], x0 + 3 * (x1 - x0) / 4, y, PARTITION_MEMORY_CHANNEL)
+    return (facing_pair(design, memories[0:2], x0 + (x1 - x0) / 4, y, PARTITION_MEMORY_CHANNEL)
+            + facing_pair(design, memories[2:4], x0 + 3 * (x1 - x0) / 4, y, PARTITION_MEMORY_CHANNEL))
+
+
+def macros_partition(design, lines):
+    for place in memory_places(design):
+        place_macro(lines, design, *place)
 
 
 def memory_phy(inst, count):
@@ -451,7 +507,8 @@ def macros_top(design, lines):
         if len(pair) != 2:
             raise SystemExit(f"PHY {phy} has {len(pair)} memories")
         centre = between_bump_columns(origins[phy][1], width, design.um(pair[0].getMaster().getWidth()))
-        facing_pair(lines, design, pair, centre, memory_y)
+        for place in facing_pair(design, pair, centre, memory_y):
+            place_macro(lines, design, *place)
 
 
 # ============================================================================
@@ -473,10 +530,11 @@ def grid_common(lines, pin_layer):
         lines.append(f"add_pdn_stripe -grid {{core}} -layer {{{layer}}} -width {{{width}}} -pitch {{{pitch}}} -offset {{0}} -followpins")
 
 
-def stripe(lines, grid, layer, values=None):
+def stripe(lines, grid, layer, values=None, count=None):
     width, spacing, pitch, offset = values or STRAPS[layer]
+    number = f" -number_of_straps {{{count}}}" if count else ""
     lines.append(f"add_pdn_stripe -grid {{{grid}}} -layer {{{layer}}} -width {{{width}}} -spacing {{{spacing:.3f}}} "
-                 f"-pitch {{{pitch}}} -offset {{{offset:.3f}}}")
+                 f"-pitch {{{pitch}}} -offset {{{offset:.3f}}}{number}")
 
 
 def memory_grid(lines, design, exclude=None, upper=False):
@@ -484,7 +542,7 @@ def memory_grid(lines, design, exclude=None, upper=False):
     lines += [
         "",
         "# Memories: M5 strap pairs over each one meet its M4 supply pins",
-        f"define_pdn_grid -name {{memories}} -voltage_domains {{CORE}} -macro -cells {{{' '.join(names)}}} -halo {{1.0 1.0 1.0 1.0}}",
+        f"define_pdn_grid -name {{memories}} -voltage_domains {{CORE}} -macro -cells {{{' '.join(names)}}} -halo {{{' '.join([str(MEMORY_HALO)] * 4)}}}",
     ]
     # The top's memories get twice the M5 straps, because their few M5 to M6
     # vias were the largest single step of the drop under each memory
@@ -505,6 +563,19 @@ def grid_partition(design, lines):
     grid_common(lines, "M6")
     stripe(lines, "core", "M5")
     stripe(lines, "core", "M6")
+
+    # Pairs at rail ends beside a memory halo or the core edge
+    x0, y0, x1, y1 = design.core()
+    blocked = []
+    for inst in design.macros():
+        box = inst.getBBox()
+        blocked.append((design.um(box.xMin()) - MEMORY_HALO, design.um(box.xMax()) + MEMORY_HALO))
+    for centre in end_pairs("M5", x0, x1, blocked, TRACKS["M5"]):
+        stripe(lines, "core", "M5", STRAPS["M5"][:3] + (centre - x0,), 1)
+
+    # M6 pairs under the core edges where the pitch leaves rows beyond the last pair
+    for centre in end_pairs("M6", y0, y1, []):
+        stripe(lines, "core", "M6", STRAPS["M6"][:3] + (centre - y0,), 1)
     lines += [
         "add_pdn_connect -grid {core} -layers {M1 M2}",
         "add_pdn_connect -grid {core} -layers {M2 M5}",
