@@ -104,5 +104,10 @@ export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/scripts/pre_global_route.tcl
 
+# The repair's new cells took run 21's incremental detailed route to an
+# untouched pin without access (DRT-1231), so every signal wire is routed
+# again from the kept global routes
+export ECO_REROUTE             = all
+
 # The project's macro model has no layout
 export GDS_ALLOW_EMPTY = fake.*

@@ -154,12 +154,23 @@ proc eco_run {} {
   # Nets on the pins of changed cells are routed again, and those of their
   # neighbours too: run 16 stopped with DRT-1231 (no access point) on an
   # untouched pin beside a new cell, whose old wire blocked the new access.
+  # Run 21 stopped so too after 80 minutes on 19,045 such nets, so a level
+  # may ask for every signal wire to go (ECO_REROUTE = all); the global
+  # routes stay and the detailed router starts afresh from them.
   set nets [dict create]
-  foreach inst [concat $changed [eco_neighbours $block $changed 1.0]] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
+  if {[env_var_equals ECO_REROUTE all]} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
         dict set nets [$net getName] $net
+      }
+    }
+  } else {
+    foreach inst [concat $changed [eco_neighbours $block $changed 1.0]] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
       }
     }
   }
