@@ -45,13 +45,15 @@ R6     At 4 lanes per matcher a registered          medium    The read side's re
        read enable made the read side see the                  block in the port register as stored.       design's L = 4; ``phy_back_tb`` at L = 1,
        write pointers one cycle late, for 23                                                               2 and 4
        cycles.
-R7     Scaled from the kit's recorded drops, the    medium    The drop is shared 0.4% partition and       Partition: signoff ``ir`` on run 12, 0.61%
-       top would drop 2.0 to 4.0%, over its share.             2.0% top. Bumps are fed as points along    on VDD and 0.74% on VSS (open). Top: signoff
-                                                               the straps under each pad. Memories get    ``ir`` on run 15 with bump sources, 6.52%
-                                                               M5 straps of their own, and the top's M7   on VDD and 5.93% on VSS, so 8.15% and 7.41%
-                                                               to M9 are made denser and wider (grid      at 1.25 times full load (open). The new
-                                                               study, runs record section 18).            grid is estimated at 0.28% and 1.45%, not
-                                                                                                          yet routed or signed off
+R7     Scaled from the kit's recorded drops, the    medium    The drop is shared 0.4% partition and       Partition: signoff ``ir`` on run 18, 0.571%
+       top would drop 2.0 to 4.0%, over its share.             2.0% top. Bumps are fed as points along    on VDD and 0.547% on VSS at rail ends by the
+                                                               the straps under each pad. Memories get    memories (open); run 22 with strap pairs at
+                                                               M5 straps of their own, and the top's M7   those ends is estimated at 0.315% and 0.367%.
+                                                               to M9 are made denser and wider (grid      Top: signoff ``ir`` on run 15 with bump
+                                                               study, runs record section 18).            sources, 6.52% on VDD and 5.93% on VSS, so
+                                                                                                          8.15% and 7.41% at 1.25 times full load
+                                                                                                          (open). The new top grid is estimated at
+                                                                                                          1.41% and 1.45%, not yet signed off
 R8     Two memories stacked against each side       medium    The four memories stand in a row flush      ``scripts/check_floorplan.py`` in CI
        edge take 67 um of an 84 um partition and               with the north edge as two facing pairs.    (input registers within 10 um of their
        push the corner lanes' input registers                  Their channels are 14.04 um wide and kept   pins, macro orientation and position),

@@ -57,12 +57,12 @@ rx_phy,bench_top_latency_cycles,4
 rx_phy,cell_area_um2,10948.3
 rx_phy,core_area_um2,20977.7
 rx_phy,die_area_um2,21170.2
-rx_phy,excepted_endpoints,64
-rx_phy,exceptions,8
-rx_phy,hold_slack_ns,-0.232448
+rx_phy,excepted_endpoints,128
+rx_phy,exceptions,10
+rx_phy,hold_slack_ns,-0.107598
 rx_phy,period_ns,0.941
 rx_phy,power_mw,57.7215
-rx_phy,setup_slack_ns,-0.558917
+rx_phy,setup_slack_ns,-0.151616
 rx_phy,synth_cells,78353
 rx_phy,timed_endpoints,68819
 rx_phy,wire_length_um,620266

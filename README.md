@@ -20,26 +20,19 @@ eight blocks a cycle, and an AHB-Lite slave. The design is not signed off.
 
 Bench figures come from the workload run of the top testbench at commit
 42ec3f1. Layout figures name their run in `runs/runs.rst`. The RTL of every
-run from run 9 on is that of commit 42ec3f1. Sign-off figures of the
-partition come from `signoff run signoff/rx_phy.toml -D variant=r9g` on
-run 12, with the configuration of commit 4bf1613 (record in
-`runs/signoff_rx_phy_run12.txt`), run again at commit 15f1d98 with the
-same figures, gatesim and structure now passing, and the verdict SIGNOFF
-OPEN (`runs/signoff_rx_phy_run12_15f1d98.txt`). Sign-off figures of the top come from
-`signoff run signoff/rx_group.toml -D variant=r12 -D partition=r9g` on
-run 15, with the configuration of commit 73575a6 (record in
-`runs/signoff_rx_group_run15.txt`), and from the runs of single checks at
-commits 1b8cc1c and e6ad9f2 that `runs/runs.rst` names. Run 17's figures come from
-the flow of commit 947875f (placement and the tree at the partition's
-settings of that commit) and are global-route estimates, not sign-off's.
-Runs 18 to 20 use the flow of commit c67045e and its parents (runs
-record, sections 21 to 24); their figures are the flow's own or
-estimates of the flow's drop analysis, not sign-off's.
-Run 18's sign-off figures come from `signoff run signoff/rx_phy.toml -D
-variant=r18 --only slack,clocks,electrical,routing,parasitics,corners,ir,power`
-at commit 9148ff9 on its routed database before the post-route repair
-(excerpt in `runs/signoff_rx_phy_run18_9148ff9.txt`); it was not run in
-full. A clean-checkout `.ci/run` passed at commit a0558d8.
+run from run 9 on is that of commit 42ec3f1 (run 18 on: e6ad9f2, whose
+logic is the same). The partition's sign-off figures come from `signoff
+run signoff/rx_phy.toml -D variant=r18`, in full, on run 18's routed
+database before any post-route repair, with the configuration of commit
+aa90828 (excerpt in `runs/signoff_rx_phy_run18_full.txt`); run 12's
+figures are in `runs/signoff_rx_phy_run12_15f1d98.txt`. The top's sign-off
+figures come from `signoff run signoff/rx_group.toml -D variant=r12 -D
+partition=r9g` on run 15, with the configuration of commit 73575a6 (record
+in `runs/signoff_rx_group_run15.txt`), and from the runs of single checks
+at commits 1b8cc1c and e6ad9f2 that `runs/runs.rst` names. Figures of runs
+17 and 19 to 22 are the flow's own or estimates of the flow's drop
+analysis, not sign-off's. A clean-checkout `.ci/run` passed at commit
+5e34230.
 
 | target | limit | result | source | state |
 |---|---|---|---|---|
@@ -52,9 +45,9 @@ full. A clean-checkout `.ci/run` passed at commit a0558d8.
 | partition cells (plan 26,000, ceiling 52,000) | | 78,357 synthesized, signoff `size` passes | run 12 | over plan |
 | top cells of its own logic (plan 16,000) | | 21,614 synthesized | run 11 | over plan |
 | global route overflow | 0 | 0 at both levels | runs 10 and 14 | met |
-| partition routed, GDS | clean | run 18 routed with no violation and streamed; run 12 had 1 short left | signoff `routing` on run 18 at 9148ff9 (`drc` and `lvs` last run on run 12) | met on run 18, drc and lvs to run |
-| partition setup, slow corner | >= 0 | -175.8 ps (a `scan_in` path timed in the functional mode), -151.6 ps on functional paths, before the post-route repair; run 12: -558.9 ps | signoff on run 18 at 9148ff9; run 12 | open |
-| partition hold | >= 0 | -91.4 ps slow, -107.6 ps fast (repair left to the routed database, not yet run); run 12: -232.5 ps | signoff on run 18 at 9148ff9; run 12 | open |
+| partition routed, GDS | clean | run 18 routed with no violation and streamed; signoff `routing`, `drc` and `lvs` pass | signoff on run 18 at aa90828 | met |
+| partition setup, slow corner | >= 0 | -151.6 ps (549 endpoints), before any post-route repair; typical and fast corners met; the repair of run 21 estimated -37.9 ps before its reroute failed | signoff on run 18 at aa90828; run 21 | open |
+| partition hold | >= 0 | -91.4 ps slow, -107.6 ps fast (repair left to the routed database); the repair of run 21 estimated +3.7 ps | signoff on run 18 at aa90828; run 21 | open |
 | top routed, GDS | clean | routed with no violation and streamed with the partitions' layout; signoff `routing`, `drc` and `lvs` pass | run 15 | met |
 | top setup, slow corner | >= 0 | -169.0 ps (769 endpoints, packer to the partitions' `blk_ready`) | signoff on run 15 | open |
 | top hold | >= 0 | -7.0 ps slow, -2.8 ps fast (a scan input, a configuration register) | signoff on run 15 | open |
@@ -64,7 +57,7 @@ full. A clean-checkout `.ci/run` passed at commit a0558d8.
 | idle power, standard cells | <= 15% of full load | 7.1% (RTL activity on the final netlists with their typical-corner parasitics) | `scripts/power_ratios.py` on runs 12 and 15 | met, estimate |
 | partial-load power, standard cells | <= 35% of full load | 33.2% (as above) | as above | met, estimate |
 | no memory enabled in idle, enables only on valid accesses | | 0 and 0 on all 24 memories | `scripts/macro_enables.py` at 4fb5b5b | met in RTL simulation |
-| static drop, partition share at full load | <= 0.4% | 0.571% VDD, 0.547% VSS, worst in the logic (run 12: 0.61% and 0.74% at the memories) | signoff `ir` on run 18 at 9148ff9; run 12 | open |
+| static drop, partition share at full load | <= 0.4% | 0.571% VDD, 0.547% VSS at a rail end beside a memory; the changed grid of run 22 is estimated at 0.315% and 0.367% at the tree | signoff `ir` on run 18 at aa90828; estimate in runs record section 26 | open |
 | static drop, top share at full load | <= 2.0% | 6.52% VDD, 5.93% VSS, with the bumps as sources; new grid estimated at 1.65% and 2.10% | signoff `ir` on run 15 at 1b8cc1c; estimate in section 18 | open |
 | static drop at 1.25x full load, top | <= 3% | 8.15% VDD, 7.41% VSS (the full-load figure times 1.25, since a static drop is linear in current) | as above | open |
 | MBIST of all 24 memories over AHB | passes | passes in RTL simulation (1,318 cycles) and in every gate-level run | bench, 42ec3f1; signoff `gatesim` on runs 12 and 15 at e6ad9f2 | met |
@@ -86,14 +79,18 @@ Closed:
   of a clean-checkout `.ci/run` at a0558d8 while a flow job shared the
   machine, so the limit is not shown met.
 - Constraints by mode (`func`, `shift`, `mbist`) for both levels.
-- The partition routed to GDS (run 12). `signoff run` in full on it passes
-  23 checks, among them lock, design, bench, coverage, mutants, gatesim,
-  structure, size, equiv, crossings, placement, macros, grid, drc, lvs,
-  parasitics, corners, sdc, constrained, exceptions and power, and ends
-  SIGNOFF OPEN on routing, ir, slack, clocks and electrical. Run 18, on
-  the denser grid, is routed with no violation and streamed; signoff's
-  routing, parasitics, corners and power pass on it, and ir, slack,
-  clocks and electrical stay open (its other checks were not run).
+- The partition routed to GDS (run 18, on the denser grid, with no
+  violation). `signoff run` in full on it passes 24 checks, among them
+  lock, design, bench, coverage, mutants, gatesim, structure, size, equiv,
+  crossings, placement, macros, grid, routing, drc, lvs, parasitics,
+  corners, sdc, constrained, exceptions, power, rtl and goals, and leaves
+  ir, slack, clocks and electrical open. Its `record` check failed on
+  that run, since runs/signoff.csv still held run 12's slacks; the slack
+  figures were recorded again from run 18.
+- In the functional and MBIST modes the partition's `scan_in` setup paths
+  are false, since `scan_en` is 0 there. The scan shift check proves it:
+  it now fails a `scan_in` port that reaches any load other than a scan
+  input (a case of its bad input shows it).
 - The top routed to GDS on the partition's final views (run 15), with
   its hand-off views (LEF and Liberty, one corner a session). `signoff
   run` in full on it passes lock, placement, size, design, grid,
@@ -120,32 +117,29 @@ found them firing before the first reset); the logic is unchanged.
 
 Open (each sign-off miss has its row and figure in `signoff/pending`):
 
-- Partition timing, slews and clocks: run 12 was routed with no repair
-  after the tree, and misses setup by 558.9 ps and hold by 232.5 ps. Its
-  routed nets carry 1.42 times the wire capacitance of the placement
-  estimate (long nets detour), and each memory's clock gate stood far from
-  its memory, so the memory clocks arrived about 300 ps late. Run 17
-  times placement with that capacitance, places the memory clock gates
-  beside their memories and repairs at global routing: on global-route
-  parasitics it reads -289.2 ps of setup and -75.0 ps of hold before that
-  repair, and -94.2 ps and -14.0 ps after it, with no overflow (the worst
-  paths cross the crossbar). Run 17 has not been routed in detail, and
-  it does not yet carry the new supply grid. Run 18 carries that grid and
-  the same settings, with hold left to the repair on the routed database
-  (on global-route parasitics its hold repair stalled on a scan input
-  whose two clocks the estimate moved 127 ps apart). Run 18 was routed
-  with no violation in 1 hour 39 minutes and streamed, and reads -151.6 ps
-  of setup on functional paths, -175.8 ps on a `scan_in` path that the
-  functional modes time at a scan input, and -91.4 and -107.6 ps of hold,
-  268 slews over the limit and 25 port registers outside the window; its
-  post-route repair and full sign-off have not run. The
-  partition's port registers sit up to 128 ps from the mean clock arrival
-  against 47 ps, a spread that routing adds to the tree; its cause in the
-  routed tree is not settled (runs record, section 19).
-- Partition static drop: 0.571% and 0.547% on run 18 against 0.4%. The
-  denser grid over the memories took them out of the worst nodes, which
-  are now in the logic, so the standard-cell straps need more metal. The
-  router's short of run 12 is gone on run 18.
+- Partition timing, slews and clocks. Run 18 carries the settings that
+  brought run 17 to -94.2 ps at global routing (placement timed with the
+  routed wires' capacitance, memory clock gates beside their memories,
+  repair at global routing) and the denser grid, with hold left to the
+  repair on the routed database. Routed, it reads -151.6 ps of setup at
+  the slow corner (typical and fast met), -91.4 and -107.6 ps of hold,
+  268 slews over the limit, 23 port registers outside the 47 ps window
+  and 10 clock pins over 60 ps of slew. The post-route repair (run 21)
+  estimated -37.9 ps of setup and +3.7 ps of hold, but its incremental
+  detailed route of 19,045 nets stopped on DRT-1231 after 80 minutes, so
+  no repaired database exists. The repair now routes every signal wire
+  again from the kept global routes, which has not run yet. The global
+  route detours nets around the memory channels: the MBIST clock leaf
+  net runs 329 um for a 42 um span and holds all 10 clock slew misses,
+  the worst port register and the worst hold endpoint (runs record,
+  sections 25, 27 and 28).
+- Partition static drop: 0.571% and 0.547% on run 18 against 0.4%, at
+  rail ends beside the memories that the strap pitch left fed from one
+  side. The grid generator now puts a strap pair at each such end. Run
+  22, placed with it and taken to global routing (setup -94.0 ps, no
+  overflow), reads 0.315% and 0.367% in the flow's drop estimate at the
+  tree against 0.443% and 0.424% for run 18 by the same method (runs
+  record, section 26). It has not been routed or signed off.
 - The top's timing: setup -169.0 ps from the packer into the partitions'
   `blk_ready` (a BUFx3 drives 46 fF to the pin), hold -7.0 ps, 52 slews
   over the limit, 72 register clock pins over 60 ps of slew at typical and
