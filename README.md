@@ -49,7 +49,7 @@ analysis, not sign-off's. A clean-checkout `.ci/run` passed at commit
 | partition setup, slow corner | >= 0 | -151.6 ps (549 endpoints), before any post-route repair; typical and fast corners met; the repair of run 21 estimated -37.9 ps before its reroute failed | signoff on run 18 at aa90828; run 21 | open |
 | partition hold | >= 0 | -91.4 ps slow, -107.6 ps fast (repair left to the routed database); the repair of run 21 estimated +3.7 ps | signoff on run 18 at aa90828; run 21 | open |
 | top routed, GDS | clean | routed with no violation and streamed with the partitions' layout; signoff `routing`, `drc` and `lvs` pass | run 15 | met |
-| top setup, slow corner | >= 0 | -169.0 ps (769 endpoints, packer to the partitions' `blk_ready`) | signoff on run 15 | open |
+| top setup, slow corner | >= 0 | -169.0 ps (769 endpoints, packer to the partitions' `blk_ready`); run 23 at global route: -179.0 ps, all but two endpoints at the partitions' `pma_*` pins | signoff on run 15; flow on run 23 | open |
 | top hold | >= 0 | -7.0 ps slow, -2.8 ps fast (a scan input, a configuration register) | signoff on run 15 | open |
 | flat timing across both levels | >= 0 | setup -558.9 ps slow, -146.4 ps fast; hold -232.4 ps slow, -150.0 ps fast (the partition's own paths) | `scripts/flat_timing.tcl` on runs 12 and 15 | open |
 | SLVT share | <= 25% | 14.9% (`rx_phy`) | run 10 at global route, `scripts/check_layout_targets.py` | met |
@@ -58,10 +58,10 @@ analysis, not sign-off's. A clean-checkout `.ci/run` passed at commit
 | partial-load power, standard cells | <= 35% of full load | 33.2% (as above) | as above | met, estimate |
 | no memory enabled in idle, enables only on valid accesses | | 0 and 0 on all 24 memories | `scripts/macro_enables.py` at 4fb5b5b | met in RTL simulation |
 | static drop, partition share at full load | <= 0.4% | 0.571% VDD, 0.547% VSS at a rail end beside a memory; the changed grid of run 22 is estimated at 0.315% and 0.367% at the tree | signoff `ir` on run 18 at aa90828; estimate in runs record section 26 | open |
-| static drop, top share at full load | <= 2.0% | 6.52% VDD, 5.93% VSS, with the bumps as sources; new grid estimated at 1.65% and 2.10% | signoff `ir` on run 15 at 1b8cc1c; estimate in section 18 | open |
+| static drop, top share at full load | <= 2.0% | 6.52% VDD, 5.93% VSS, with the bumps as sources; the new grid estimated at 1.36% and 1.41% on run 23 at global route | signoff `ir` on run 15 at 1b8cc1c; estimate in runs record section 29 | open |
 | static drop at 1.25x full load, top | <= 3% | 8.15% VDD, 7.41% VSS (the full-load figure times 1.25, since a static drop is linear in current) | as above | open |
 | MBIST of all 24 memories over AHB | passes | passes in RTL simulation (1,318 cycles) and in every gate-level run | bench, 42ec3f1; signoff `gatesim` on runs 12 and 15 at e6ad9f2 | met |
-| gate-level runs, synthesized and final netlists | pass | 24 of 24 on each level, from three random starts and all ones | signoff `gatesim` at e6ad9f2 | met |
+| gate-level runs, synthesized and final netlists | pass | 24 of 24 on each level, from three random starts and all ones | signoff `gatesim` at e6ad9f2 (top, run 15) and aa90828 (partition, run 18) | met |
 
 ## What is closed and what is open
 
@@ -104,9 +104,11 @@ Closed:
   (below). The power ratios pass on the final netlists with RTL
   activity; memory enables are checked in RTL simulation.
 - A post-route repair stage (`flow/scripts/post_route_eco.tcl`, run as
-  `make flow-LEVEL-eco` on a routed database), which also reroutes the
-  nets of the cells beside each changed cell. `make flow-LEVEL-final`
-  runs it once on each new routed database before fill and GDS.
+  `make flow-LEVEL-eco` on a routed database), which reroutes the nets of
+  the changed cells and of the cells beside them, or, for the partition,
+  every signal wire (`ECO_REROUTE = all`, not yet run). `make
+  flow-LEVEL-final` runs it once on each routed database whose checksum
+  it has not stamped, before fill and GDS.
 - Top mutants: 26 of 30 and 18 of 20 in control logic, passing at
   commit 4fa0ebc (`runs/mutants_rx_group_4fa0ebc.txt`).
 
@@ -155,14 +157,17 @@ Open (each sign-off miss has its row and figure in `signoff/pending`):
   the top's memory pairs midway between a VDD and a VSS bump column with
   M5 at half pitch over them, and the bump points stand on every strap
   under each pad. The flow's drop analysis reads 1.41% on VDD and 1.45%
-  on VSS on the placed top of run 20 (section 24); no routed top has
-  used it yet.
+  on VSS on the placed top of run 20 (section 24), and 1.36% and 1.41%
+  on run 23's global-route database (section 29). Run 23's detailed
+  route was stopped unfinished, so no routed top has used the new grid.
 - The `pma_*` interface across both levels: with a minimum input delay
   of 0 the partition's input paths need hold buffers worth about 180 ps
   at the slow corner, and with about 700 ps of clock latency on each side
   the top reads -81.6 ps of setup at global routing on all 721 partition
-  `pma_*` pins (run 19, section 23). The SerDes' minimum output delay is
-  asked for in the integration notes, section 3.
+  `pma_*` pins with the tree views (run 19, section 23) and -179.0 ps on
+  1,221 of them with run 18's routed views (run 23, section 29). The
+  SerDes' minimum output delay is asked for in the integration notes,
+  section 3.
 - `make signoff` (both levels from a clean checkout to GDS and sign-off)
   has not been run end to end.
 - Flat timing across both levels fails on the partition's own paths
