@@ -100,8 +100,9 @@ Closed:
 - Gate-level runs of both levels, from random starts and from all ones.
 - The own checks on the final databases: scan shift through all 32
   partition chains and all 144 chains of the top, the four-state reset
-  check, clock trees and layout targets pass; flat timing runs and fails
-  (below). The power ratios pass on the final netlists with RTL
+  check, clock trees and layout targets pass on runs 12 and 15, and the
+  partition's pass again on run 18 (runs record, section 30); flat timing
+  runs and fails on runs 12 and 15 (below). The power ratios pass on the final netlists with RTL
   activity; memory enables are checked in RTL simulation.
 - A post-route repair stage (`flow/scripts/post_route_eco.tcl`, run as
   `make flow-LEVEL-eco` on a routed database), which reroutes the nets of
