@@ -30,7 +30,7 @@ figures come from `signoff run signoff/rx_group.toml -D variant=r12 -D
 partition=r9g` on run 15, with the configuration of commit 73575a6 (record
 in `runs/signoff_rx_group_run15.txt`), and from the runs of single checks
 at commits 1b8cc1c and e6ad9f2 that `runs/runs.rst` names. Figures of runs
-17 and 19 to 22 are the flow's own or estimates of the flow's drop
+17 and 19 to 23 are the flow's own or estimates of the flow's drop
 analysis, not sign-off's. A clean-checkout `.ci/run` passed at commit
 5e34230.
 
