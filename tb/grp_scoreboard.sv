@@ -42,6 +42,14 @@ module grp_scoreboard
   int  latency_max;
   int  latency_min;
 
+  // Pair timing. A pair leaves the partition once its later block has passed
+  // the stages of its matcher position and the pair before it has been read,
+  // since a port queue is hidden under the read wait. This holds while no
+  // lane runs a block or more behind another.
+  bit  pair_timing;
+  int  pairs_timed;
+  int  matcher_position [PHYS][LANES];
+
   localparam int ERRORS_SHOWN = 12;
 
   // The word and the cycle number as they were just before each edge, so
@@ -76,6 +84,8 @@ module grp_scoreboard
     latency_words   = 0;
     latency_max     = -1;
     latency_min     = 1 << 30;
+    pair_timing     = 1'b0;
+    pairs_timed     = 0;
     for (int phy = 0; phy < PHYS; phy++) begin
       next_index[phy]   = 0;
       last_index[phy]   = -1;
@@ -106,6 +116,63 @@ module grp_scoreboard
     latency_words = 0;
     latency_max   = -1;
     latency_min   = 1 << 30;
+  endfunction
+
+  // Pair timing follows the lane maps in force when it is switched on
+  function automatic void time_pairs(bit enable);
+    pair_timing = enable;
+    if (enable) begin
+      pairs_timed = 0;
+    end
+    for (int phy = 0; phy < PHYS; phy++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        matcher_position[phy][tx_lane_map[phy][lane]] = lane % LANES_PER_MATCHER;
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Pair timing
+  // --------------------------------------------------------------------------
+
+  // Cycle by which a pair is at blk_* when nothing ahead of it waits: input
+  // register and gearbox 2, marker engine 1 plus the lane's matcher position,
+  // crossbar 2, memory 3, descrambler and output register 2
+  localparam int PAIR_STAGE_CYCLES = 2 + 1 + 2 + 3 + 2;
+  localparam int PAIRS_BEFORE      = 20;
+
+  function automatic int pair_ready(int phy, int index);
+    int ready;
+    int slot;
+    ready = -1;
+    for (int half = 0; half < 2; half++) begin
+      slot = (index + half) % STORE;
+      if (stored_index[phy][slot] != index + half || last_bit_cycle[phy][slot] < 0) begin
+        return -1;
+      end
+      if (last_bit_cycle[phy][slot] + PAIR_STAGE_CYCLES + matcher_position[phy][(index + half) % LANES] > ready) begin
+        ready = last_bit_cycle[phy][slot] + PAIR_STAGE_CYCLES + matcher_position[phy][(index + half) % LANES];
+      end
+    end
+    return ready;
+  endfunction
+
+  // Pairs are read one a cycle in stream order, so a pair is also due one
+  // cycle after each earlier pair's own time
+  function automatic int pair_due(int phy, int index);
+    int due;
+    int ready;
+    due = -1;
+    for (int back = 0; back < PAIRS_BEFORE && index - 2 * back >= 0; back++) begin
+      ready = pair_ready(phy, index - 2 * back);
+      if (ready < 0) begin
+        return -1;
+      end
+      if (ready + back > due) begin
+        due = ready + back;
+      end
+    end
+    return due;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -233,6 +300,9 @@ module grp_scoreboard
         for (int phy = 0; phy < PHYS; phy++) begin
           start[phy] = next_index[phy];
         end
+        if (pair_timing) begin
+          check_pair_timing(start);
+        end
       end else if (aligned_start) begin
         if (ever_synced && !allow_restart) begin
           complain($sformatf("unexpected group restart: PHY 0 jumps from block %0d to %0d",
@@ -323,6 +393,31 @@ module grp_scoreboard
       end
     end
   end
+
+  // The word leaves the top's fixed pipeline after its last member's pair
+  function automatic void check_pair_timing(int start [PHYS]);
+    int due [PHYS];
+    int word_due;
+    int late_phy;
+    word_due = -1;
+    late_phy = 0;
+    for (int phy = 0; phy < PHYS; phy++) begin
+      due[phy] = pair_due(phy, start[phy]);
+      if (due[phy] < 0) begin
+        return;
+      end
+      if (due[phy] > word_due) begin
+        word_due = due[phy];
+        late_phy = phy;
+      end
+    end
+    word_due += TOP_DEPTH_CYCLES;
+    pairs_timed++;
+    if (word_cycle > word_due) begin
+      complain($sformatf("word of blocks %0d to %0d at grp_* %0d cycles after its pairs allow (due at cycle %0d, set by PHY %0d)",
+                         start[0], start[0] + 1, word_cycle - word_due, word_due, late_phy));
+    end
+  endfunction
 
   // Latest offer among the blocks that precede a start, as far back as a
   // lane store and the largest lane skew reach

@@ -631,8 +631,8 @@ module rx_group_tb;
   // Covers: throughput and latency limits; R3 (spread valid, a duplicate
   // fails the scoreboard); R5 (zero-skew top latency, markers and overhead
   // blocks leaving the PMA together); R6 (latency at the partition's own
-  // LANES_PER_MATCHER); R1 (read-order port grants: the first pair of every
-  // row leaves at its stage latency, with no port queue).
+  // LANES_PER_MATCHER); R1 (read-order port grants: every pair leaves at its
+  // stage latency or one cycle after the pair before it, with no port queue).
   task automatic run_workload();
     real     phy_rate;
     real     group_rate;
@@ -649,12 +649,15 @@ module rx_group_tb;
     core_cycles(600);
     clear_counters();
 
+    u_score.time_pairs(1'b1);
     fork
       measure_window(POWER_WINDOW_CYCLES / LINE_PERIOD + 1, phy_rate, group_rate, from_ns, to_ns);
       begin
         expect_all_aligned("workload");
       end
     join
+    u_score.time_pairs(1'b0);
+    expect_that(u_score.pairs_timed > 1000, $sformatf("workload: only %0d pairs timed", u_score.pairs_timed));
     expect_quiet_counters("workload");
 
     phy_latency = u_score.latency_max - TOP_DEPTH_CYCLES;
@@ -972,7 +975,9 @@ module rx_group_tb;
   // alignment from the flushed stores afterwards, one of which holds the
   // marker that lost the number); T7 (duplicate numbers
   // raise the map error and hold the PHY out of alignment until all but one
-  // lane relock); group restart when members return.
+  // lane relock); group restart when members return. Last, maps and lane
+  // timing in which each PHY's binding lane meets a block of its own write
+  // port, so that a grant out of read order delays a pair (TIMING_MAP).
   task automatic run_lane_map();
     real     phy_rate;
     real     group_rate;
@@ -987,8 +992,9 @@ module rx_group_tb;
     int      losses;
     int      exchange_losses;
     int      overflow;
+    int      late;
 
-    watchdog_cycles = 32000;
+    watchdog_cycles = 40000;
     power_on();
     configure_design(TEST_AM_PERIOD, TEST_OH_PERIOD);
 
@@ -1033,6 +1039,7 @@ module rx_group_tb;
     start_plain_traffic(PATTERN_LINE);
     wait_group(0, 8000, "permuted lane maps");
     core_cycles(600);
+    u_score.time_pairs(1'b1);
     fork
       measure_window(4, phy_rate, group_rate, from_ns, to_ns);
       begin
@@ -1044,6 +1051,8 @@ module rx_group_tb;
         end
       end
     join
+    u_score.time_pairs(1'b0);
+    expect_that(u_score.pairs_timed > 1000, $sformatf("permuted lane maps: only %0d pairs timed", u_score.pairs_timed));
     latency = u_score.latency_max - TOP_DEPTH_CYCLES;
     $display("FIGURE map_phy_latency_cycles %0d", latency);
     $display("FIGURE map_end_to_end_latency_cycles %0d", u_score.latency_max);
@@ -1091,6 +1100,34 @@ module rx_group_tb;
         expect_that(overflow == 0, $sformatf("PHY %0d counted %0d overflows after a lock loss", phy, overflow));
       end
     end
+
+    // Maps in which read order decides when a pair leaves. A lane made late
+    // by whole cycles takes a later phase of the valid pattern, and its skew
+    // takes back the bytes that the shifted pattern sends first.
+    stop_traffic();
+    for (int phy = 0; phy < PHYS; phy++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        late                     = TIMING_LATE[phy][lane];
+        tx_lane_map[phy][lane]   = TIMING_MAP[phy][lane];
+        tx_lane_phase[phy][lane] = late > 0 ? LINE_PERIOD - late : 0;
+        tx_lane_skew[phy][lane]  = 8 * (LINE_VALID - ((LINE_PERIOD - late) * LINE_VALID) / LINE_PERIOD) -
+                                   TIMING_LEAD[phy][lane];
+      end
+    end
+    since = cycle;
+    start_plain_traffic(PATTERN_LINE);
+    wait_group(since, 9000, "read-order maps");
+    u_score.allow_restart = 1'b0;
+    core_cycles(300);
+
+    // Three marker periods, so that a marker falls between the early and the
+    // late lane in every phase of the round count
+    u_score.time_pairs(1'b1);
+    expect_traffic(3 * marker_period_cycles() + 100, "read-order maps");
+    u_score.time_pairs(1'b0);
+    expect_that(u_score.pairs_timed > marker_period_cycles(),
+                $sformatf("read-order maps: only %0d pairs timed", u_score.pairs_timed));
+    expect_all_aligned("read-order maps");
   endtask
 
   // T3 on one PHY. Lane B takes lane A's number at a marker while A still

@@ -90,6 +90,35 @@ package rx_group_tb_pkg;
     7, 12, 3, 18, 9, 2, 15, 5, 11, 1, 17, 14, 4, 19, 8, 13, 0, 10, 6, 16
   };
 
+  // Lane maps in which read order decides when a pair leaves. On each PHY
+  // one pair waits on a lane whose block meets another block of its write
+  // port in the same cycle and must be granted first: PHY 0 logical lane 6
+  // against lane 10 in one lane group; PHY 1 lane 4 against lane 0, eight
+  // blocks early, in one lane group; PHY 2 lane 0 against lane 4 in one lane
+  // group; PHY 3 lane 2 in lane group 3 against lane 6, two blocks early, in
+  // lane group 0, also across a marker.
+  localparam int  TIMING_MAP [PHYS][LANES] = '{
+    '{0, 1, 2, 7, 14, 4, 3, 18, 5, 9, 6, 11, 12, 13, 10, 8, 16, 17, 15, 19},
+    '{2, 1, 3, 5, 6, 7, 9, 0, 4, 13, 11, 15, 8, 10, 12, 14, 16, 17, 18, 19},
+    '{1, 5, 2, 6, 7, 0, 3, 8, 9, 4, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19},
+    '{0, 1, 15, 6, 4, 5, 3, 7, 8, 9, 10, 11, 12, 13, 14, 16, 17, 18, 19, 2}
+  };
+
+  // Lateness of each physical lane in cycles, the same across a matcher so
+  // that matcher positions hold, and lead in bits
+  localparam int  TIMING_LATE [PHYS][LANES] = '{
+    '{0, 0, 0, 0, 0, 0, 0, 0, 3, 3, 3, 3, 3, 3, 3, 3, 0, 0, 0, 0},
+    '{0, 0, 0, 0, 1, 1, 1, 1, 4, 4, 4, 4, 0, 0, 0, 0, 0, 0, 0, 0},
+    '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0},
+    '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0}
+  };
+  localparam int  TIMING_LEAD [PHYS][LANES] = '{
+    '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0},
+    '{0, 0, 0, 0, 0, 0, 0, 8 * BLOCK_BITS, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0},
+    '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0},
+    '{0, 0, 0, 2 * BLOCK_BITS, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0}
+  };
+
   // MBIST run time of one controller, and a bound for the whole run, in
   // core cycles
   localparam int  MBIST_CONTROLLER_CYCLES = 1283;
