@@ -104,6 +104,12 @@ export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/scripts/pre_global_route.tcl
 
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/post_global_route.tcl
+
+# Hold is repaired after the global route too: run 21's repair of hold on
+# the routed database took 1,028 buffers and a detailed route of its own
+export GRT_HOLD_REPAIR         = 1
+
 # The repair's new cells took run 21's incremental detailed route to an
 # untouched pin without access (DRT-1231), so every signal wire is routed
 # again from the kept global routes

@@ -1,9 +1,12 @@
 # ----------------------------------------------------------------------------
-# pre_global_route.tcl  Setup-only repair at global routing
+# pre_global_route.tcl  Hold repair moved after the global route
 # ----------------------------------------------------------------------------
 
-# Hold is left to the routed database's repair (make flow-LEVEL-eco). On
+# The stock repair at global routing handles setup only. On run 18's
 # global-route parasitics the clock arrivals moved by up to 127 ps from the
-# tree's estimate, and hold repair there stalled on one scan input while it
-# added 400 buffers (runs record, run 18).
+# tree's estimate, and the stock hold repair there stalled on one scan
+# input while it added 400 buffers (runs record, run 18). With
+# GRT_HOLD_REPAIR = 1, post_global_route.tcl repairs hold with the level's
+# margin; with 0 hold is left to the repair on the routed database.
+set ::env(GRT_HOLD_MARGIN) $::env(HOLD_SLACK_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) -1000
