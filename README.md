@@ -12,7 +12,7 @@ times. The top `rx_group` holds the four partitions, the overhead lock and
 group deskew of the four PHYs in eight memories, the packer that delivers
 eight blocks a cycle, and an AHB-Lite slave. The design is not signed off.
 
-![rx_group after detailed routing in run 15: the four partitions in a row under the top band with its eight memories, M9 straps north to south](runs/rx_group_final_run15.png)
+![rx_group after detailed routing in run 24: the four partitions in a row under the top band with its eight memories, M7 to M9 mesh over the whole die](runs/rx_group_final_run24.png)
 
 ![rx_phy after detailed routing in run 12: the four memories along the north edge, signal routing on M2 to M5 under the M5 and M6 straps](runs/rx_phy_final_run12.png)
 
@@ -26,12 +26,17 @@ run signoff/rx_phy.toml -D variant=r18`, in full, on run 18's routed
 database before any post-route repair, with the configuration of commit
 aa90828 (excerpt in `runs/signoff_rx_phy_run18_full.txt`); run 12's
 figures are in `runs/signoff_rx_phy_run12_15f1d98.txt`. The top's sign-off
-figures come from `signoff run signoff/rx_group.toml -D variant=r12 -D
-partition=r9g` on run 15, with the configuration of commit 73575a6 (record
-in `runs/signoff_rx_group_run15.txt`), and from the runs of single checks
-at commits 1b8cc1c and e6ad9f2 that `runs/runs.rst` names. Figures of runs
-17 and 19 to 23 are the flow's own or estimates of the flow's drop
-analysis, not sign-off's. A clean-checkout `.ci/run` passed at commit
+figures come from `signoff run signoff/rx_group.toml -D variant=t19 -D
+partition=r18` on run 24 (the top routed on run 18's views), with every
+check but the function group, size, rtl, levels and drc, and the
+configuration of commit 8b38cc1 (excerpt in
+`runs/signoff_rx_group_run24.txt`). The top's last full run is that of run
+15 (`-D variant=r12 -D partition=r9g`, commit 73575a6, record in
+`runs/signoff_rx_group_run15.txt`), and its function and logic checks
+come from there and from the runs of single checks at commits 1b8cc1c and
+e6ad9f2 that `runs/runs.rst` names. Figures of runs 17, 19 to 23 and 25
+are the flow's own or estimates of the flow's drop analysis, not
+sign-off's. A clean-checkout `.ci/run` passed at commit
 5e34230.
 
 | target | limit | result | source | state |
@@ -48,18 +53,18 @@ analysis, not sign-off's. A clean-checkout `.ci/run` passed at commit
 | partition routed, GDS | clean | run 18 routed with no violation and streamed; signoff `routing`, `drc` and `lvs` pass | signoff on run 18 at aa90828 | met |
 | partition setup, slow corner | >= 0 | -151.6 ps (549 endpoints), before any post-route repair; typical and fast corners met; the repair of run 21 estimated -37.9 ps before its reroute failed | signoff on run 18 at aa90828; run 21 | open |
 | partition hold | >= 0 | -91.4 ps slow, -107.6 ps fast (repair left to the routed database); the repair of run 21 estimated +3.7 ps | signoff on run 18 at aa90828; run 21 | open |
-| top routed, GDS | clean | routed with no violation and streamed with the partitions' layout; signoff `routing`, `drc` and `lvs` pass | run 15 | met |
-| top setup, slow corner | >= 0 | -169.0 ps (769 endpoints, packer to the partitions' `blk_ready`); run 23 at global route: -179.0 ps, all but two endpoints at the partitions' `pma_*` pins | signoff on run 15; flow on run 23 | open |
-| top hold | >= 0 | -7.0 ps slow, -2.8 ps fast (a scan input, a configuration register) | signoff on run 15 | open |
-| flat timing across both levels | >= 0 | setup -558.9 ps slow, -146.4 ps fast; hold -232.4 ps slow, -150.0 ps fast (the partition's own paths) | `scripts/flat_timing.tcl` on runs 12 and 15 | open |
+| top routed, GDS | clean | run 24 routed with no violation and streamed with run 18's partition layout; signoff `routing` and `lvs` pass (`drc` passed on run 15) | signoff on run 24 at 8b38cc1 | met |
+| top setup, slow corner | >= 0 | -174.2 ps (758 endpoints, 720 of them the partitions' `pma_*` pins; the others down to -74.7 ps); -27.0 ps at typical | signoff on run 24 at 8b38cc1 | open |
+| top hold | >= 0 | met at slow, -13.3 ps typical, -27.2 ps fast (9 endpoints, overhead lock into a deskew memory's write data) | signoff on run 24 at 8b38cc1 | open |
+| flat timing across both levels | >= 0 | setup -182.9 ps slow (`bist_start` across the partition pin), +117.4 ps fast; hold -91.7 ps slow, -107.8 ps fast (the partition's own path) | `scripts/flat_timing.tcl` on runs 18 and 24 | open |
 | SLVT share | <= 25% | 14.9% (`rx_phy`) | run 10 at global route, `scripts/check_layout_targets.py` | met |
 | flops behind clock gates | >= 90% | 95.8% of 11,200 (`rx_phy`) | run 10 at global route | met |
 | idle power, standard cells | <= 15% of full load | 7.1% (RTL activity on the final netlists with their typical-corner parasitics) | `scripts/power_ratios.py` on runs 12 and 15 | met, estimate |
 | partial-load power, standard cells | <= 35% of full load | 33.2% (as above) | as above | met, estimate |
 | no memory enabled in idle, enables only on valid accesses | | 0 and 0 on all 24 memories | `scripts/macro_enables.py` at 4fb5b5b | met in RTL simulation |
 | static drop, partition share at full load | <= 0.4% | 0.571% VDD, 0.547% VSS at a rail end beside a memory; the changed grid of run 22 is estimated at 0.315% and 0.367% at the tree | signoff `ir` on run 18 at aa90828; estimate in runs record section 26 | open |
-| static drop, top share at full load | <= 2.0% | 6.52% VDD, 5.93% VSS, with the bumps as sources; the new grid estimated at 1.36% and 1.41% on run 23 at global route | signoff `ir` on run 15 at 1b8cc1c; estimate in runs record section 29 | open |
-| static drop at 1.25x full load, top | <= 3% | 8.15% VDD, 7.41% VSS (the full-load figure times 1.25, since a static drop is linear in current) | as above | open |
+| static drop, top share at full load | <= 2.0% | 1.46% VDD, 1.67% VSS, with the bumps as sources (run 15 on the old grid: 6.52% and 5.93%) | signoff `ir` on run 24 at 8b38cc1 | met |
+| static drop at 1.25x full load, top | <= 3% | 1.83% VDD, 2.09% VSS (the full-load figure times 1.25, since a static drop is linear in current) | as above | met |
 | MBIST of all 24 memories over AHB | passes | passes in RTL simulation (1,318 cycles) and in every gate-level run | bench, 42ec3f1; signoff `gatesim` on runs 12 and 15 at e6ad9f2 | met |
 | gate-level runs, synthesized and final netlists | pass | 24 of 24 on each level, from three random starts and all ones | signoff `gatesim` at e6ad9f2 (top, run 15) and aa90828 (partition, run 18) | met |
 
@@ -77,7 +82,21 @@ Closed:
   90% at both levels. Against the limit of 40 s, the runs took 33 s with
   `tb/run_bench.sh` on a quiet machine, and 41 s in signoff's bench check
   of a clean-checkout `.ci/run` at a0558d8 while a flow job shared the
-  machine, so the limit is not shown met.
+  machine, so the limit is not shown met. Commit d098aba added a check of
+  every group word's cycle against the stage table and a lane-map phase
+  that makes a pair's latest lane meet another block on its write port;
+  with it the runs took 55.6 s with `tb/run_bench.sh` and 44 s and 47 s in
+  signoff's bench checks of both levels, all on a machine loaded by flow
+  runs (a quiet-machine time has not been taken).
+- Surviving mutants: the pair timing check catches five survivors of the
+  last mutant runs (partition port order, order compare, marker count and
+  period; top staged grant), each shown failing on a copy of the RTL with
+  the mutant applied by hand. Seven others change no port or register
+  that the specification defines (a clock gate's enable in idle, a reset
+  value that no output reads, a block-lock search start, the core reset
+  synchroniser's first stage), so no bench run can show them. The
+  mutant checks have not been run again in full with the new bench,
+  beyond CI's.
 - Constraints by mode (`func`, `shift`, `mbist`) for both levels.
 - The partition routed to GDS (run 18, on the denser grid, with no
   violation). `signoff run` in full on it passes 24 checks, among them
@@ -97,12 +116,20 @@ Closed:
   parasitics, macros, corners, equiv, coverage, bench, routing,
   exceptions, constrained, power, sdc, rtl, lvs, drc and goals; later
   runs of single checks pass structure, crossings and gatesim.
+- The top routed again on run 18's views with the denser grid (run 24,
+  no violation, GDS with the partition's layout). Sign-off without the
+  function group, size, rtl, levels and drc passes lock, placement,
+  structure, grid, crossings, parasitics, corners, macros, lvs, equiv,
+  power, routing, exceptions, constrained and sdc, and its static drop
+  (1.46% on VDD, 1.67% on VSS with the bumps as sources) meets the top's
+  2.0% share, and 3% at 1.25 times full load (review finding R7 at the
+  top). The pending row of the top's drop was removed.
 - Gate-level runs of both levels, from random starts and from all ones.
 - The own checks on the final databases: scan shift through all 32
   partition chains and all 144 chains of the top, the four-state reset
   check, clock trees and layout targets pass on runs 12 and 15, and the
   partition's pass again on run 18 (runs record, section 30); flat timing
-  runs and fails on runs 12 and 15 (below). The power ratios pass on the final netlists with RTL
+  runs and fails on runs 18 and 24 (below). The power ratios pass on the final netlists with RTL
   activity; memory enables are checked in RTL simulation.
 - A post-route repair stage (`flow/scripts/post_route_eco.tcl`, run as
   `make flow-LEVEL-eco` on a routed database), which reroutes the nets of
@@ -143,36 +170,32 @@ Open (each sign-off miss has its row and figure in `signoff/pending`):
   overflow), reads 0.315% and 0.367% in the flow's drop estimate at the
   tree against 0.443% and 0.424% for run 18 by the same method (runs
   record, section 26). It has not been routed or signed off.
-- The top's timing: setup -169.0 ps from the packer into the partitions'
-  `blk_ready` (a BUFx3 drives 46 fF to the pin), hold -7.0 ps, 52 slews
-  over the limit, 72 register clock pins over 60 ps of slew at typical and
-  one port register 55.4 ps from the mean clock arrival (47.05 ps
-  allowed). The top was routed without repair after global routing. The
-  post-route repair of run 16 reached -142.4 ps of setup and +9.5 ps of
-  hold before rerouting (the nets into the partitions' pins could not be
-  buffered), and its detailed routing stopped in the third iteration with
-  DRT-1231 on an untouched pin, so it has no routed database.
-- The top's static drop, 6.52% on VDD and 5.93% on VSS against 2.0% (and
-  so 8.15% and 7.41% at 1.25 times full load, review finding R7). The
-  grid generator now makes the M7 to M9 mesh denser and wider, places
-  the top's memory pairs midway between a VDD and a VSS bump column with
-  M5 at half pitch over them, and the bump points stand on every strap
-  under each pad. The flow's drop analysis reads 1.41% on VDD and 1.45%
-  on VSS on the placed top of run 20 (section 24), and 1.36% and 1.41%
-  on run 23's global-route database (section 29). Run 23's detailed
-  route was stopped unfinished, so no routed top has used the new grid.
+- The top's timing on run 24: setup -174.2 ps at the slow corner, 720
+  of its 758 endpoints at the partitions' `pma_*` pins (below), the rest
+  a `bist_start` path (-74.7 ps), an MBIST register clocked after its
+  memory (-49.4 ps) and packer registers reset from `core_reset` (-26.2
+  ps); hold -13.3 ps at typical and -27.2 ps at fast into a deskew
+  memory's write data; 16 slews over the limit and 60 register clock pins
+  over 60 ps of slew at typical. Run 24 had no post-route repair. The
+  post-route repair of run 16 (on run 15) stopped in detailed routing with
+  DRT-1231 on an untouched pin (runs record, section 31).
 - The `pma_*` interface across both levels: with a minimum input delay
   of 0 the partition's input paths need hold buffers worth about 180 ps
   at the slow corner, and with about 700 ps of clock latency on each side
   the top reads -81.6 ps of setup at global routing on all 721 partition
-  `pma_*` pins with the tree views (run 19, section 23) and -179.0 ps on
-  1,221 of them with run 18's routed views (run 23, section 29). The
+  `pma_*` pins with the tree views (run 19, section 23), -179.0 ps on
+  1,221 of them with run 18's routed views (run 23, section 29), and
+  -174.2 ps on 720 of them in sign-off of the routed top (run 24). The
   SerDes' minimum output delay is asked for in the integration notes,
   section 3.
 - `make signoff` (both levels from a clean checkout to GDS and sign-off)
   has not been run end to end.
-- Flat timing across both levels fails on the partition's own paths
-  (-558.9 ps setup and -232.4 ps hold at the slow corner).
+- Flat timing across both levels on runs 18 and 24 fails: -182.9 ps of
+  setup at the slow corner from the top's `phy_bist_start` through the
+  partition's `bist_start` pin (-74.7 ps with the partition's view, so
+  the view and the flat netlist disagree by 108 ps there), then the
+  partition's own paths; hold -91.7 ps slow and -107.8 ps fast on the
+  partition's own MBIST path.
 - The top's `levels` check fails, since the partition's own sign-off
   fails.
 - The partition is three times its planned size, and the top's own logic
@@ -181,6 +204,7 @@ Open (each sign-off miss has its row and figure in `signoff/pending`):
   and 15): `cfg_*` +64.0 ps, `sts_*` +33.5 ps, `pma_*` -40.0 ps,
   `bist_*` -35.8 ps and `blk_ready` -247.1 ps of setup. The `cfg_*`
   copies, registered per partition, meet their path across both levels.
+  These were not broken down again on runs 18 and 24.
 
 ## Using the repository
 
