@@ -36,8 +36,8 @@ configuration of commit 8b38cc1 (excerpt in
 come from there and from the runs of single checks at commits 1b8cc1c and
 e6ad9f2 that `runs/runs.rst` names. Figures of runs 17, 19 to 23 and 25
 are the flow's own or estimates of the flow's drop analysis, not
-sign-off's. A clean-checkout `.ci/run` passed at commit
-5e34230.
+sign-off's. A clean-checkout `.ci/run` passed at commit cdf80b0 in 23
+minutes.
 
 | target | limit | result | source | state |
 |---|---|---|---|---|
@@ -46,7 +46,7 @@ sign-off's. A clean-checkout `.ci/run` passed at commit
 | `phy_latency_cycles` | <= 22 | 21 (design depth 22) | bench, 42ec3f1 | met |
 | `top_latency_cycles` | <= 8 | 4 (top pipeline 5) | bench, 42ec3f1 | met |
 | lines and branches covered | >= 90% | top 98.2% / 97.5%, partition 99.6% / 99.0% | `.ci/run` at 9a9698f | met |
-| mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 18 of 20 (bench of 4bf1613); top 26 of 30 and 18 of 20 (bench of 4fa0ebc) | `signoff --only mutants` | met |
+| mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 20 of 20; top 26 of 30 and 18 of 20 | `signoff --only mutants` in the clean-checkout `.ci/run` at cdf80b0 | met |
 | partition cells (plan 26,000, ceiling 52,000) | | 78,357 synthesized, signoff `size` passes | run 12 | over plan |
 | top cells of its own logic (plan 16,000) | | 21,614 synthesized | run 11 | over plan |
 | global route overflow | 0 | 0 at both levels | runs 10 and 14 | met |
@@ -94,9 +94,10 @@ Closed:
   the mutant applied by hand. Seven others change no port or register
   that the specification defines (a clock gate's enable in idle, a reset
   value that no output reads, a block-lock search start, the core reset
-  synchroniser's first stage), so no bench run can show them. The
-  mutant checks have not been run again in full with the new bench,
-  beyond CI's.
+  synchroniser's first stage), so no bench run can show them. In the
+  clean-checkout `.ci/run` at cdf80b0 the partition's draw reads 28 of 30
+  and 20 of 20 caught (26 and 18 before), and the top's 26 of 30 and 18
+  of 20, with the staged grant no longer among its survivors.
 - Constraints by mode (`func`, `shift`, `mbist`) for both levels.
 - The partition routed to GDS (run 18, on the denser grid, with no
   violation). `signoff run` in full on it passes 24 checks, among them
