@@ -25,7 +25,10 @@ logic is the same). The partition's sign-off figures come from `signoff
 run signoff/rx_phy.toml -D variant=r18`, in full, on run 18's routed
 database before any post-route repair, with the configuration of commit
 aa90828 (excerpt in `runs/signoff_rx_phy_run18_full.txt`); run 12's
-figures are in `runs/signoff_rx_phy_run12_15f1d98.txt`. The top's sign-off
+figures are in `runs/signoff_rx_phy_run12_15f1d98.txt`. Run 25's come from
+`signoff run signoff/rx_phy.toml -D variant=r20` on a subset of the layout
+and timing checks at commit 663f26e (excerpt in
+`runs/signoff_rx_phy_run25.txt`). The top's sign-off
 figures come from `signoff run signoff/rx_group.toml -D variant=t19 -D
 partition=r18` on run 24 (the top routed on run 18's views), with every
 check but the function group, size, rtl, levels and drc, and the
@@ -51,8 +54,8 @@ minutes.
 | top cells of its own logic (plan 16,000) | | 21,614 synthesized | run 11 | over plan |
 | global route overflow | 0 | 0 at both levels | runs 10 and 14 | met |
 | partition routed, GDS | clean | run 18 routed with no violation and streamed; signoff `routing`, `drc` and `lvs` pass | signoff on run 18 at aa90828 | met |
-| partition setup, slow corner | >= 0 | -151.6 ps (549 endpoints), before any post-route repair; typical and fast corners met; the repair of run 21 estimated -37.9 ps before its reroute failed | signoff on run 18 at aa90828; run 21 | open |
-| partition hold | >= 0 | -91.4 ps slow, -107.6 ps fast (repair left to the routed database); the repair of run 21 estimated +3.7 ps | signoff on run 18 at aa90828; run 21 | open |
+| partition setup, slow corner | >= 0 | -187.5 ps (586 endpoints) on run 25, before any post-route repair (run 18: -151.6 ps); the repair of run 21 on run 18 estimated -37.9 ps before its reroute failed | signoff on run 25 at 663f26e (subset); run 18 at aa90828; run 21 | open |
+| partition hold | >= 0 | met at slow and typical, -5.3 ps at fast (5 endpoints) on run 25, with hold repaired at global routing (run 18: -91.4 ps slow, -107.6 ps fast) | signoff on run 25 at 663f26e (subset) | open |
 | top routed, GDS | clean | run 24 routed with no violation and streamed with run 18's partition layout; signoff `routing` and `lvs` pass (`drc` passed on run 15) | signoff on run 24 at 8b38cc1 | met |
 | top setup, slow corner | >= 0 | -174.2 ps (758 endpoints, 720 of them the partitions' `pma_*` pins; the others down to -74.7 ps); -27.0 ps at typical | signoff on run 24 at 8b38cc1 | open |
 | top hold | >= 0 | met at slow, -13.3 ps typical, -27.2 ps fast (9 endpoints, overhead lock into a deskew memory's write data) | signoff on run 24 at 8b38cc1 | open |
@@ -148,7 +151,12 @@ found them firing before the first reset); the logic is unchanged.
 
 Open (each sign-off miss has its row and figure in `signoff/pending`):
 
-- Partition timing, slews and clocks. Run 18 carries the settings that
+- Partition timing on run 25 (run 22's placement and grid, hold repaired
+  after global routing, routed with no violation): setup -187.5 ps at the
+  slow corner (586 endpoints), 6 outputs -15.8 ps, hold met but for 5
+  endpoints at -5.3 ps at the fast corner, 284 slews over the limit
+  (runs record, section 32). The post-route setup repair has not run on
+  it. Run 18 carries the settings that
   brought run 17 to -94.2 ps at global routing (placement timed with the
   routed wires' capacitance, memory clock gates beside their memories,
   repair at global routing) and the denser grid, with hold left to the
