@@ -37,9 +37,8 @@ configuration of commit 8b38cc1 (excerpt in
 15 (`-D variant=r12 -D partition=r9g`, commit 73575a6, record in
 `runs/signoff_rx_group_run15.txt`), and its function and logic checks
 come from there and from the runs of single checks at commits 1b8cc1c and
-e6ad9f2 that `runs/runs.rst` names. Figures of runs 17, 19 to 23 and 25
-are the flow's own or estimates of the flow's drop analysis, not
-sign-off's. A clean-checkout `.ci/run` passed at commit cdf80b0 in 23
+e6ad9f2 that `runs/runs.rst` names. Figures of runs 17 and 19 to 23 are
+the flow's own or estimates of the flow's drop analysis, not sign-off's. A clean-checkout `.ci/run` passed at commit cdf80b0 in 23
 minutes.
 
 | target | limit | result | source | state |
@@ -178,7 +177,8 @@ Open (each sign-off miss has its row and figure in `signoff/pending`):
   22, placed with it and taken to global routing (setup -94.0 ps, no
   overflow), reads 0.315% and 0.367% in the flow's drop estimate at the
   tree against 0.443% and 0.424% for run 18 by the same method (runs
-  record, section 26). It has not been routed or signed off.
+  record, section 26). Run 25 is routed on it; its drop check had not
+  finished when this was written.
 - The top's timing on run 24: setup -174.2 ps at the slow corner, 720
   of its 758 endpoints at the partitions' `pma_*` pins (below), the rest
   a `bist_start` path (-74.7 ps), an MBIST register clocked after its
