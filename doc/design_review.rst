@@ -45,10 +45,10 @@ R6     At 4 lanes per matcher a registered          medium    The read side's re
        read enable made the read side see the                  block in the port register as stored.       design's L = 4; ``phy_back_tb`` at L = 1,
        write pointers one cycle late, for 23                                                               2 and 4
        cycles.
-R7     Scaled from the kit's recorded drops, the    medium    The drop is shared 0.4% partition and       Partition: signoff ``ir`` on run 18, 0.571%
-       top would drop 2.0 to 4.0%, over its share.             2.0% top. Bumps are fed as points along    on VDD and 0.547% on VSS at rail ends by the
-                                                               the straps under each pad. Memories get    memories (open); run 22 with strap pairs at
-                                                               M5 straps of their own, and the top's M7   those ends is estimated at 0.315% and 0.367%.
+R7     Scaled from the kit's recorded drops, the    medium    The drop is shared 0.4% partition and       Partition: signoff ``ir`` on run 25, 0.38%
+       top would drop 2.0 to 4.0%, over its share.             2.0% top. Bumps are fed as points along    on VDD and 0.36% on VSS with strap pairs at
+                                                               the straps under each pad. Memories get    the rail ends by the memories (met; run 18
+                                                               M5 straps of their own, and the top's M7   read 0.571% and 0.547%).
                                                                to M9 are made denser and wider (grid      Top: signoff ``ir`` on run 24 with bump
                                                                study, runs record section 18).            sources, 1.46% on VDD and 1.67% on VSS, so
                                                                                                           1.83% and 2.09% at 1.25 times full load
@@ -105,5 +105,4 @@ one fabric edge later than the specification states. ``core_reset`` finds
 the ERROR window after a core reset ending up to one fabric cycle late. In the
 three reset runs every failing check is of that one kind, so none of these
 misses is a replayed access, a lost block or a repeated block. R7 is covered
-at both levels. It is met at the top (run 24) and fails in the partition
-(run 18).
+at both levels and met at both (top run 24, partition run 25).

@@ -64,7 +64,7 @@ minutes.
 | idle power, standard cells | <= 15% of full load | 7.1% (RTL activity on the final netlists with their typical-corner parasitics) | `scripts/power_ratios.py` on runs 12 and 15 | met, estimate |
 | partial-load power, standard cells | <= 35% of full load | 33.2% (as above) | as above | met, estimate |
 | no memory enabled in idle, enables only on valid accesses | | 0 and 0 on all 24 memories | `scripts/macro_enables.py` at 4fb5b5b | met in RTL simulation |
-| static drop, partition share at full load | <= 0.4% | 0.571% VDD, 0.547% VSS at a rail end beside a memory; the changed grid of run 22 is estimated at 0.315% and 0.367% at the tree | signoff `ir` on run 18 at aa90828; estimate in runs record section 26 | open |
+| static drop, partition share at full load | <= 0.4% | 0.38% VDD, 0.36% VSS on run 25, with a strap pair at every rail end beside the memories (run 18: 0.571% and 0.547%) | signoff `ir` on run 25 at 663f26e | met |
 | static drop, top share at full load | <= 2.0% | 1.46% VDD, 1.67% VSS, with the bumps as sources (run 15 on the old grid: 6.52% and 5.93%) | signoff `ir` on run 24 at 8b38cc1 | met |
 | static drop at 1.25x full load, top | <= 3% | 1.83% VDD, 2.09% VSS (the full-load figure times 1.25, since a static drop is linear in current) | as above | met |
 | MBIST of all 24 memories over AHB | passes | passes in RTL simulation (1,318 cycles) and in every gate-level run | bench, 42ec3f1; signoff `gatesim` on runs 12 and 15 at e6ad9f2 | met |
@@ -127,6 +127,10 @@ Closed:
   (1.46% on VDD, 1.67% on VSS with the bumps as sources) meets the top's
   2.0% share, and 3% at 1.25 times full load (review finding R7 at the
   top). The pending row of the top's drop was removed.
+- The partition's static drop: run 25, on the grid with a strap pair at
+  every rail end beside the memories, reads 0.38% on VDD and 0.36% on VSS
+  in sign-off against the 0.4% share (run 18: 0.571% and 0.547%), so
+  review finding R7 is met at both levels (runs record, section 32).
 - Gate-level runs of both levels, from random starts and from all ones.
 - The own checks on the final databases: scan shift through all 32
   partition chains and all 144 chains of the top, the four-state reset
@@ -171,14 +175,6 @@ Open (each sign-off miss has its row and figure in `signoff/pending`):
   net runs 329 um for a 42 um span and holds all 10 clock slew misses,
   the worst port register and the worst hold endpoint (runs record,
   sections 25, 27 and 28).
-- Partition static drop: 0.571% and 0.547% on run 18 against 0.4%, at
-  rail ends beside the memories that the strap pitch left fed from one
-  side. The grid generator now puts a strap pair at each such end. Run
-  22, placed with it and taken to global routing (setup -94.0 ps, no
-  overflow), reads 0.315% and 0.367% in the flow's drop estimate at the
-  tree against 0.443% and 0.424% for run 18 by the same method (runs
-  record, section 26). Run 25 is routed on it; its drop check had not
-  finished when this was written.
 - The top's timing on run 24: setup -174.2 ps at the slow corner, 720
   of its 758 endpoints at the partitions' `pma_*` pins (below), the rest
   a `bist_start` path (-74.7 ps), an MBIST register clocked after its
