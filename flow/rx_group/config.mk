@@ -99,8 +99,10 @@ export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 # ============================================================================
 
 # Repair on the routed database is a stage of its own (make
-# flow-rx_group-eco), since rerouting inside the routing stage stopped run
-# 16 with DRT-1231.
+# flow-rx_group-eco). Run 16's incremental reroute after it stopped with
+# DRT-1231 on an untouched pin, so every signal wire is routed again from
+# the kept global routes.
+export ECO_REROUTE     = all
 
 # The partition's own layout joins the merge, the memory model has none
 export ADDITIONAL_GDS  = $(PARTITION_DIR)/6_final.gds

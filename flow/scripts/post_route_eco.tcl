@@ -151,6 +151,13 @@ proc eco_run {} {
   }
   eco_log "[llength $changed] new, resized or moved cells"
 
+  # The global route is closed before any wire goes: a destroyed wire marks
+  # its net for the incremental global route, and 78,264 nets at once
+  # stopped run 26 on GRT-0232 (congestion) without the full route's
+  # congestion iterations
+  log_cmd global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_eco.rpt
+
   # Nets on the pins of changed cells are routed again, and those of their
   # neighbours too: run 16 stopped with DRT-1231 (no access point) on an
   # untouched pin beside a new cell, whose old wire blocked the new access.
@@ -181,7 +188,6 @@ proc eco_run {} {
     }
   }
   eco_log "[dict size $nets] nets to route again"
-  log_cmd global_route -end_incremental
   set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
   append_env_var arguments OR_SEED -or_seed 1
   append_env_var arguments OR_K -or_k 1
