@@ -55,7 +55,7 @@ minutes.
 | partition routed, GDS | clean | run 18 routed with no violation and streamed; signoff `routing`, `drc` and `lvs` pass | signoff on run 18 at aa90828 | met |
 | partition setup, slow corner | >= 0 | -187.5 ps (586 endpoints) on run 25, before any post-route repair (run 18: -151.6 ps); the repair of run 21 on run 18 estimated -37.9 ps before its reroute failed | signoff on run 25 at 663f26e (subset); run 18 at aa90828; run 21 | open |
 | partition hold | >= 0 | met at slow and typical, -5.3 ps at fast (5 endpoints) on run 25, with hold repaired at global routing (run 18: -91.4 ps slow, -107.6 ps fast) | signoff on run 25 at 663f26e (subset) | open |
-| top routed, GDS | clean | run 24 routed with no violation and streamed with run 18's partition layout; signoff `routing` and `lvs` pass (`drc` passed on run 15) | signoff on run 24 at 8b38cc1 | met |
+| top routed, GDS | clean | run 24 routed with no violation and streamed with run 18's partition layout; signoff `routing` and `lvs` pass, and `drc` in a run of its own | signoff on run 24 at 8b38cc1 (`drc` at 4a4dec1) | met |
 | top setup, slow corner | >= 0 | -174.2 ps (758 endpoints, 720 of them the partitions' `pma_*` pins; the others down to -74.7 ps); -27.0 ps at typical | signoff on run 24 at 8b38cc1 | open |
 | top hold | >= 0 | met at slow, -13.3 ps typical, -27.2 ps fast (9 endpoints, overhead lock into a deskew memory's write data) | signoff on run 24 at 8b38cc1 | open |
 | flat timing across both levels | >= 0 | setup -182.9 ps slow (`bist_start` across the partition pin), +117.4 ps fast; hold -91.7 ps slow, -107.8 ps fast (the partition's own path) | `scripts/flat_timing.tcl` on runs 18 and 24 | open |
@@ -123,7 +123,8 @@ Closed:
   no violation, GDS with the partition's layout). Sign-off without the
   function group, size, rtl, levels and drc passes lock, placement,
   structure, grid, crossings, parasitics, corners, macros, lvs, equiv,
-  power, routing, exceptions, constrained and sdc, and its static drop
+  power, routing, exceptions, constrained and sdc, `drc` passes in a run
+  of its own, and its static drop
   (1.46% on VDD, 1.67% on VSS with the bumps as sources) meets the top's
   2.0% share, and 3% at 1.25 times full load (review finding R7 at the
   top). The pending row of the top's drop was removed.
