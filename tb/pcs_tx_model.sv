@@ -226,6 +226,31 @@ module pcs_tx_model
     return lane_block[logical][block_number % LANE_RING][position % 66];
   endfunction
 
+  // Eight bits from a stream position, out of one or two stored blocks. The
+  // first and last bits are taken as single bits to generate those blocks
+  // in the same order as bit by bit.
+  function automatic logic [7:0] lane_byte(int logical, int position);
+    logic [7:0]   bits;
+    logic [131:0] pair;
+    int           block_number;
+    int           offset;
+    if (position < 0) begin
+      for (int bit_index = 0; bit_index < byte_width; bit_index++) begin
+        bits[bit_index] = lane_bit(logical, position + bit_index);
+      end
+      return bits;
+    end
+    block_number = position / 66;
+    offset       = position % 66;
+    void'(lane_bit(logical, position));
+    if (offset <= 66 - 8) begin
+      return lane_block[logical][block_number % LANE_RING][offset +: 8];
+    end
+    void'(lane_bit(logical, position + 7));
+    pair = {lane_block[logical][(block_number + 1) % LANE_RING], lane_block[logical][block_number % LANE_RING]};
+    return pair[offset +: 8];
+  endfunction
+
   // --------------------------------------------------------------------------
   // Valid patterns
   // --------------------------------------------------------------------------
@@ -250,6 +275,7 @@ module pcs_tx_model
     logic [7:0]   byte_bits;
     logic [63:0]  junk [3];
     bit           shown;
+    bit           lane_valid;
     int           logical;
     int           position;
     int           tag;
@@ -277,22 +303,22 @@ module pcs_tx_model
     end else if (tx_running[PHY]) begin
       now_pattern = (run_cycles < tx_fast_cycles[PHY]) ? PATTERN_MAX : tx_pattern[PHY];
       for (int lane = 0; lane < lane_count; lane++) begin
-        if (pattern_valid(now_pattern, pattern_count + tx_lane_phase[PHY][lane]) &&
-            tx_lane_hold[PHY][lane] > 0) begin
+        lane_valid = pattern_valid(now_pattern, pattern_count + tx_lane_phase[PHY][lane]);
+        if (lane_valid && tx_lane_hold[PHY][lane] > 0) begin
           tx_lane_hold[PHY][lane]--;
-        end else if (pattern_valid(now_pattern, pattern_count + tx_lane_phase[PHY][lane])) begin
-          logical = tx_lane_map[PHY][lane];
-          shown   = !tx_down[PHY] && !tx_lane_down[PHY][lane];
-          for (int bit_index = 0; bit_index < byte_width; bit_index++) begin
-            position             = lane_position[lane] + bit_index;
-            byte_bits[bit_index] = lane_bit(logical, position);
-            if (shown && position >= 0 && position % 66 == 65) begin
-              tag = lane_block_tag[logical][(position / 66) % LANE_RING];
-              if (tag >= 0) begin
-                last_bit_cycle[PHY][tag % STORE] = label;
-              end else begin
-                marker_cycle[PHY][(-1 - tag) % ROW_STORE] = label;
-              end
+        end else if (lane_valid) begin
+          logical   = tx_lane_map[PHY][lane];
+          shown     = !tx_down[PHY] && !tx_lane_down[PHY][lane];
+          byte_bits = lane_byte(logical, lane_position[lane]);
+
+          // Last bit of a block in this byte
+          position = lane_position[lane] + 65 - ((lane_position[lane] % 66) + 66) % 66;
+          if (shown && position >= 0 && position < lane_position[lane] + 8) begin
+            tag = lane_block_tag[logical][(position / 66) % LANE_RING];
+            if (tag >= 0) begin
+              last_bit_cycle[PHY][tag % STORE] = label;
+            end else begin
+              marker_cycle[PHY][(-1 - tag) % ROW_STORE] = label;
             end
           end
           lane_position[lane] += 8;

@@ -529,8 +529,12 @@ module rx_group_tb;
     core_cycles(length);
   endtask
 
-  // Measures every PHY's rate over whole periods of the line-rate pattern
-  task automatic measure_window(input int periods, output real lowest, output real total,
+  // Measures every PHY's rate over whole periods of the line-rate pattern.
+  // The drain must outlast the run's largest latency, so that every block
+  // offered in the window has been delivered: under 30 cycles at zero skew,
+  // and up to 286 more at the spread lane skew, where a row waits for its
+  // late lane.
+  task automatic measure_window(input int periods, input int drain, output real lowest, output real total,
                                 output realtime from_ns, output realtime to_ns);
     int  first;
     int  last;
@@ -544,8 +548,7 @@ module rx_group_tb;
     end
     to_ns = $realtime;
 
-    // Drain: blocks of early lanes wait for the late lane of their row
-    core_cycles(700);
+    core_cycles(drain);
     lowest = 1.0e9;
     total  = 0.0;
     for (int phy = 0; phy < PHYS; phy++) begin
@@ -646,12 +649,12 @@ module rx_group_tb;
     configure_design(TEST_AM_PERIOD, TEST_OH_PERIOD);
     start_plain_traffic(PATTERN_LINE);
     wait_group(0, 8000, "workload");
-    core_cycles(600);
+    core_cycles(200);
     clear_counters();
 
     u_score.time_pairs(1'b1);
     fork
-      measure_window(POWER_WINDOW_CYCLES / LINE_PERIOD + 1, phy_rate, group_rate, from_ns, to_ns);
+      measure_window(POWER_WINDOW_CYCLES / LINE_PERIOD + 1, 100, phy_rate, group_rate, from_ns, to_ns);
       begin
         expect_all_aligned("workload");
       end
@@ -714,7 +717,10 @@ module rx_group_tb;
     start_plain_traffic(PATTERN_BURST);
     wait_group(0, 8000, "bursty valid");
     core_cycles(500);
-    measure_window(4, phy_rate, group_rate, from_ns, to_ns);
+
+    // A shorter drain moves the overload below to a phase in which the group
+    // realigns only after it, which lengthens the run
+    measure_window(4, 700, phy_rate, group_rate, from_ns, to_ns);
     $display("FIGURE burst_phy_gbps %.3f", phy_rate);
     $display("FIGURE burst_group_gbps %.3f", group_rate);
     expect_that(phy_rate >= PHY_GBPS_LIMIT, $sformatf("bursty valid: phy_gbps %.3f below %.3f", phy_rate, PHY_GBPS_LIMIT));
@@ -782,6 +788,7 @@ module rx_group_tb;
     int      overflow;
     int      first;
     int      second;
+    int      deadline;
     int      delay [PHYS];
     bit      beyond_aligned [2];
     logic [31:0] status;
@@ -822,7 +829,7 @@ module rx_group_tb;
     // group's first word have left the window
     core_cycles(600);
     fork
-      measure_window(4, phy_rate, group_rate, from_ns, to_ns);
+      measure_window(4, 400, phy_rate, group_rate, from_ns, to_ns);
       begin
         expect_all_aligned("lane skew at the spread tolerance");
         for (int lane = 0; lane < LANES; lane += 5) begin
@@ -854,8 +861,11 @@ module rx_group_tb;
     for (int phy = 0; phy < PHYS; phy++) begin
       tx_down[phy] = phy != 0 && phy != 2;
     end
+    // A PHY inside the tolerance aligns within a marker period of the fast
+    // start's end, so the polls go on for one period more
     beyond_aligned = '{1'b0, 1'b0};
-    repeat (40) begin
+    deadline       = cycle + fast_lock_cycles() + 2 * marker_period_cycles();
+    while (cycle < deadline) begin
       core_cycles(100);
       for (int side = 0; side < 2; side++) begin
         bus_read(phy_address(2 * side, REG_PHY_STATUS), status);
@@ -897,12 +907,16 @@ module rx_group_tb;
     expect_quiet_counters("lane skew at the held tolerance");
 
     // PHY 0 lane 19 four blocks further back, beyond the bursty tolerance
-    // without holds too, so it overflows
+    // without holds too, so it overflows. The counter is polled, and the run
+    // ends once it has counted.
     u_score.allow_restart = 1'b1;
     tx_lane_hold[0][19]   = 4 * BLOCK_BITS / 8;
-    core_cycles(2500);
-    overflow = 0;
-    read_counter(phy_address(0, REG_OVERFLOW), overflow);
+    overflow              = 0;
+    deadline              = cycle + 2500;
+    while (overflow == 0 && cycle < deadline) begin
+      core_cycles(100);
+      read_counter(phy_address(0, REG_OVERFLOW), overflow);
+    end
     expect_that(overflow > 0, "PHY 0 counted no overflow four blocks beyond the held lane skew tolerance");
     u_score.allow_restart = 1'b0;
   endtask
@@ -1041,7 +1055,7 @@ module rx_group_tb;
     core_cycles(600);
     u_score.time_pairs(1'b1);
     fork
-      measure_window(4, phy_rate, group_rate, from_ns, to_ns);
+      measure_window(4, 700, phy_rate, group_rate, from_ns, to_ns);
       begin
         expect_all_aligned("permuted lane maps");
         for (int lane = 0; lane < LANES; lane++) begin
@@ -1286,7 +1300,7 @@ module rx_group_tb;
 
     // An access during a long core reset gets ERROR without waiting for its end
     fork
-      core_reset(400);
+      core_reset(200);
       begin
         fabric_cycles(20);
         expect_served(ADDR_BUS_STATUS, 32'h1, FABRIC_WAIT_STATES, "BUS_STATUS during a core reset");
@@ -1747,12 +1761,13 @@ module rx_group_tb;
     counting = 1'b1;
     fork
       begin
-        // One line error in each of three marker periods
+        // One line error in each of three marker periods. Errors more than
+        // a marker period apart never share one.
         for (int period = 0; period < 3; period++) begin
           tx_corrupt[0][5] = 1;
-          core_cycles(3 * TEST_AM_PERIOD * LINE_PERIOD / 40);
+          core_cycles(marker_period_cycles() + 100);
         end
-        core_cycles(900);
+        core_cycles(200);
         counting = 1'b0;
       end
       begin
