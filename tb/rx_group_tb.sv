@@ -1582,6 +1582,9 @@ module rx_group_tb;
     end
   endtask
 
+  // Headers in one window of the block lock's invalid-header count
+  localparam int BLOCK_LOCK_WINDOW_HEADERS = 1024;
+
   // ==========================================================================
   // Run 9: bus accesses
   // ==========================================================================
@@ -1608,6 +1611,8 @@ module rx_group_tb;
     bit          counting;
     int          bip_sent [PHYS][LANES];
     int          missed;
+    int          error_rows [PHYS][LANES][$];
+    int          earlier;
 
     watchdog_cycles = 30000;
     power_on();
@@ -1766,6 +1771,7 @@ module rx_group_tb;
         for (int period = 0; period < 3; period++) begin
           tx_corrupt[0][5] = 1;
           core_cycles(marker_period_cycles() + 100);
+          error_rows[0][5].push_back(tx_corrupted_last[0] / LANES);
         end
         core_cycles(200);
         counting = 1'b0;
@@ -1807,12 +1813,20 @@ module rx_group_tb;
     u_score.allow_restart = 1'b0;
     expect_traffic(400, "AM_PERIOD restored");
 
-    // 64 invalid headers on every lane stay below the loss of block lock
+    // 64 invalid headers on every lane stay below the loss of block lock.
+    // Line errors that a lane carried less than one window before count
+    // towards the 64, because a window can hold them and the new ones too.
     clear_counters();
     for (int phy = 0; phy < PHYS; phy++) begin
       for (int lane = 0; lane < LANES; lane++) begin
+        earlier = 0;
+        foreach (error_rows[phy][lane][index]) begin
+          if (generated[phy] / LANES - error_rows[phy][lane][index] <= BLOCK_LOCK_WINDOW_HEADERS) begin
+            earlier++;
+          end
+        end
         bip_sent[phy][lane]   = tx_bip_mismatch[phy][lane];
-        tx_corrupt[phy][lane] = BLOCK_LOCK_LOSS_HEADERS - 1;
+        tx_corrupt[phy][lane] = BLOCK_LOCK_LOSS_HEADERS - 1 - earlier;
       end
     end
     for (int phy = 0; phy < PHYS; phy++) begin
