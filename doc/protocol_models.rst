@@ -124,10 +124,20 @@ without error. Ownership therefore rests on the flush rules, and the tag is
 carried so that no port looks up ``lane_number`` of 20 lanes.
 
 M5. Staging overrun. A staging register that still holds a block when its
-lane's next block arrives occurs only when a map error puts more lanes than
-planned on one port. It is handled as an overflow (every FIFO and staging
+lane's next block arrives is handled as an overflow (every FIFO and staging
 register emptied, PHY out of alignment, counted in ``OVERFLOW``). The model
-checks that it never happens while aligned.
+checks that it never happens while aligned, and at its size it happens only
+when a map error puts more lanes than planned on one port. At full size it
+also happens with a correct map, which the model is too small to reach (two
+lanes per matcher, two ports, a block every three cycles). A marker engine
+shared by four lanes serves a lane up to three cycles late and then on
+time, so two of its blocks can reach the crossbar 5 cycles apart, while a
+block can wait 6 cycles for its port behind four lower ranks and the
+one-cycle gap after a lane of the same group. Under bursty valid with three
+lanes of a matcher about two blocks ahead of the fourth, every PHY overruns
+that lane's staging register and never stays aligned. This breaks the
+bursty line-rate rule of the specification and is an open design fault;
+the testbench's ``staging`` case shows it.
 
 M6. Full FIFO out of alignment. While the PHY is out of alignment, a write to
 a full FIFO drops the FIFO's head and is not an overflow, and while the lane
@@ -216,3 +226,4 @@ row, and at most one lane runs a row late. It was cut to that size because
 the run with lane phases 0 to 2 took 366 s. The full partition
 sizes (20 lanes, 4 ports, up to 4 lanes per matcher, depth 24) and the
 latency to ``blk_*`` are not checked here and are left to the testbench.
+The staging overrun of rule M5 lies in that gap.

@@ -2133,6 +2133,31 @@ module rx_group_tb;
   endtask
 
   // ==========================================================================
+  // Staging registers at bursty line rate (known miss, outside the run list)
+  // ==========================================================================
+  // Bursty valid with lanes 16 to 18 of every PHY 17 cycles (about two
+  // blocks) ahead of the others. Their bursts end first, so the marker engine
+  // serves lane 19 at once after serving it last among its four lanes, while
+  // its block before waits behind lanes 3, 7, 11 and 15 for write port 3.
+  // The design overruns lane 19's staging register here, so this run fails
+  // and is kept out of the twelve runs until the crossbar is changed.
+  task automatic run_staging();
+    watchdog_cycles = 12000;
+    power_on();
+    configure_design(TEST_AM_PERIOD, TEST_OH_PERIOD);
+    for (int phy = 0; phy < PHYS; phy++) begin
+      for (int lane = 16; lane < 19; lane++) begin
+        tx_lane_phase[phy][lane] = 17;
+      end
+    end
+    start_plain_traffic(PATTERN_BURST);
+    wait_group(0, 8000, "staging");
+    clear_counters();
+    expect_traffic(4 * LINE_PERIOD, "staging");
+    expect_quiet_counters("staging");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2170,6 +2195,7 @@ module rx_group_tb;
       "power":        run_power();
       "mbist":        run_mbist();
       "model":        run_model();
+      "staging":      run_staging();
       default:        fail({"unknown test ", test_name});
     endcase
     core_cycles(20);
