@@ -14,7 +14,7 @@ eight blocks a cycle, and an AHB-Lite slave. The design is not signed off.
 
 ![rx_group after detailed routing in run 24: the four partitions in a row under the top band with its eight memories, M7 to M9 mesh over the whole die](runs/rx_group_final_run24.png)
 
-![rx_phy after detailed routing in run 12: the four memories along the north edge, signal routing on M2 to M5 under the M5 and M6 straps](runs/rx_phy_final_run12.png)
+![rx_phy after detailed routing and the post-route repair in run 26: the four memories along the north edge, signal routing on M2 to M5 under the M5 and M6 straps](runs/rx_phy_final_run26.png)
 
 ## Targets and results
 
@@ -28,7 +28,9 @@ aa90828 (excerpt in `runs/signoff_rx_phy_run18_full.txt`); run 12's
 figures are in `runs/signoff_rx_phy_run12_15f1d98.txt`. Run 25's come from
 `signoff run signoff/rx_phy.toml -D variant=r20` on a subset of the layout
 and timing checks at commit 663f26e (excerpt in
-`runs/signoff_rx_phy_run25.txt`). The top's sign-off
+`runs/signoff_rx_phy_run25.txt`), and run 26's (run 25 after the
+post-route repair, the same variant) from the same command on a subset at
+commit 26e787c (excerpt in `runs/signoff_rx_phy_run26.txt`). The top's sign-off
 figures come from `signoff run signoff/rx_group.toml -D variant=t19 -D
 partition=r18` on run 24 (the top routed on run 18's views), with every
 check but the function group, size, rtl, levels and drc, and the
@@ -52,21 +54,22 @@ minutes.
 | partition cells (plan 26,000, ceiling 52,000) | | 78,357 synthesized, signoff `size` passes | run 12 | over plan |
 | top cells of its own logic (plan 16,000) | | 21,614 synthesized | run 11 | over plan |
 | global route overflow | 0 | 0 at both levels | runs 10 and 14 | met |
-| partition routed, GDS | clean | run 18 routed with no violation and streamed; signoff `routing`, `drc` and `lvs` pass | signoff on run 18 at aa90828 | met |
-| partition setup, slow corner | >= 0 | -187.5 ps (586 endpoints) on run 25, before any post-route repair (run 18: -151.6 ps); the repair of run 21 on run 18 estimated -37.9 ps before its reroute failed | signoff on run 25 at 663f26e (subset); run 18 at aa90828; run 21 | open |
-| partition hold | >= 0 | met at slow and typical, -5.3 ps at fast (5 endpoints) on run 25, with hold repaired at global routing (run 18: -91.4 ps slow, -107.6 ps fast) | signoff on run 25 at 663f26e (subset) | open |
+| partition routed, GDS | clean | run 18 routed with no violation and streamed; signoff `routing`, `drc` and `lvs` pass. Run 26, after its post-route repair, has one M4 spacing violation | signoff on run 18 at aa90828; run 26 at 26e787c | met on run 18, open on run 26 |
+| partition setup, slow corner | >= 0 | -151.2 ps (376 endpoints, TNS -14.3 ns) on run 26, after the post-route repair (run 25 before it: -187.5 ps, 586 endpoints) | signoff on run 26 at 26e787c (subset); run 25 at 663f26e | open |
+| partition hold | >= 0 | met at slow and typical, -11.2 ps at fast (1 endpoint) on run 26; run 25: -5.3 ps at fast (5 endpoints), with hold repaired at global routing (run 18: -91.4 ps slow, -107.6 ps fast) | signoff on run 26 at 26e787c (subset) | open |
 | top routed, GDS | clean | run 24 routed with no violation and streamed with run 18's partition layout; signoff `routing` and `lvs` pass, and `drc` in a run of its own | signoff on run 24 at 8b38cc1 (`drc` at 4a4dec1) | met |
-| top setup, slow corner | >= 0 | -174.2 ps (758 endpoints, 720 of them the partitions' `pma_*` pins; the others down to -74.7 ps); -27.0 ps at typical | signoff on run 24 at 8b38cc1 | open |
-| top hold | >= 0 | met at slow, -13.3 ps typical, -27.2 ps fast (9 endpoints, overhead lock into a deskew memory's write data) | signoff on run 24 at 8b38cc1 | open |
+| top setup, slow corner | >= 0 | -174.2 ps (758 endpoints, 720 of them the partitions' `pma_*` pins; the others down to -74.7 ps); -27.0 ps at typical. With run 26's views on the same layout: -190.5 ps (760), -30.7 ps at typical | signoff on run 24 at 8b38cc1; with run 26's views at 26e787c | open |
+| top hold | >= 0 | met at slow, -13.3 ps typical, -27.2 ps fast (9 endpoints, overhead lock into a deskew memory's write data). With run 26's views: -38.3, -25.0 and -29.4 ps (34 endpoints at fast, partition `blk_data` pins into the overhead lock) | as above | open |
 | flat timing across both levels | >= 0 | setup -182.9 ps slow (`bist_start` across the partition pin), +117.4 ps fast; hold -91.7 ps slow, -107.8 ps fast (the partition's own path) | `scripts/flat_timing.tcl` on runs 18 and 24 | open |
 | SLVT share | <= 25% | 14.9% (`rx_phy`) | run 10 at global route, `scripts/check_layout_targets.py` | met |
 | flops behind clock gates | >= 90% | 95.8% of 11,200 (`rx_phy`) | run 10 at global route | met |
 | idle power, standard cells | <= 15% of full load | 7.1% (RTL activity on the final netlists with their typical-corner parasitics) | `scripts/power_ratios.py` on runs 12 and 15 | met, estimate |
 | partial-load power, standard cells | <= 35% of full load | 33.2% (as above) | as above | met, estimate |
 | no memory enabled in idle, enables only on valid accesses | | 0 and 0 on all 24 memories | `scripts/macro_enables.py` at 4fb5b5b | met in RTL simulation |
-| static drop, partition share at full load | <= 0.4% | 0.38% VDD, 0.36% VSS on run 25, with a strap pair at every rail end beside the memories (run 18: 0.571% and 0.547%) | signoff `ir` on run 25 at 663f26e | met |
+| static drop, partition share at full load | <= 0.4% | 0.38% VDD, 0.36% VSS on runs 25 and 26, with a strap pair at every rail end beside the memories (run 18: 0.571% and 0.547%) | signoff `ir` on run 25 at 663f26e and run 26 at 26e787c | met |
 | static drop, top share at full load | <= 2.0% | 1.46% VDD, 1.67% VSS, with the bumps as sources (run 15 on the old grid: 6.52% and 5.93%) | signoff `ir` on run 24 at 8b38cc1 | met |
 | static drop at 1.25x full load, top | <= 3% | 1.83% VDD, 2.09% VSS (the full-load figure times 1.25, since a static drop is linear in current) | as above | met |
+| bursty line rate with lane skew inside the tolerance, no overflow | no overflow | fails: lanes 16 to 18 about two blocks ahead overrun lane 19's staging register in every PHY | bench `staging` run (outside the twelve), `tests/known_misses.sh` | open, design fault |
 | MBIST of all 24 memories over AHB | passes | passes in RTL simulation (1,318 cycles) and in every gate-level run | bench, 42ec3f1; signoff `gatesim` on runs 12 and 15 at e6ad9f2 | met |
 | gate-level runs, synthesized and final netlists | pass | 24 of 24 on each level, from three random starts and all ones | signoff `gatesim` at e6ad9f2 (top, run 15) and aa90828 (partition, run 18) | met |
 
@@ -81,15 +84,14 @@ Closed:
   (`python3 -m unittest model.test_rxpcs`).
 - Full-size RTL of both levels in `rtl/`, with `LANES_PER_MATCHER` = 4.
 - The top testbench in `tb/`: 12 runs, all passing, with coverage above
-  90% at both levels. Against the limit of 40 s, the runs took 33 s with
-  `tb/run_bench.sh` on a quiet machine, and 41 s in signoff's bench check
-  of a clean-checkout `.ci/run` at a0558d8 while a flow job shared the
-  machine, so the limit is not shown met. Commit d098aba added a check of
-  every group word's cycle against the stage table and a lane-map phase
-  that makes a pair's latest lane meet another block on its write port;
-  with it the runs took 55.6 s with `tb/run_bench.sh` and 44 s and 47 s in
-  signoff's bench checks of both levels, all on a machine loaded by flow
-  runs (a quiet-machine time has not been taken).
+  90% at both levels. At commit 6144e0f the 12 runs took 33.6 s together
+  with `tb/run_bench.sh` under a machine load of 12 (35.5 s for the bench
+  before 3f7454e on the same load), within the limit of 40 s; signoff's
+  own bench check, under a load of about 17, noted 42 s. A quiet-machine
+  time of the present bench has not been taken. Commit d098aba added a
+  check of every group word's cycle against the stage table and a
+  lane-map phase that makes a pair's latest lane meet another block on
+  its write port.
 - Surviving mutants: the pair timing check catches five survivors of the
   last mutant runs (partition port order, order compare, marker count and
   period; top staged grant), each shown failing on a copy of the RTL with
@@ -142,9 +144,10 @@ Closed:
 - A post-route repair stage (`flow/scripts/post_route_eco.tcl`, run as
   `make flow-LEVEL-eco` on a routed database), which reroutes the nets of
   the changed cells and of the cells beside them, or, for the partition,
-  every signal wire (`ECO_REROUTE = all`, not yet run). `make
+  every signal wire (`ECO_REROUTE = all`, both levels). `make
   flow-LEVEL-final` runs it once on each routed database whose checksum
-  it has not stamped, before fill and GDS.
+  it has not stamped, before fill and GDS. Run 26 ran it on the partition
+  (below); the top's has not run.
 - Top mutants: 26 of 30 and 18 of 20 in control logic, passing at
   commit 4fa0ebc (`runs/mutants_rx_group_4fa0ebc.txt`).
 
@@ -155,28 +158,30 @@ found them firing before the first reset); the logic is unchanged.
 
 Open (each sign-off miss has its row and figure in `signoff/pending`):
 
-- Partition timing on run 25 (run 22's placement and grid, hold repaired
-  after global routing, routed with no violation): setup -187.5 ps at the
-  slow corner (586 endpoints), 6 outputs -15.8 ps, hold met but for 5
-  endpoints at -5.3 ps at the fast corner, 284 slews over the limit
-  (runs record, section 32). The post-route setup repair has not run on
-  it. Run 18 carries the settings that
-  brought run 17 to -94.2 ps at global routing (placement timed with the
-  routed wires' capacitance, memory clock gates beside their memories,
-  repair at global routing) and the denser grid, with hold left to the
-  repair on the routed database. Routed, it reads -151.6 ps of setup at
-  the slow corner (typical and fast met), -91.4 and -107.6 ps of hold,
-  268 slews over the limit, 23 port registers outside the 47 ps window
-  and 10 clock pins over 60 ps of slew. The post-route repair (run 21)
-  estimated -37.9 ps of setup and +3.7 ps of hold, but its incremental
-  detailed route of 19,045 nets stopped on DRT-1231 after 80 minutes, so
-  no repaired database exists. The repair now routes every signal wire
-  again from the kept global routes, which has not run yet. The global
-  route detours nets around the memory channels: the MBIST clock leaf
-  net runs 329 um for a 42 um span and holds all 10 clock slew misses,
-  the worst port register and the worst hold endpoint (runs record,
-  sections 25, 27 and 28).
-- The top's timing on run 24: setup -174.2 ps at the slow corner, 720
+- A design fault at bursty line rate: with lanes 16 to 18 of a PHY about
+  two blocks ahead of lane 19 (well inside the lane skew tolerance), the
+  marker engine, shared by four lanes, serves lane 19 last and then at
+  once again, so two of its blocks reach the write crossbar 5 cycles
+  apart, while the earlier one waits up to 6 cycles for write port 3.
+  The lane's staging register overruns, every PHY counts overflows and
+  loses alignment, and the group never aligns. The bench's `staging` run
+  shows it; it stands outside the twelve runs, and `tests/known_misses.sh`
+  runs it in CI and fails once it passes or fails otherwise. The fix is
+  in the crossbar (a second staging entry, or no same-group gap at the
+  port) and needs new layouts of both levels. The pipeline model was too
+  small to reach it (protocol models document, rule M5).
+- Partition timing on run 26 (run 25 after the post-route repair, every
+  signal wire routed again): setup -151.2 ps at the slow corner (376
+  endpoints, TNS -14.3 ns), hold -11.2 ps at the fast corner (1
+  endpoint), 166 slews over the limit, one M4 spacing violation that the
+  detailed route left, 121 port registers outside the 47 ps window and 38
+  clock pins over 60 ps of slew (runs record, section 33). The worst path
+  (`local_round[25]` to `u_rd.flush_all`) runs through one cell that
+  drives a long net which the repair could not buffer, and its launch
+  clock is 68 ps late. The clock figures come from run 22's tree, worse
+  than run 18's, with the MBIST gate's leaf net detoured around the
+  memory channels as the worst (runs record, sections 25, 27 and 28).
+- The top's timing on run 24 (run 18's views): setup -174.2 ps at the slow corner, 720
   of its 758 endpoints at the partitions' `pma_*` pins (below), the rest
   a `bist_start` path (-74.7 ps), an MBIST register clocked after its
   memory (-49.4 ps) and packer registers reset from `core_reset` (-26.2
@@ -184,7 +189,11 @@ Open (each sign-off miss has its row and figure in `signoff/pending`):
   memory's write data; 16 slews over the limit and 60 register clock pins
   over 60 ps of slew at typical. Run 24 had no post-route repair. The
   post-route repair of run 16 (on run 15) stopped in detailed routing with
-  DRT-1231 on an untouched pin (runs record, section 31).
+  DRT-1231 on an untouched pin (runs record, section 31). Timed with run
+  26's views on the same layout, setup reads -190.5 ps and hold -38.3 ps
+  at the slow and -29.4 ps at the fast corner, at the partitions'
+  `blk_data` pins into the overhead lock (section 33), so the top needs
+  its repair on run 26's views.
 - The `pma_*` interface across both levels: with a minimum input delay
   of 0 the partition's input paths need hold buffers worth about 180 ps
   at the slow corner, and with about 700 ps of clock latency on each side
