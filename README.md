@@ -60,7 +60,7 @@ minutes.
 | top routed, GDS | clean | run 24 routed with no violation and streamed with run 18's partition layout; signoff `routing` and `lvs` pass, and `drc` in a run of its own | signoff on run 24 at 8b38cc1 (`drc` at 4a4dec1) | met |
 | top setup, slow corner | >= 0 | -174.2 ps (758 endpoints, 720 of them the partitions' `pma_*` pins; the others down to -74.7 ps); -27.0 ps at typical. With run 26's views on the same layout: -190.5 ps (760), -30.7 ps at typical | signoff on run 24 at 8b38cc1; with run 26's views at 26e787c | open |
 | top hold | >= 0 | met at slow, -13.3 ps typical, -27.2 ps fast (9 endpoints, overhead lock into a deskew memory's write data). With run 26's views: -38.3, -25.0 and -29.4 ps (34 endpoints at fast, partition `blk_data` pins into the overhead lock) | as above | open |
-| flat timing across both levels | >= 0 | setup -182.9 ps slow (`bist_start` across the partition pin), +117.4 ps fast; hold -91.7 ps slow, -107.8 ps fast (the partition's own path) | `scripts/flat_timing.tcl` on runs 18 and 24 | open |
+| flat timing across both levels | >= 0 | setup -293.4 ps slow (`bist_start` across the partition pin into the partition's hold buffers), +116.6 ps fast; hold -52.2 ps slow, -29.9 ps fast (`scan_in[2]` into the packer, partition `blk_data` into the overhead lock) | `scripts/flat_timing.tcl` on runs 26 and 24 (runs 18 and 24: -182.9 ps, -107.8 ps) | open |
 | SLVT share | <= 25% | 14.9% (`rx_phy`) | run 10 at global route, `scripts/check_layout_targets.py` | met |
 | flops behind clock gates | >= 90% | 95.8% of 11,200 (`rx_phy`) | run 10 at global route | met |
 | idle power, standard cells | <= 15% of full load | 7.1% (RTL activity on the final netlists with their typical-corner parasitics) | `scripts/power_ratios.py` on runs 12 and 15 | met, estimate |
@@ -205,12 +205,14 @@ Open (each sign-off miss has its row and figure in `signoff/pending`):
   section 3.
 - `make signoff` (both levels from a clean checkout to GDS and sign-off)
   has not been run end to end.
-- Flat timing across both levels on runs 18 and 24 fails: -182.9 ps of
+- Flat timing across both levels on runs 26 and 24 fails: -293.4 ps of
   setup at the slow corner from the top's `phy_bist_start` through the
-  partition's `bist_start` pin (-74.7 ps with the partition's view, so
-  the view and the flat netlist disagree by 108 ps there), then the
-  partition's own paths; hold -91.7 ps slow and -107.8 ps fast on the
-  partition's own MBIST path.
+  partition's `bist_start` pin into seven hold buffers that the
+  partition's zero minimum input delay called for, so the partition's
+  input budgets need the top's minimum arrivals; hold -52.2 ps slow and
+  -29.9 ps fast at the packer's scan input from `scan_in[2]` and at the
+  overhead lock from the partitions' `blk_data` (runs record, section
+  33). On runs 18 and 24 it read -182.9 ps and -107.8 ps.
 - The top's `levels` check fails, since the partition's own sign-off
   fails.
 - The partition is three times its planned size, and the top's own logic
