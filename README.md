@@ -232,7 +232,8 @@ Other targets:
 
 | command | what it does |
 |---|---|
-| `.ci/run` | model tests, own checks on their bad inputs, bench, coverage and mutants on both levels, `rx_phy` through global placement with its checks, top synthesis, `signoff run --early` on both levels |
+| `.ci/run` | model tests, own checks on their bad inputs, bench, coverage and mutants on both levels, the known misses, `rx_phy` through global placement with its checks, top synthesis, `signoff run --early` on both levels |
+| `tests/known_misses.sh` | bench runs that fail on a design fault listed in `signoff/pending`; passes while each fails as listed |
 | `make bench` | builds the top testbench with Verilator and runs every run |
 | `make model` | Python model tests and the Murphi models (needs the rumur package) |
 | `make flow-rx_phy-final`, `make flow-rx_group-final` | the flow of each level to its routed database and GDS |
