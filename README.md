@@ -40,8 +40,8 @@ configuration of commit 8b38cc1 (excerpt in
 `runs/signoff_rx_group_run15.txt`), and its function and logic checks
 come from there and from the runs of single checks at commits 1b8cc1c and
 e6ad9f2 that `runs/runs.rst` names. Figures of runs 17 and 19 to 23 are
-the flow's own or estimates of the flow's drop analysis, not sign-off's. A clean-checkout `.ci/run` passed at commit cdf80b0 in 23
-minutes.
+the flow's own or estimates of the flow's drop analysis, not sign-off's. A clean-checkout `.ci/run` passed at commit a8bb4ef in 28 minutes
+(later commits change documents and the pending list's wording only).
 
 | target | limit | result | source | state |
 |---|---|---|---|---|
@@ -50,7 +50,7 @@ minutes.
 | `phy_latency_cycles` | <= 22 | 21 (design depth 22) | bench, 42ec3f1 | met |
 | `top_latency_cycles` | <= 8 | 4 (top pipeline 5) | bench, 42ec3f1 | met |
 | lines and branches covered | >= 90% | top 98.2% / 97.5%, partition 99.6% / 99.0% | `.ci/run` at 9a9698f | met |
-| mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 20 of 20; top 26 of 30 and 18 of 20 | `signoff --only mutants` in the clean-checkout `.ci/run` at cdf80b0 | met |
+| mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 20 of 20; top 26 of 30 and 18 of 20 | `signoff --only mutants` in the clean-checkout `.ci/run` at cdf80b0 and again at a8bb4ef | met |
 | partition cells (plan 26,000, ceiling 52,000) | | 78,357 synthesized, signoff `size` passes | run 12 | over plan |
 | top cells of its own logic (plan 16,000) | | 21,614 synthesized | run 11 | over plan |
 | global route overflow | 0 | 0 at both levels | runs 10 and 14 | met |
