@@ -154,7 +154,9 @@ Closed:
 RTL freeze: the RTL is frozen at commit 42ec3f1. A later RTL change needs a
 reason from a report, a review finding or a failing test. Since then only
 the lane store's assertions changed (e6ad9f2, after the gate-level check
-found them firing before the first reset); the logic is unchanged.
+found them firing before the first reset); the logic is unchanged. The
+bench's `staging` run (below) is a failing test that calls for a change
+to the write crossbar, which has not been made.
 
 Open (each sign-off miss has its row and figure in `signoff/pending`):
 
@@ -204,7 +206,9 @@ Open (each sign-off miss has its row and figure in `signoff/pending`):
   SerDes' minimum output delay is asked for in the integration notes,
   section 3.
 - `make signoff` (both levels from a clean checkout to GDS and sign-off)
-  has not been run end to end.
+  has not been run end to end. On this machine its detailed routes alone
+  (each level's route and the reroute after its repair) take about ten
+  hours, so the stages have been run one by one from saved databases.
 - Flat timing across both levels on runs 26 and 24 fails: -293.4 ps of
   setup at the slow corner from the top's `phy_bist_start` through the
   partition's `bist_start` pin into seven hold buffers that the
