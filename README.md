@@ -49,7 +49,7 @@ the flow's own or estimates of the flow's drop analysis, not sign-off's. A clean
 | `group_gbps` | >= 412.5 | 412.577 | bench, 42ec3f1 | met |
 | `phy_latency_cycles` | <= 22 | 21 (design depth 22) | bench, 42ec3f1 | met |
 | `top_latency_cycles` | <= 8 | 4 (top pipeline 5) | bench, 42ec3f1 | met |
-| lines and branches covered | >= 90% | top 98.2% / 97.5%, partition 99.6% / 99.0% | `.ci/run` at 9a9698f | met |
+| lines and branches covered | >= 90% | top 98.2% / 97.5%, partition 99.6% / 99.0% | `.ci/run` at 9a9698f and a8bb4ef | met |
 | mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 20 of 20; top 26 of 30 and 18 of 20 | `signoff --only mutants` in the clean-checkout `.ci/run` at cdf80b0 and again at a8bb4ef | met |
 | partition cells (plan 26,000, ceiling 52,000) | | 78,357 synthesized, signoff `size` passes | run 12 | over plan |
 | top cells of its own logic (plan 16,000) | | 21,614 synthesized | run 11 | over plan |
