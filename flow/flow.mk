@@ -47,8 +47,9 @@ flow-%-cts:
 flow-%-route:
 	$(call flow_orfs,$*) route
 
-# Routed database, post-route repair, GDS, extracted parasitics and the
-# final reports. The repair runs once on each new routed database: its stamp
+# Routed database, post-route repair and threshold-voltage swaps, GDS,
+# extracted parasitics and the final reports. The repair and the swaps run
+# once on each new routed database: their stamp
 # holds the checksum of the database that it wrote, so that a database
 # routed again, whatever its date, is repaired again. A dry run (make -n)
 # neither repairs nor stamps.
@@ -61,6 +62,7 @@ flow-%-final:
 	  echo "post-route repair of $$results/5_2_route.odb when its checksum differs from 5_2_eco.stamp"; \
 	elif [ "$$(cat $$results/5_2_eco.stamp 2>/dev/null)" != "$$(md5sum < $$results/5_2_route.odb)" ]; then \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-$*-eco && \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-$*-vt-stage && \
 	  md5sum < $$results/5_2_route.odb > $$results/5_2_eco.stamp; \
 	fi
 	$(call flow_orfs,$*) finish
@@ -75,6 +77,23 @@ flow-%-report: flow-%-place
 flow-%-eco:
 	$(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco_stage.tcl \
 	  RUN_LOG_NAME_STEM=5_2_eco
+
+# Threshold-voltage swaps along the worst setup and hold paths of the
+# repaired routed database (vt_swap_stage.tcl); no wire moves.
+# flow-LEVEL-vt-swap runs them on a database that flow-LEVEL-final has
+# already repaired and stamps the result, so that final goes on to fill.
+.PHONY: flow-%-vt-stage flow-%-vt-swap
+
+# A variant's clock-tree swaps, named by its own tree, are in
+# flow/LEVEL/vt_clock_VARIANT.tcl where that file exists.
+vt_clock_tcl = $(wildcard $(FLOW_PROJECT)/flow/$(1)/vt_clock_$(FLOW_VARIANT).tcl)
+
+flow-%-vt-stage:
+	$(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/vt_swap_stage.tcl \
+	  RUN_LOG_NAME_STEM=5_2_vt_swap VT_SWAP_CLOCK_TCL=$(call vt_clock_tcl,$*)
+
+flow-%-vt-swap: flow-%-vt-stage
+	md5sum < $(call FLOW_RESULTS,$*)/5_2_route.odb > $(call FLOW_RESULTS,$*)/5_2_eco.stamp
 
 # Clock-tree edits alone on a routed database (flow/LEVEL/eco_clock_NAME.tcl,
 # NAME the variant unless ECO_CLOCK_NAME is given, whose names are those of

@@ -112,3 +112,9 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/upper_layer_rc.tcl
+
+# Threshold-voltage swaps after the post-route repair (vt_swap_stage.tcl):
+# setup paths to +3 ps; a 5 ps hold margin is kept for flat timing, where hold
+# across the partition pins read a few ps worse than at either level alone
+export VT_SWAP_SETUP_TARGET    = 3
+export VT_SWAP_HOLD_MARGIN     = 5

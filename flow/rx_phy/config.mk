@@ -115,6 +115,12 @@ export GRT_HOLD_REPAIR         = 1
 # again from the kept global routes
 export ECO_REROUTE             = all
 
+# Threshold-voltage swaps after the post-route repair (vt_swap_stage.tcl):
+# setup paths to +3 ps, keeping 3 ps of hold: the pma_* inputs' window
+# between the fast corner's hold and the slow corner's setup is narrow
+export VT_SWAP_SETUP_TARGET    = 3
+export VT_SWAP_HOLD_MARGIN     = 3
+
 # The post-route repair's incremental global route keeps the clock nets
 # between branch points on M4 and M5 (post_route_eco.tcl)
 export ECO_CLOCK_LAYERS        = M4-M5

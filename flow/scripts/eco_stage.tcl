@@ -7,7 +7,8 @@
 # stages from 5_3_fillcell on continue from it.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+source $::env(FLOW_DIR)/scripts/eco_common.tcl
+eco_load 5_2_route.odb
 file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 source $::env(FLOW_DIR)/scripts/post_route_eco.tcl
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log

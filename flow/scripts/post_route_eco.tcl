@@ -1,51 +1,14 @@
 # ----------------------------------------------------------------------------
 # post_route_eco.tcl  Setup and hold repair on the routed database
 # ----------------------------------------------------------------------------
-# Sourced after detailed routing (POST_DETAIL_ROUTE_TCL), or by eco_stage.tcl
-# on a saved 5_2_route.odb. Timing is read from parasitics extracted from the
-# routed wires, each corner's SPEF read for its own corner. Only new and
-# resized cells move; the nets on their pins lose their wires and are routed
-# again, incrementally. Global-route repair is skipped in this flow, since
+# Sourced by eco_stage.tcl on a saved 5_2_route.odb loaded without
+# constraints (eco_load). Timing is read from parasitics extracted from the
+# routed wires, each corner's SPEF read for its own corner, and the SDC after
+# them. Only new and resized cells move; the nets on their pins lose their
+# wires and are routed again, incrementally. Global-route repair is skipped in this flow, since
 # its estimates did not converge on the memories' pins (runs table, run 9).
 
-proc eco_log {message} {
-  puts "ECO: $message"
-}
-
-# Extraction runs in a session of its own on a copy of the database, since
-# extract_parasitics drops the router's patches, after which the router
-# found pins of untouched nets unvisited
-proc eco_extract {name} {
-  set odb $::env(RESULTS_DIR)/$name.odb
-  set spef $::env(RESULTS_DIR)/$name.spef
-  set script $::env(RESULTS_DIR)/$name.tcl
-  orfs_write_db $odb
-  set channel [open $script w]
-  puts $channel "read_db $odb"
-  puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-  puts $channel "write_spef $spef"
-  close $channel
-  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $script >@ stdout 2>@ stderr
-  file delete $odb
-  if {![env_var_exists_and_non_empty CORNERS]} {
-    log_cmd read_spef $spef
-    return
-  }
-  foreach corner $::env(CORNERS) {
-    log_cmd read_spef -corner $corner $spef
-  }
-}
-
-proc eco_report {label} {
-  set setup [worst_slack -max]
-  set hold [worst_slack -min]
-  set tns [total_negative_slack -max]
-  eco_log [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
-    $label [expr {$setup}] [expr {$tns}] [expr {$hold}]]
-  report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
-  report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
-  return [list $setup $hold]
-}
+source $::env(FLOW_DIR)/scripts/eco_common.tcl
 
 # Placed cells within a margin (um) of the given cells, in their rows and
 # the rows above and below
@@ -185,9 +148,6 @@ proc eco_move {inst x y} {
 
 proc eco_run {} {
   set block [ord::get_db_block]
-  set ::clock_tree_built 1
-  log_cmd read_sdc $::env(FLOW_SDC_FILE)
-  set_propagated_clock [all_clocks]
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
@@ -199,6 +159,7 @@ proc eco_run {} {
   }
 
   eco_extract 5_2_eco_before
+  eco_read_sdc
   eco_report "before"
 
   # A database read afresh may have lost the global routes of its nets
@@ -247,7 +208,7 @@ proc eco_run {} {
     }
   }
   eco_log "[llength $changed] new or resized cells"
-  if {[llength $changed] == 0} {
+  if {[llength $changed] == 0 && ![env_var_exists_and_non_empty ECO_REROUTE_NETS]} {
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
@@ -297,6 +258,17 @@ proc eco_run {} {
           dict set nets [$net getName] $net
         }
       }
+    }
+  }
+  # ECO_REROUTE_NETS names nets of a routing violation that the last
+  # detailed route left, to be routed again with the rest
+  if {[env_var_exists_and_non_empty ECO_REROUTE_NETS]} {
+    foreach name $::env(ECO_REROUTE_NETS) {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "ECO: no net $name to route again"
+      }
+      dict set nets $name $net
     }
   }
   dict for {name net} $nets {
