@@ -85,8 +85,10 @@ flow-%-eco:
 .PHONY: flow-%-vt-stage flow-%-vt-swap
 
 # A variant's clock-tree swaps, named by its own tree, are in
-# flow/LEVEL/vt_clock_VARIANT.tcl where that file exists.
-vt_clock_tcl = $(wildcard $(FLOW_PROJECT)/flow/$(1)/vt_clock_$(FLOW_VARIANT).tcl)
+# flow/LEVEL/vt_clock_NAME.tcl where that file exists, NAME the variant
+# unless VT_CLOCK_NAME names another of the same tree.
+VT_CLOCK_NAME ?= $(FLOW_VARIANT)
+vt_clock_tcl = $(wildcard $(FLOW_PROJECT)/flow/$(1)/vt_clock_$(VT_CLOCK_NAME).tcl)
 
 flow-%-vt-stage:
 	$(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/vt_swap_stage.tcl \

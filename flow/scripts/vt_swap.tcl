@@ -133,46 +133,25 @@ proc vt_swap::path_cells {path_end} {
   return $cells
 }
 
-# Faster cells along the setup paths under the target. Returns the number
-# of swaps.
-proc vt_swap::setup {target hold_margin max_paths} {
-  set count 0
-  set paths [find_timing_paths -path_delay max -group_path_count $max_paths \
-               -endpoint_path_count 1 -slack_max $target -sort_by_slack]
-  log "[llength $paths] setup paths under $target ps"
-  set tried [dict create]
-  foreach item [path_work $paths] {
-    lassign $item endpoint cells
-    foreach inst $cells {
-      set name [get_full_name $inst]
-      if {[dict exists $tried $name]} {
-        continue
-      }
-      dict set tried $name 1
-      if {[endpoint_slack $endpoint max] >= $target} {
-        break
-      }
-      set old [get_name [$inst liberty_cell]]
-      lassign [split_master $old] base vt
-      foreach choice [dict get {R {SL L} L {SL} SL {}} $vt] {
-        replace $inst $choice
-        if {[cell_slack $inst min] >= $hold_margin} {
-          incr count
-          break
-        }
-        undo $inst $old
-      }
-    }
+# Cells along the paths under a slack bound, each set to the first
+# threshold voltage of its choices that keeps the other check's slack at
+# every pin of the cell: faster cells on setup paths (side max) within the
+# hold margin, slower ones on hold paths (side min) within the setup
+# target. Returns the number of swaps.
+proc vt_swap::repair {side bound guard max_paths} {
+  if {$side eq "max"} {
+    set check setup
+    set other min
+    set choices {R {SL L} L {SL} SL {}}
+  } else {
+    set check hold
+    set other max
+    set choices {SL {R L} L {R} R {}}
   }
-  return $count
-}
-
-# Slower cells along the hold paths under the margin
-proc vt_swap::hold {margin setup_target max_paths} {
   set count 0
-  set paths [find_timing_paths -path_delay min -group_path_count $max_paths \
-               -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
-  log "[llength $paths] hold paths under $margin ps"
+  set paths [find_timing_paths -path_delay $side -group_path_count $max_paths \
+               -endpoint_path_count 1 -slack_max $bound -sort_by_slack]
+  log "[llength $paths] $check paths under $bound ps"
   set tried [dict create]
   foreach item [path_work $paths] {
     lassign $item endpoint cells
@@ -182,14 +161,14 @@ proc vt_swap::hold {margin setup_target max_paths} {
         continue
       }
       dict set tried $name 1
-      if {[endpoint_slack $endpoint min] >= $margin} {
+      if {[endpoint_slack $endpoint $side] >= $bound} {
         break
       }
       set old [get_name [$inst liberty_cell]]
       lassign [split_master $old] base vt
-      foreach choice [dict get {SL {R L} L {R} R {}} $vt] {
+      foreach choice [dict get $choices $vt] {
         replace $inst $choice
-        if {[cell_slack $inst max] >= $setup_target} {
+        if {[cell_slack $inst $other] >= $guard} {
           incr count
           break
         }

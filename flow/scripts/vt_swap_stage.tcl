@@ -41,8 +41,8 @@ set target [vt_env VT_SWAP_SETUP_TARGET 3]
 set margin [vt_env VT_SWAP_HOLD_MARGIN 3]
 set paths [vt_env VT_SWAP_PATHS 2000]
 foreach round {1 2} {
-  set setup_count [vt_swap::setup $target $margin $paths]
-  set hold_count [vt_swap::hold $margin $target $paths]
+  set setup_count [vt_swap::repair max $target $margin $paths]
+  set hold_count [vt_swap::repair min $margin $target $paths]
   eco_log "round $round: $setup_count cells faster, $hold_count slower"
   if {$setup_count + $hold_count == 0} {
     break
@@ -50,6 +50,10 @@ foreach round {1 2} {
 }
 set slew_count [vt_swap::slew $margin]
 eco_log "$slew_count drivers of nets over their slew limit to SLVT"
+# Timing is updated in full before the last report: after run 38's swaps
+# the incremental worst slack read -1,098 ps where every path report and a
+# fresh session read -67.8 ps
+sta::find_timing -full_update
 lassign [eco_report "after swaps"] setup_after hold_after
 report_check_types -max_slew -violators
 vt_swap::write_list $::env(REPORTS_DIR)/5_2_vt_swaps.txt
