@@ -111,17 +111,20 @@ proc vt_swap::endpoint_slack {pin side} {
   return [get_property [lindex [find_timing_paths -to $pin -path_delay $side] 0] slack]
 }
 
-# Data-path cells of a path end, the largest stage delay first
+# Data-path cells of a path end, the largest stage delay first. A path's
+# points start at the launching register's output, whose clock-to-output
+# delay they do not give, so that register comes last.
 proc vt_swap::path_cells {path_end} {
   set stages {}
   set last ""
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
     set arrival [get_property $point arrival]
-    if {[$pin is_driver] && $last ne ""} {
+    if {[$pin is_driver]} {
       set inst [$pin instance]
       if {[swappable $inst]} {
-        lappend stages [list [expr {$arrival - $last}] $inst]
+        set delay [expr {$last eq "" ? 0.0 : $arrival - $last}]
+        lappend stages [list $delay $inst]
       }
     }
     set last $arrival

@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
-# vt_clock_r29.tcl  Clock-tree threshold-voltage swaps of variant r29
+# vt_clock_r30.tcl  Clock-tree threshold-voltage swaps of variants r30 and r31
 # ----------------------------------------------------------------------------
 # Sourced by vt_swap_stage.tcl (VT_SWAP_CLOCK_TCL). The names are those of
-# run 28's tree, which the clock edits of variant r26 and the repairs of
-# runs 35, 37 and 38 keep.
+# run 28's tree, which the clock edits of variant r26, the repair of run
+# 35 and the swaps of run 37 keep.
 #
 # Five port registers of deskew lane 1 (nonempty, head_marker, head_kind
 # and write_pointer) hang on one leaf whose arrival at the slow corner was
