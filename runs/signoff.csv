@@ -25,11 +25,11 @@ rx_group,core_area_um2,125470
 rx_group,die_area_um2,126279
 rx_group,excepted_endpoints,1096
 rx_group,exceptions,31
-rx_group,hold_slack_ns,-0.014713
+rx_group,hold_slack_ns,0.006683
 rx_group,max_delays_ns,13.441
 rx_group,period_ns,0.941
-rx_group,power_mw,287.442
-rx_group,setup_slack_ns,0.002153
+rx_group,power_mw,287.568
+rx_group,setup_slack_ns,-0.018593
 rx_group,synth_cells,21602
 rx_group,timed_endpoints,36518
 rx_group,wire_length_um,380128
@@ -59,10 +59,10 @@ rx_phy,core_area_um2,20977.7
 rx_phy,die_area_um2,21170.2
 rx_phy,excepted_endpoints,132
 rx_phy,exceptions,10
-rx_phy,hold_slack_ns,-0.004765
+rx_phy,hold_slack_ns,0.003525
 rx_phy,period_ns,0.941
-rx_phy,power_mw,57.3758
-rx_phy,setup_slack_ns,-0.089996
+rx_phy,power_mw,57.4393
+rx_phy,setup_slack_ns,-0.057262
 rx_phy,synth_cells,77648
 rx_phy,timed_endpoints,68844
 rx_phy,wire_length_um,613829

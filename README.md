@@ -12,7 +12,7 @@ times. The top `rx_group` holds the four partitions, the overhead lock and
 group deskew of the four PHYs in eight memories, the packer that delivers
 eight blocks a cycle, and an AHB-Lite slave. The design is not signed off.
 
-![rx_group after its post-route repair in run 32: the four partitions in a row under the top band with its eight memories, M7 to M9 mesh over the whole die](runs/rx_group_final_run32.png)
+![rx_group after its post-route repair in run 32, which run 42 keeps wire for wire: the four partitions in a row under the top band with its eight memories, M7 to M9 mesh over the whole die](runs/rx_group_final_run32.png)
 
 ## Targets and results
 
@@ -20,29 +20,24 @@ Bench figures come from the workload run of the top testbench at commit
 4e67a52, on the RTL of commit 0270ad7, in which the marker engine serves
 its lanes in fixed turns. Layout figures name their run in
 `runs/runs.rst`. All layouts named here are of the present RTL (commit
-0278a21). The partition's present layout is run 35 (variant `r26`): run
-28's routed database with its clock tree edited and then repaired after
-routing (runs record, section 41). Its sign-off figures come from
-`signoff run signoff/rx_phy.toml -D variant=r26 --record` in full with the
-configuration of commit 8634be8 (`runs/signoff_rx_phy_run35.txt`), run
-again in full with the pending rows of commit 7910512
-(`runs/signoff_rx_phy_run35_open.txt`). The top's layout is run 32
-(variant `t25e`), signed off in full with run 28's views (`signoff run
-signoff/rx_group.toml -D variant=t25e -D partition=r24 --record`,
-configuration of commit 9baf56d, `runs/signoff_rx_group_run32.txt`).
-Run 36 (variant `t26`) is the same routed top streamed again with run
-35's layout and timed with run 35's views. Its full sign-off was stopped
-by the machine's memory, so only `--only
-lock,parasitics,corners,slack,clocks,electrical,ir,levels` has run on it
-(configuration of commit 7910512, `runs/signoff_rx_group_run36.txt`,
-SIGNOFF PARTIAL); the table gives run 36 where it ran and run 32
-elsewhere. The project's own checks ran on runs 28, 31 and 32 with the
-scripts of commit 9baf56d (runs record, sections 39 and 40); on runs 35
-and 36, scan shift, the four-state check, the layout targets and flat
-timing ran. Runs 9 to 26 are of the RTL before the turns, and
-their figures are given only where the present layouts have none.
-A clean-checkout `.ci/run` passed at commit 30a6c03 in 13.4 minutes;
-later commits change this file only.
+0278a21). The partition's present layout is run 40 (variant `r31`): run
+28's routed database with its clock tree edited and repaired after
+routing (run 35, runs record section 41), then three rounds of
+threshold-voltage swaps that move no wire (runs 37, 38 and 40, section
+43). Its sign-off figures come from `signoff run signoff/rx_phy.toml -D
+variant=r31 --record` in full with the configuration of commit 460fc57
+(`runs/signoff_rx_phy_run40.txt`). The top's present layout is run 42
+(variant `t31`): run 32's routed top with its cells swapped to other
+threshold voltages as the partition's, no wire moved, streamed with run
+40's layout and timed with run 40's views, signed off in full with
+`signoff run signoff/rx_group.toml -D variant=t31 -D partition=r31
+--record` (configuration of commit 460fc57,
+`runs/signoff_rx_group_run42.txt`). The project's own checks ran on runs
+40 and 42 with the scripts of commit 460fc57 (runs record,
+section 44). Runs 9 to 26 are of the RTL before the turns, and their
+figures are given only where the present layouts have none.
+A clean-checkout `.ci/run` on the commit of these figures is recorded
+below once it has run.
 
 | target | limit | result | source | state |
 |---|---|---|---|---|
@@ -50,30 +45,30 @@ later commits change this file only.
 | `group_gbps` | >= 412.5 | 412.577 | bench, 4e67a52 | met |
 | `phy_latency_cycles` | <= 22 | 22 (design depth 22) | bench, 4e67a52 | met |
 | `top_latency_cycles` | <= 8 | 5 (top pipeline 5) | bench, 4e67a52 | met |
-| lines and branches covered | >= 90% | partition 99.6% / 99.0%, top 98.3% / 97.6% | signoff on runs 35 (partition) and 32 (top) | met |
-| mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | signoff on runs 35 (partition) and 32 (top) | met |
+| lines and branches covered | >= 90% | partition 99.6% / 99.0%, top 98.3% / 97.6% | signoff on runs 40 (partition) and 42 (top) | met |
+| mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | signoff on runs 40 (partition) and 42 (top) | met |
 | partition cells (plan 26,000, ceiling 52,000) | | 77,648 synthesized; signoff `size` passes | run 28 | over plan |
 | top cells of its own logic (plan 16,000) | | 21,614 synthesized | run 31 | over plan |
 | placed setup, slow corner, ideal clocks | about -47 ps or better | partition +10.3 ps (run 28), top +67.8 ps (run 29) | flow reports | met |
 | global route overflow | 0 | 0 at both levels (runs 28 and 31) | flow reports | met |
-| partition routed, GDS | clean | run 28 routed with no violation; run 35, after its repair, keeps one metal spacing violation on M4 at memory 0's edge (signoff `routing`); `drc` and `lvs` pass | signoff on runs 28 and 35 | open |
-| partition setup, slow corner | >= 0 | -90.0 ps (354 endpoints, TNS -9.80 ns): `u_ctrl.hold` from the crossbar's lane flags, and 200 `pma_*` inputs at -61.3 ps behind the repair's hold buffers; run 28 read -86.0 ps | signoff on run 35 | open |
-| partition hold | >= 0 | -4.8 ps at fast on one scan input, met at typical and slow; run 28 read -23.9 ps (9 endpoints) | signoff on run 35 | open |
-| top routed, GDS | clean | routed with no violation, repaired, routed again with no violation and streamed with run 28's layout; signoff `routing`, `drc` and `lvs` pass (run 32). Run 36 streamed it again with run 35's layout; `drc` and `lvs` have not run on that GDS | signoff on run 32 | met on run 32 |
-| top setup | >= 0 | -82.4 ps at slow at the `pma_*` pins (720 endpoints, TNS -23.1 ns) with run 35's views; met at every corner with run 28's views (+2.2 ps at slow, run 32) | signoff on runs 36 and 32 | open |
-| top hold | >= 0 | met at every corner (+6.7 ps) with run 35's views; -14.7 ps at fast at the `pma_*` pins with run 28's views (121 endpoints, run 32) | signoff on runs 36 and 32 | met on run 36 |
-| flat timing across both levels | >= 0 | setup -122.8 ps slow (TNS -66.3 ns, `pma_*` into the lane input registers), +57.5 ps fast; hold +12.8 ps slow, -11.6 ps fast (same registers); runs 28 and 32 read -84.2 ps and -32.5 ps | `scripts/flat_timing.tcl` on runs 35 and 36 | open |
-| SLVT share | <= 25% | 13.8% (`rx_phy`), 7.8% (top's own cells) | `scripts/check_layout_targets.py` on runs 35 and 36 | met |
-| flops behind clock gates | >= 90% | 95.7% of 11,215 (`rx_phy`), 95.8% of the group's 49,576 | `scripts/check_layout_targets.py` on runs 35 and 36 | met |
-| idle power, standard cells | <= 15% of full load | 7.7% (RTL activity on the final netlists with their typical-corner parasitics) | `scripts/power_ratios.py` on runs 28 and 32 | met, estimate |
-| partial-load power, standard cells | <= 35% of full load | 33.4% (as above) | as above | met, estimate |
+| partition routed, GDS | clean | run 28 routed with no violation; run 35, after its repair, keeps one metal spacing violation on M4 at memory 0's edge, which the swaps of runs 37 to 40 leave (signoff `routing`); `drc` and `lvs` pass | signoff on run 40 | open |
+| partition setup, slow corner | >= 0 | -57.3 ps (18 endpoints, TNS -0.30 ns) from the crossbar's group flags into `u_rd.flush_all`, behind long wires that small drivers feed; the `pma_*` inputs meet; run 35 read -90.0 ps on 354 endpoints | signoff on run 40 | open |
+| partition hold | >= 0 | met at every corner in every mode; run 35 read -4.8 ps at fast on one scan input | signoff on run 40 | met |
+| top routed, GDS | clean | routed with no violation, repaired, routed again with no violation (run 32), its cells swapped to other threshold voltages with no wire moved and streamed with run 40's layout; signoff `routing`, `drc` and `lvs` pass | signoff on run 42 | met |
+| top setup | >= 0 | -18.6 ps at slow at the `pma_*` pins (209 endpoints, TNS -1.00 ns) with run 40's views; run 36 read -82.4 ps | signoff on run 42 | open |
+| top hold | >= 0 | met at every corner in every mode with run 40's views; run 32 read -14.7 ps at fast at the `pma_*` pins | signoff on run 42 | met |
+| flat timing across both levels | >= 0 | setup -57.3 ps slow (TNS -24.9 ns): the partition's own `u_rd.flush_all` paths, then the lane input registers behind `pma_*` at up to -51.2 ps; +57.5 ps fast; hold +12.8 ps slow, -18.5 ps fast (TNS -1.66 ns) at the same registers; runs 35 and 36 read -122.8 ps and -11.6 ps | `scripts/flat_timing.tcl` on runs 40 and 42 | open |
+| SLVT share | <= 25% | 14.8% (`rx_phy`), 9.1% (top's own cells); 13.8% and 7.8% before the swaps | `scripts/check_layout_targets.py` on runs 40 and 42 | met |
+| flops behind clock gates | >= 90% | 95.7% of 11,215 (`rx_phy`), 95.8% of the group's 49,576 | `scripts/check_layout_targets.py` on runs 40 and 42 | met |
+| idle power, standard cells | <= 15% of full load | 8.1% (RTL activity on the final netlists with their typical-corner parasitics); 7.7% on runs 28 and 32 | `scripts/power_ratios.py` on runs 40 and 42 | met, estimate |
+| partial-load power, standard cells | <= 35% of full load | 33.7% (as above); 33.4% on runs 28 and 32 | as above | met, estimate |
 | no memory enabled in idle, enables only on valid accesses | | 0 and 0 on all 24 memories | `scripts/macro_enables.py` on the RTL of 0278a21 | met in RTL simulation |
-| static drop, partition share at full load | <= 0.4% | 0.38% VDD, 0.38% VSS (run 28 before the clock edits: 0.410% and 0.443%) | signoff `ir` on run 35 | met |
-| static drop, top share at full load | <= 2.0% | 1.64% VDD, 1.51% VSS, with the bumps as sources | signoff `ir` on runs 32 and 36 | met |
+| static drop, partition share at full load | <= 0.4% | 0.38% VDD, 0.38% VSS (run 28 before the clock edits: 0.410% and 0.443%) | signoff `ir` on runs 35 and 40 | met |
+| static drop, top share at full load | <= 2.0% | 1.64% VDD, 1.51% VSS, with the bumps as sources | signoff `ir` on runs 32, 36 and 42 | met |
 | static drop at 1.25x full load, top | <= 3% | 2.05% VDD, 1.88% VSS (the full-load figure times 1.25, since a static drop is linear in current) | as above | met |
 | bursty line rate with lane skew inside the tolerance, no overflow | no overflow | no overflow and no loss of alignment with lanes 16 to 18 two blocks ahead of lane 19 in every PHY | bench `rates` run, 4e67a52 | met |
-| MBIST of all 24 memories over AHB | passes | passes in RTL simulation and in every gate-level run | bench, 4e67a52; signoff `gatesim` on runs 35 (partition) and 32 (top) | met |
-| gate-level runs, synthesized and final netlists | pass | 24 of 24 on each level, from three random starts and all ones | signoff `gatesim` on runs 35 (partition) and 32 (top) | met |
+| MBIST of all 24 memories over AHB | passes | passes in RTL simulation and in every gate-level run | bench, 4e67a52; signoff `gatesim` on runs 40 (partition) and 42 (top) | met |
+| gate-level runs, synthesized and final netlists | pass | 24 of 24 on each level, from three random starts and all ones | signoff `gatesim` on runs 40 (partition) and 42 (top) | met |
 
 ## What is closed and what is open
 
@@ -111,10 +106,12 @@ Closed:
 - Both levels routed to GDS on the present RTL: the partition in run 28
   with no routing violation and in run 35 after its clock edits and
   repair with one, the top in run 31 on run 28's views and again after
-  its post-route repair in run 32, with no violation. `signoff run` in
-  full passes 25 checks on each of runs 28, 32 and 35, among
-  them drc, lvs, equiv, gatesim, bench, coverage, mutants, crossings and
-  power (runs record, sections 38 to 42).
+  its post-route repair in run 32, with no violation; then both by
+  threshold-voltage swaps that move no wire (runs 37 to 42). `signoff
+  run` in full passes 25 checks on each of runs 28, 32, 35 and 40, and
+  25 on run 42, among them drc, lvs, equiv, gatesim, bench,
+  coverage, mutants, crossings and power (runs record, sections 38 to
+  43).
 - The partition's static drop on run 35: 0.38% on VDD and 0.38% on VSS
   against its 0.4% share, after the clock edits moved the four clock
   buffers of the VSS drop's worst point and a clock load beside the VDD
@@ -128,10 +125,11 @@ Closed:
   nets routed again on M4 and M5. On run 28's tree they took the port
   registers outside the 47.05 ps window from 105 to 5 and the latest leaf
   input from 453 to 411 ps at the slow corner (runs record, section 41).
-- The own checks on runs 28, 31 and 32: scan shift through all 33
-  partition chains and all 148 top chains, the four-state reset check,
-  layout targets, clock trees, memory enables and the power ratios
-  pass; flat timing runs and fails (below).
+- The own checks on runs 40 and 42 (and before on runs 28, 31 and 32):
+  scan shift through all 33 partition chains and all 148 top chains, the
+  four-state reset check, layout targets, clock trees and the power
+  ratios pass; flat timing runs and fails (below). The memory enables,
+  a check of the RTL, passed on the RTL of 0278a21, which is unchanged.
 - In the functional and MBIST modes the partition's `scan_in` setup paths
   are false, since `scan_en` is 0 there. The scan shift check proves it:
   it fails a `scan_in` port that reaches any load other than a scan input
@@ -142,6 +140,26 @@ Closed:
   flow-LEVEL-final` runs it once on each routed database whose checksum it
   has not stamped, before fill and GDS. It ran on the top in run 32 and
   on the partition in runs 26 (earlier RTL) and 35.
+
+- A threshold-voltage swap stage on the routed database
+  (`flow/scripts/vt_swap_stage.tcl`, run as `make flow-LEVEL-vt-swap`,
+  and by `make flow-LEVEL-final` after the repair). The kit's three
+  threshold voltages share each cell's footprint, pins and routing
+  obstructions, so a swap moves no wire. Setup paths get faster cells
+  where hold keeps its margin, hold paths slower ones where setup keeps
+  +3 ps, drivers of nets over their slew limit SLVT, and a variant's file
+  names clock-tree cells to swap. On run 35's partition three rounds took
+  setup from -90.0 ps on 354 endpoints to -57.3 ps on 18, the `pma_*`
+  inputs from -61.3 ps to met, hold from -4.8 ps to met and the slews over
+  the limit at the slow corner from 108 to 73 (runs 37, 38 and 40; runs
+  record, section 43).
+- The routed-database stages load the database without constraints and
+  read the SDC once, after the extracted parasitics, so that their port
+  budgets are taken against the same reference registers as sign-off's;
+  their slack before any change equalled sign-off's on runs 35 and 37.
+- The partition's `clocks` check passes on runs 38 and 40: every port
+  register within 47.05 ps of the mean clock arrival at every corner,
+  after one leaf buffer of deskew lane 1 went to SLVT.
 
 RTL freeze: the RTL was frozen at commit 42ec3f1. A later RTL change needs
 a reason from a report, a review finding or a failing test. Two have been
@@ -164,41 +182,49 @@ those layouts.
 
 Open (each sign-off miss has its row and figure in `signoff/pending`):
 
-- Partition timing on run 35: setup -90.0 ps at the slow corner (354
-  endpoints, TNS -9.80 ns), hold -4.8 ps at the fast corner on one scan
-  input, 108 slews over the limit at the slow corner and 5 port
-  registers up to 48.4 ps from the mean against the 47.05 ps window. The
-  worst paths run from the crossbar's lane flags to `u_ctrl.hold` through
-  a chain of AND4x1 and AND5x1 gates across the die that the repair did
-  not resize, and the clock edits brought their capture leaf about 50 ps
-  earlier. 200 of the misses are `pma_*` inputs at up to -61.3 ps, which
-  met in run 28: the repair's own timing, against another reference
-  register than sign-off's, read -56.4 ps of hold there and added hold
-  buffers, and the lane input registers hang on the ungated register
-  tree about 44 ps after the mean at the fast corner (runs record,
-  sections 41 and 42). Run 28's -86.0 ps from `u_ctrl.rst` is gone.
-- The partition's one routing violation on run 35, a metal spacing on M4
-  between `blk_data[63]` and memory 0's edge, left by the repair's
-  detailed route after 64 passes.
-- The top's setup with run 35's views (run 36): -82.4 ps at the slow
-  corner at the `pma_*` pins (720 endpoints), behind the partition's new
-  hold buffers; with run 28's views (run 32) setup was met and hold
-  missed by -14.7 ps at the fast corner at the same pins. The window
-  there is narrower than a delay cell's spread across corners, so the
-  lane input registers' clocking has to change (runs record, section
-  42). Both runs also have 39 slews over the limit at the slow corner,
-  128 port registers outside the 47.05 ps window and 45 register clock
-  pins over 60 ps of slew, on level-3 buffers of the top's ungated
-  register tree that drive registers directly.
-- Run 36's full sign-off: stopped by the machine's memory while the
-  partition's ran beside it, so drc, lvs, gatesim and the other checks
-  have not run on its GDS and netlist pair.
-- Flat timing across both levels on runs 35 and 36: setup -122.8 ps at
-  the slow corner (TNS -66.3 ns) at the lane input registers behind
-  `pma_*`; hold met at the slow corner (+12.8 ps); at the fast corner
-  setup +57.5 ps and hold -11.6 ps (TNS -0.30 ns) at the same registers,
-  where the top's own view of the pins reads +6.7 ps. Runs 28 and 32
-  read -84.2 ps of setup and -32.5 ps of fast-corner hold.
+- Partition setup on run 40: -57.3 ps at the slow corner on 18
+  endpoints (TNS -0.30 ns), from the crossbar's group flags into
+  `u_rd.flush_all` and `u_rd.overflow`, the MBIST comparator behind memory
+  2's read data and crossbar lane 17. Their largest stages are long wires
+  behind small drivers (an OR4x1 206 ps behind a 39 fF net, memory 2's read
+  data 471 ps across the die), which a threshold voltage does not mend and
+  a placement repair would. Such a repair with the incremental route (run
+  39) reached an estimated -28.3 ps, but its detailed route stopped once
+  on memory, once on DRT-1231 and then for the session's time (runs
+  record, section 43).
+- The partition's slews: 73 pins over the 320 ps limit at the slow
+  corner, 47 at typical and 43 at fast (108, 49 and 43 on run 35), behind
+  drivers already in SLVT or too small for their nets.
+- The partition's one routing violation, a metal spacing on M4 between
+  `blk_data[63]` and memory 0's edge, left by run 35's detailed route; the
+  runs since have moved no wire.
+- The top's setup on run 42: -18.6 ps at the slow corner at the `pma_*`
+  pins (209 endpoints, TNS -1.00 ns). Inside the partitions the lane input
+  registers hang on the ungated register tree, whose delay chain scales
+  less across corners than the gated tree: they are clocked early at the
+  slow corner and late at the fast one against the mean, so the window
+  between fast-corner hold and slow-corner setup is narrow at both levels.
+  Delay cells and threshold voltages on the partitions' clock delay
+  chains at the top moved setup and hold by about equal amounts (runs
+  record, sections 42 and 43); that interface is closed by putting the
+  lane input registers on the mean, in the partition's tree.
+- The top's register clock slews: 45 pins over the 60 ps limit at the
+  typical corner (160.3 ps at `u_grp_regs.hold[3]`), behind six drivers
+  of the ungated register tree that the tree builder left up to 72 um
+  from their loads. Run 41 moved four of them to their loads, but its
+  detailed route stopped on DRT-1231 and then for the session's time.
+- The top's slews: 22 pins over the 320 ps limit at the slow corner, 11 at
+  typical and 22 at fast (up to 333.0 ps), all scan enable pins of one
+  deskew member behind one driver.
+- Flat timing across both levels on runs 40 and 42: setup -57.3 ps at
+  the slow corner (TNS -24.9 ns), the partition's own paths into
+  `u_rd.flush_all` and then the lane input registers behind `pma_*` at up
+  to -51.2 ps, where the top's own view of the pins reads -18.6 ps; hold
+  -18.5 ps at the fast corner (TNS -1.66 ns) at the same registers,
+  where the top's sign-off reads hold met: flat timing reads that
+  interface about 30 ps worse on both sides than the partition's views
+  do, as in runs 35 and 36, and the cause of that gap has not been
+  traced.
 - The top's `levels` check, since the partition is not signed off.
 - `make signoff` (both levels from a clean checkout to GDS and sign-off)
   has not been run end to end. On this machine its detailed routes alone
