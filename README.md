@@ -36,8 +36,8 @@ threshold voltages as the partition's, no wire moved, streamed with run
 40 and 42 with the scripts of commit 460fc57 (runs record,
 section 44). Runs 9 to 26 are of the RTL before the turns, and their
 figures are given only where the present layouts have none.
-A clean-checkout `.ci/run` on the commit of these figures is recorded
-below once it has run.
+A clean-checkout `.ci/run` passed at commit 2ceba3b in 13.9 minutes;
+later commits change only this file and the wording of the runs record.
 
 | target | limit | result | source | state |
 |---|---|---|---|---|
@@ -57,6 +57,9 @@ below once it has run.
 | top routed, GDS | clean | routed with no violation, repaired, routed again with no violation (run 32), its cells swapped to other threshold voltages with no wire moved and streamed with run 40's layout; signoff `routing`, `drc` and `lvs` pass | signoff on run 42 | met |
 | top setup | >= 0 | -18.6 ps at slow at the `pma_*` pins (209 endpoints, TNS -1.00 ns) with run 40's views; run 36 read -82.4 ps | signoff on run 42 | open |
 | top hold | >= 0 | met at every corner in every mode with run 40's views; run 32 read -14.7 ps at fast at the `pma_*` pins | signoff on run 42 | met |
+| port registers within 47.05 ps of the mean clock arrival | every corner | partition all 873, top all 546 of `core_clk` at every corner; run 35 had 5 outside and runs 32 and 36 128 | signoff `clocks` on runs 40 and 42 | met |
+| register clock pin slew | <= 60 ps | partition met; top 45 pins over at typical, up to 160.3 ps | signoff `clocks` on runs 40 and 42 | open |
+| signal slew | <= 320 ps | partition 73 pins over at slow, 47 at typical, 43 at fast (up to 404.2 ps); top 22, 11 and 22 (up to 333.0 ps) | signoff `electrical` on runs 40 and 42 | open |
 | flat timing across both levels | >= 0 | setup -57.3 ps slow (TNS -24.9 ns): the partition's own `u_rd.flush_all` paths, then the lane input registers behind `pma_*` at up to -51.2 ps; +57.5 ps fast; hold +12.8 ps slow, -18.5 ps fast (TNS -1.66 ns) at the same registers; runs 35 and 36 read -122.8 ps and -11.6 ps | `scripts/flat_timing.tcl` on runs 40 and 42 | open |
 | SLVT share | <= 25% | 14.8% (`rx_phy`), 9.1% (top's own cells); 13.8% and 7.8% before the swaps | `scripts/check_layout_targets.py` on runs 40 and 42 | met |
 | flops behind clock gates | >= 90% | 95.7% of 11,215 (`rx_phy`), 95.8% of the group's 49,576 | `scripts/check_layout_targets.py` on runs 40 and 42 | met |
@@ -246,6 +249,7 @@ Other targets:
 | `make bench` | builds the top testbench with Verilator and runs every run |
 | `make model` | Python model tests and the Murphi models (needs the rumur package) |
 | `make flow-rx_phy-final`, `make flow-rx_group-final` | the flow of each level to its routed database and GDS |
+| `make flow-LEVEL-eco`, `make flow-LEVEL-eco-clock`, `make flow-LEVEL-vt-swap` | on a level's routed database: the post-route repair; clock-tree edits named in `flow/LEVEL/eco_clock_VARIANT.tcl`; threshold-voltage swaps, with clock-tree swaps named in `flow/LEVEL/vt_clock_VARIANT.tcl` (`VT_CLOCK_NAME` for another variant's file) |
 | `make flow-rx_phy-abstract` | the partition's LEF and Liberty for the top, one corner a session |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then `make own-checks` |
 | `make own-checks` | scan shift, four-state reset, layout targets, clock trees, flat timing, memory enables and power ratios; `PHY_VARIANT`, `GROUP_VARIANT`, `PHY_SIGNOFF` and `GROUP_SIGNOFF` name each level's run and sign-off folder |
