@@ -57,3 +57,9 @@ foreach clock [all_clocks] {
   puts $latency_file "set ::register_latency($name) [format %.1f [mean_clock_arrival $name]]"
 }
 close $latency_file
+
+# The SDC's derates on the inputs' setup and hold values, which
+# write_timing_model leaves nominal (view_derates.tcl); last, since it sets
+# the derates to 1.0
+source $::env(FLOW_DIR)/scripts/view_derates.tcl
+view_derates::run $views/${design}_$corner.lib
