@@ -92,7 +92,11 @@ The hand-off views are the GDS, LEF, Liberty at the slow and fast corners,
 the netlist, SPEF and the SDC of each mode, built by ``make handoff`` from
 the repository into ``build/handoff``. The partition's Liberty views are
 written from its routed database, one corner a session and without port
-drivers, and carry its clock insertion delay in every arc. The top's tree
+drivers, and carry its clock insertion delay in every arc. Their setup and
+hold values carry the constraints' 5% derates of the partition's own clock
+and data delays, which the timing-model writer leaves out and which the
+top, reading them as checks, does not add; their clock-to-output arcs are
+nominal, and the top derates them as cell delays. The top's tree
 builder balances the top's registers and memories against that insertion
 delay, and the partitions take ``core_clk`` ahead of the group clock gate.
 Each partition receives its own registered copy of the configuration request

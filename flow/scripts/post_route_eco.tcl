@@ -179,15 +179,20 @@ proc eco_run {} {
   }
 
   # ECO_REPAIR = 0 makes a round of the clock edits alone, so that the
-  # repair of the next round sees the moved tree in extracted parasitics
+  # repair of the next round sees the moved tree in extracted parasitics;
+  # ECO_REPAIR = design repairs slew, capacitance and fanout alone, where
+  # the setup and hold misses left are ones that the repair would trade
+  # against each other (the top's pma_* inputs, runs record section 45)
   if {![env_var_equals ECO_REPAIR 0]} {
     source $::env(FLOW_DIR)/scripts/memory_clock_gates.tcl
     upsize_memory_clock_gates
     log_cmd repair_design -verbose
-    set hold_margin $::env(HOLD_SLACK_MARGIN)
-    log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
-      -repair_tns 100 -skip_buffer_removal -verbose
-    log_cmd repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+    if {![env_var_equals ECO_REPAIR design]} {
+      set hold_margin $::env(HOLD_SLACK_MARGIN)
+      log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+        -repair_tns 100 -skip_buffer_removal -verbose
+      log_cmd repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+    }
   }
 
   # New and resized cells are legalized around the fixed rest. Where they
