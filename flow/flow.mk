@@ -110,6 +110,15 @@ flow-%-eco-clock:
 	  RUN_LOG_NAME_STEM=5_2_eco_clock ECO_REPAIR=0 ECO_REROUTE=changed \
 	  ECO_CLOCK_TCL=$(FLOW_PROJECT)/flow/$*/eco_clock_$(ECO_CLOCK_NAME).tcl
 
+# Placement edits of other cells alone, likewise (flow/LEVEL/eco_edit_NAME.tcl)
+.PHONY: flow-%-eco-edit
+ECO_EDIT_NAME ?= $(FLOW_VARIANT)
+
+flow-%-eco-edit:
+	$(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco_stage.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco_edit ECO_REPAIR=0 ECO_REROUTE=changed \
+	  ECO_EDIT_TCL=$(FLOW_PROJECT)/flow/$*/eco_edit_$(ECO_EDIT_NAME).tcl
+
 # Layout picture of a saved stage
 PICTURE_STAGE ?= 3_place
 

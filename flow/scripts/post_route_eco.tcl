@@ -135,6 +135,32 @@ proc eco_reconnect {names driver_name} {
   lappend ::eco_moved [$driver getName]
 }
 
+# An output port's buffer next to its port's pin: one that the placer left
+# on the far side of a memory took its wire round the memory's edge
+proc eco_move_to_port {name} {
+  set block [ord::get_db_block]
+  set inst [eco_find $block $name]
+  set port ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach bterm [[$iterm getNet] getBTerms] {
+        set port $bterm
+      }
+    }
+  }
+  if {$port eq ""} {
+    error "ECO: $name drives no port"
+  }
+  set box [$port getBBox]
+  set die [$block getDieArea]
+  set master [$inst getMaster]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+  # The row below the die's edge on the pin's side, legalized with the rest
+  set y [expr {[$box yMin] > ([$die yMin] + [$die yMax]) / 2 ?
+    [$box yMin] - 2 * [$master getHeight] : [$box yMax] + [$master getHeight]}]
+  eco_move $inst $x $y
+}
+
 proc eco_move {inst x y} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$inst getLocation] x0 y0
@@ -176,6 +202,9 @@ proc eco_run {} {
 
   if {[env_var_exists_and_non_empty ECO_CLOCK_TCL]} {
     log_cmd source $::env(ECO_CLOCK_TCL)
+  }
+  if {[env_var_exists_and_non_empty ECO_EDIT_TCL]} {
+    log_cmd source $::env(ECO_EDIT_TCL)
   }
 
   # ECO_REPAIR = 0 makes a round of the clock edits alone, so that the
