@@ -25,11 +25,11 @@ rx_group,core_area_um2,125470
 rx_group,die_area_um2,126279
 rx_group,excepted_endpoints,1096
 rx_group,exceptions,31
-rx_group,hold_slack_ns,0.006683
+rx_group,hold_slack_ns,-0.009249
 rx_group,max_delays_ns,13.441
 rx_group,period_ns,0.941
-rx_group,power_mw,287.568
-rx_group,setup_slack_ns,-0.018593
+rx_group,power_mw,287.569
+rx_group,setup_slack_ns,-0.047392
 rx_group,synth_cells,21602
 rx_group,timed_endpoints,36518
 rx_group,wire_length_um,380128
