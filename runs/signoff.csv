@@ -20,19 +20,19 @@ rx_group,bench_phy_gbps,103.144
 rx_group,bench_phy_latency_cycles,22
 rx_group,bench_skew_phy_latency_cycles,22
 rx_group,bench_top_latency_cycles,5
-rx_group,cell_area_um2,4415.92
+rx_group,cell_area_um2,4416.24
 rx_group,core_area_um2,125470
 rx_group,die_area_um2,126279
 rx_group,excepted_endpoints,1096
 rx_group,exceptions,31
-rx_group,hold_slack_ns,-0.009249
+rx_group,hold_slack_ns,-0.012459
 rx_group,max_delays_ns,13.441
 rx_group,period_ns,0.941
-rx_group,power_mw,287.569
-rx_group,setup_slack_ns,-0.047392
+rx_group,power_mw,287.58
+rx_group,setup_slack_ns,-0.04677
 rx_group,synth_cells,21602
 rx_group,timed_endpoints,36518
-rx_group,wire_length_um,380128
+rx_group,wire_length_um,380303
 rx_phy,bench_burst_group_gbps,412.577
 rx_phy,bench_burst_phy_gbps,103.144
 rx_phy,bench_cycles,8897

@@ -12,7 +12,7 @@ times. The top `rx_group` holds the four partitions, the overhead lock and
 group deskew of the four PHYs in eight memories, the packer that delivers
 eight blocks a cycle, and an AHB-Lite slave. The design is not signed off.
 
-![rx_group after its post-route repair in run 32, which run 42 keeps wire for wire: the four partitions in a row under the top band with its eight memories, M7 to M9 mesh over the whole die](runs/rx_group_final_run32.png)
+![rx_group in run 47, after its clock edits and with every signal wire routed again: the four partitions in a row under the top band with its eight memories, M7 to M9 mesh over the whole die](runs/rx_group_final_run47.png)
 
 ## Targets and results
 
@@ -26,18 +26,24 @@ routing (run 35, runs record section 41), then three rounds of
 threshold-voltage swaps that move no wire (runs 37, 38 and 40, section
 43). Its sign-off figures come from `signoff run signoff/rx_phy.toml -D
 variant=r31 --record` in full with the configuration of commit 460fc57
-(`runs/signoff_rx_phy_run40.txt`). The top's present layout is run 42
-(variant `t31`): run 32's routed top with its cells swapped to other
-threshold voltages as the partition's, no wire moved, streamed with run
-40's layout and timed with run 40's views, signed off in full with
-`signoff run signoff/rx_group.toml -D variant=t31 -D partition=r31
---record` (configuration of commit 460fc57,
-`runs/signoff_rx_group_run42.txt`). The project's own checks ran on runs
-40 and 42 with the scripts of commit 460fc57 (runs record,
-section 44). Runs 9 to 26 are of the RTL before the turns, and their
+(`runs/signoff_rx_phy_run40.txt`). Its timing views are now written
+with the constraints' derates on their setup and hold values (variant
+`r31d`: run 40's routed files with new views; runs record, section 45).
+The top's present layout is run 47 (variant `t32`): run 42's routed top
+with four clock buffers of its ungated register tree moved to their
+loads, one slew buffer, every signal wire routed again from the kept
+global routes, then threshold-voltage swaps, streamed with run 40's
+layout and timed with the derated views, signed off in full with `signoff
+run signoff/rx_group.toml -D variant=t32 -D partition=r31d --record`
+(configuration of commit 5a516e0, `runs/signoff_rx_group_run47.txt`).
+The project's own checks ran on runs 40 and 47 with the scripts of commit
+5a516e0 (runs record, section 47). Runs 9 to 26 are of the RTL before the turns, and their
 figures are given only where the present layouts have none.
-A clean-checkout `.ci/run` passed at commit 2ceba3b in 13.9 minutes;
-later commits change only this file and the wording of the runs record.
+A clean-checkout `.ci/run` passed at commit 5a516e0 in 29.4 minutes,
+run beside a top sign-off on the same machine (13.9 minutes at 2ceba3b
+without one); later commits change only this file, the runs record, the
+wording of the flat-timing pending row, sign-off's figures in
+`runs/signoff.csv` and report excerpts.
 
 | target | limit | result | source | state |
 |---|---|---|---|---|
@@ -45,33 +51,33 @@ later commits change only this file and the wording of the runs record.
 | `group_gbps` | >= 412.5 | 412.577 | bench, 4e67a52 | met |
 | `phy_latency_cycles` | <= 22 | 22 (design depth 22) | bench, 4e67a52 | met |
 | `top_latency_cycles` | <= 8 | 5 (top pipeline 5) | bench, 4e67a52 | met |
-| lines and branches covered | >= 90% | partition 99.6% / 99.0%, top 98.3% / 97.6% | signoff on runs 40 (partition) and 42 (top) | met |
-| mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | signoff on runs 40 (partition) and 42 (top) | met |
+| lines and branches covered | >= 90% | partition 99.6% / 99.0%, top 98.3% / 97.6% | signoff on runs 40 (partition) and 47 (top) | met |
+| mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | signoff on runs 40 (partition) and 47 (top) | met |
 | partition cells (plan 26,000, ceiling 52,000) | | 77,648 synthesized; signoff `size` passes | run 28 | over plan |
 | top cells of its own logic (plan 16,000) | | 21,614 synthesized | run 31 | over plan |
 | placed setup, slow corner, ideal clocks | about -47 ps or better | partition +10.3 ps (run 28), top +67.8 ps (run 29) | flow reports | met |
 | global route overflow | 0 | 0 at both levels (runs 28 and 31) | flow reports | met |
-| partition routed, GDS | clean | run 28 routed with no violation; run 35, after its repair, keeps one metal spacing violation on M4 at memory 0's edge, which the swaps of runs 37 to 40 leave (signoff `routing`); `drc` and `lvs` pass | signoff on run 40 | open |
-| partition setup, slow corner | >= 0 | -57.3 ps (18 endpoints, TNS -0.30 ns) from the crossbar's group flags into `u_rd.flush_all`, behind long wires that small drivers feed; the `pma_*` inputs meet; run 35 read -90.0 ps on 354 endpoints | signoff on run 40 | open |
+| partition routed, GDS | clean | run 28 routed with no violation; run 35, after its repair, keeps one metal spacing violation on M4 at memory 0's edge, a stub of `blk_data[63]`'s wire from its port buffer west of the memory (signoff `routing`); run 43 routed the net again and kept it, and run 45, which moves the buffer under its pin, stopped in its detailed route; `drc` and `lvs` pass | signoff on run 40 | open |
+| partition setup, slow corner | >= 0 | -57.3 ps (18 endpoints, TNS -0.30 ns) from the crossbar's group flags into `u_rd.flush_all`, behind long wires that small drivers feed; the `pma_*` inputs meet; run 35 read -90.0 ps on 354 endpoints, and run 43, a placement repair with 560 nets routed again, -69.4 ps | signoff on run 40 | open |
 | partition hold | >= 0 | met at every corner in every mode; run 35 read -4.8 ps at fast on one scan input | signoff on run 40 | met |
-| top routed, GDS | clean | routed with no violation, repaired, routed again with no violation (run 32), its cells swapped to other threshold voltages with no wire moved and streamed with run 40's layout; signoff `routing`, `drc` and `lvs` pass | signoff on run 42 | met |
-| top setup | >= 0 | -18.6 ps at slow at the `pma_*` pins (209 endpoints, TNS -1.00 ns) with run 40's views; run 36 read -82.4 ps | signoff on run 42 | open |
-| top hold | >= 0 | met at every corner in every mode with run 40's views; run 32 read -14.7 ps at fast at the `pma_*` pins | signoff on run 42 | met |
-| port registers within 47.05 ps of the mean clock arrival | every corner | partition all 873, top all 546 of `core_clk` at every corner; run 35 had 5 outside and runs 32 and 36 128 | signoff `clocks` on runs 40 and 42 | met |
-| register clock pin slew | <= 60 ps | partition met; top 45 pins over at typical, up to 160.3 ps | signoff `clocks` on runs 40 and 42 | open |
-| signal slew | <= 320 ps | partition 73 pins over at slow, 47 at typical, 43 at fast (up to 404.2 ps); top 22, 11 and 22 (up to 333.0 ps) | signoff `electrical` on runs 40 and 42 | open |
-| flat timing across both levels | >= 0 | setup -57.3 ps slow (TNS -24.9 ns): the partition's own `u_rd.flush_all` paths, then the lane input registers behind `pma_*` at up to -51.2 ps; +57.5 ps fast; hold +12.8 ps slow, -18.5 ps fast (TNS -1.66 ns) at the same registers; runs 35 and 36 read -122.8 ps and -11.6 ps | `scripts/flat_timing.tcl` on runs 40 and 42 | open |
-| SLVT share | <= 25% | 14.8% (`rx_phy`), 9.1% (top's own cells); 13.8% and 7.8% before the swaps | `scripts/check_layout_targets.py` on runs 40 and 42 | met |
-| flops behind clock gates | >= 90% | 95.7% of 11,215 (`rx_phy`), 95.8% of the group's 49,576 | `scripts/check_layout_targets.py` on runs 40 and 42 | met |
-| idle power, standard cells | <= 15% of full load | 8.1% (RTL activity on the final netlists with their typical-corner parasitics); 7.7% on runs 28 and 32 | `scripts/power_ratios.py` on runs 40 and 42 | met, estimate |
+| top routed, GDS | clean | after four clock buffers moved and one slew buffer, every signal wire routed again with no violation in seven passes (run 47), its cells swapped to other threshold voltages and streamed with run 40's layout; signoff `routing`, `drc` and `lvs` pass | signoff on run 47 | met |
+| top setup | >= 0 | -46.8 ps at slow at the `pma_*` pins (720 endpoints, TNS -17.96 ns) with run 40's derated views; run 42 read -18.6 ps through views that left the partition's derates out | signoff on run 47 | open |
+| top hold | >= 0 | -12.5 ps at fast at the `pma_*` pins in every mode (118 endpoints, TNS -0.66 ns) with the derated views; met elsewhere; run 42 read hold met through views without the derates | signoff on run 47 | open |
+| port registers within 47.05 ps of the mean clock arrival | every corner | partition all 873, top all 546 of `core_clk` at every corner; run 35 had 5 outside and runs 32 and 36 128 | signoff `clocks` on runs 40 and 47 | met |
+| register clock pin slew | <= 60 ps | partition met; top 7 pins over at typical, up to 97.3 ps (run 42: 45, up to 160.3 ps) | signoff `clocks` on runs 40 and 47 | open |
+| signal slew | <= 320 ps | partition 73 pins over at slow, 47 at typical, 43 at fast (up to 404.2 ps); top met at every corner (run 42: 22, 11 and 22) | signoff `electrical` on runs 40 and 47 | open |
+| flat timing across both levels | >= 0 | setup -57.3 ps slow (TNS -24.87 ns), the partition's own `u_rd.flush_all` paths, and the lane input registers behind `pma_*` at up to -52.1 ps; +57.5 ps fast; hold +15.2 ps slow, -16.7 ps fast (TNS -1.35 ns) at the same registers, within about 5 ps of the top's sign-off with the derated views (runs 40 and 42: -51.2 ps and -18.5 ps, about 30 ps from sign-off through views without the derates) | `scripts/flat_timing.tcl` on runs 40 and 47 | open |
+| SLVT share | <= 25% | 14.8% (`rx_phy`), 9.1% (top's own cells); 13.8% and 7.8% before the swaps | `scripts/check_layout_targets.py` on runs 40 and 47 | met |
+| flops behind clock gates | >= 90% | 95.7% of 11,215 (`rx_phy`), 95.8% of the group's 49,576 | `scripts/check_layout_targets.py` on runs 40 and 47 | met |
+| idle power, standard cells | <= 15% of full load | 8.1% (RTL activity on the final netlists with their typical-corner parasitics); 7.7% on runs 28 and 32 | `scripts/power_ratios.py` on runs 40 and 47 | met, estimate |
 | partial-load power, standard cells | <= 35% of full load | 33.7% (as above); 33.4% on runs 28 and 32 | as above | met, estimate |
-| no memory enabled in idle, enables only on valid accesses | | 0 and 0 on all 24 memories | `scripts/macro_enables.py` on the RTL of 0278a21 | met in RTL simulation |
+| no memory enabled in idle, enables only on valid accesses | | 0 and 0 on all 24 memories | `scripts/macro_enables.py` on the RTL of 0278a21, with the scripts of 5a516e0 | met in RTL simulation |
 | static drop, partition share at full load | <= 0.4% | 0.38% VDD, 0.38% VSS (run 28 before the clock edits: 0.410% and 0.443%) | signoff `ir` on runs 35 and 40 | met |
-| static drop, top share at full load | <= 2.0% | 1.64% VDD, 1.51% VSS, with the bumps as sources | signoff `ir` on runs 32, 36 and 42 | met |
+| static drop, top share at full load | <= 2.0% | 1.64% VDD, 1.51% VSS, with the bumps as sources | signoff `ir` on runs 32, 36, 42 and 47 | met |
 | static drop at 1.25x full load, top | <= 3% | 2.05% VDD, 1.88% VSS (the full-load figure times 1.25, since a static drop is linear in current) | as above | met |
 | bursty line rate with lane skew inside the tolerance, no overflow | no overflow | no overflow and no loss of alignment with lanes 16 to 18 two blocks ahead of lane 19 in every PHY | bench `rates` run, 4e67a52 | met |
-| MBIST of all 24 memories over AHB | passes | passes in RTL simulation and in every gate-level run | bench, 4e67a52; signoff `gatesim` on runs 40 (partition) and 42 (top) | met |
-| gate-level runs, synthesized and final netlists | pass | 24 of 24 on each level, from three random starts and all ones | signoff `gatesim` on runs 40 (partition) and 42 (top) | met |
+| MBIST of all 24 memories over AHB | passes | passes in RTL simulation and in every gate-level run | bench, 4e67a52; signoff `gatesim` on runs 40 (partition) and 47 (top) | met |
+| gate-level runs, synthesized and final netlists | pass | 24 of 24 on each level, from three random starts and all ones | signoff `gatesim` on runs 40 (partition) and 47 (top) | met |
 
 ## What is closed and what is open
 
@@ -110,11 +116,12 @@ Closed:
   with no routing violation and in run 35 after its clock edits and
   repair with one, the top in run 31 on run 28's views and again after
   its post-route repair in run 32, with no violation; then both by
-  threshold-voltage swaps that move no wire (runs 37 to 42). `signoff
-  run` in full passes 25 checks on each of runs 28, 32, 35 and 40, and
-  25 on run 42, among them drc, lvs, equiv, gatesim, bench,
-  coverage, mutants, crossings and power (runs record, sections 38 to
-  43).
+  threshold-voltage swaps that move no wire (runs 37 to 42), and the top
+  once more after its clock edits, with every signal wire routed again
+  and no violation (run 47). `signoff run` in full passes 25 checks on
+  each of runs 28, 32, 35, 40, 42 and 46, and 26 on run 47, among them
+  drc, lvs, equiv, gatesim, bench, coverage, mutants, crossings and power
+  (runs record, sections 38 to 46).
 - The partition's static drop on run 35: 0.38% on VDD and 0.38% on VSS
   against its 0.4% share, after the clock edits moved the four clock
   buffers of the VSS drop's worst point and a clock load beside the VDD
@@ -128,11 +135,10 @@ Closed:
   nets routed again on M4 and M5. On run 28's tree they took the port
   registers outside the 47.05 ps window from 105 to 5 and the latest leaf
   input from 453 to 411 ps at the slow corner (runs record, section 41).
-- The own checks on runs 40 and 42 (and before on runs 28, 31 and 32):
-  scan shift through all 33 partition chains and all 148 top chains, the
-  four-state reset check, layout targets, clock trees and the power
-  ratios pass; flat timing runs and fails (below). The memory enables,
-  a check of the RTL, passed on the RTL of 0278a21, which is unchanged.
+- The own checks on runs 40 and 47 (and before on runs 28, 31, 32 and
+  42): scan shift through all 33 partition chains and all 148 top chains,
+  the four-state reset check, layout targets, clock trees, the memory
+  enables and the power ratios pass; flat timing runs and fails (below).
 - In the functional and MBIST modes the partition's `scan_in` setup paths
   are false, since `scan_en` is 0 there. The scan shift check proves it:
   it fails a `scan_in` port that reaches any load other than a scan input
@@ -163,6 +169,18 @@ Closed:
 - The partition's `clocks` check passes on runs 38 and 40: every port
   register within 47.05 ps of the mean clock arrival at every corner,
   after one leaf buffer of deskew lane 1 went to SLVT.
+- The partition's timing views carry the constraints' derates on their
+  setup and hold values (`flow/scripts/view_derates.tcl`, run by
+  `abstract.tcl`): OpenROAD's `write_timing_model` writes nominal delays,
+  and a check value is not derated at the top, so the top read the
+  `pma_*` window about 30 ps wider at each side than flat timing did. With
+  the derated views the top's sign-off and flat timing agree within about
+  5 ps there (runs record, sections 45 and 47).
+- The top's signal slews are met (22 pins over in run 42), and its
+  register clock pins over 60 ps went from 45 to 7, after four buffers of
+  the ungated register tree moved to their loads and every signal wire was
+  routed again (run 47; `make flow-LEVEL-eco-clock` with `ECO_REROUTE=all`,
+  and `ECO_REPAIR=design` for the slew repair alone).
 
 RTL freeze: the RTL was frozen at commit 42ec3f1. A later RTL change needs
 a reason from a report, a review finding or a failing test. Two have been
@@ -190,44 +208,45 @@ Open (each sign-off miss has its row and figure in `signoff/pending`):
   `u_rd.flush_all` and `u_rd.overflow`, the MBIST comparator behind memory
   2's read data and crossbar lane 17. Their largest stages are long wires
   behind small drivers (an OR4x1 206 ps behind a 39 fF net, memory 2's read
-  data 471 ps across the die), which a threshold voltage does not mend and
-  a placement repair would. Such a repair with the incremental route (run
-  39) reached an estimated -28.3 ps, but its detailed route stopped once
-  on memory, once on DRT-1231 and then for the session's time (runs
-  record, section 43).
+  data 471 ps across the die), which a threshold voltage does not mend.
+  A placement repair with the incremental route estimated -28.3 ps, but
+  when run through (run 43) the 560 nets that it routed again came out
+  longer and it read -69.4 ps, so it was not kept (runs record, sections
+  43 and 46). The partition's setup needs a new placement and route.
 - The partition's slews: 73 pins over the 320 ps limit at the slow
   corner, 47 at typical and 43 at fast (108, 49 and 43 on run 35), behind
   drivers already in SLVT or too small for their nets.
 - The partition's one routing violation, a metal spacing on M4 between
-  `blk_data[63]` and memory 0's edge, left by run 35's detailed route; the
-  runs since have moved no wire.
-- The top's setup on run 42: -18.6 ps at the slow corner at the `pma_*`
-  pins (209 endpoints, TNS -1.00 ns). Inside the partitions the lane input
-  registers hang on the ungated register tree, whose delay chain scales
-  less across corners than the gated tree: they are clocked early at the
-  slow corner and late at the fast one against the mean, so the window
-  between fast-corner hold and slow-corner setup is narrow at both levels.
-  Delay cells and threshold voltages on the partitions' clock delay
-  chains at the top moved setup and hold by about equal amounts (runs
-  record, sections 42 and 43); that interface is closed by putting the
-  lane input registers on the mean, in the partition's tree.
-- The top's register clock slews: 45 pins over the 60 ps limit at the
-  typical corner (160.3 ps at `u_grp_regs.hold[3]`), behind six drivers
-  of the ungated register tree that the tree builder left up to 72 um
-  from their loads. Run 41 moved four of them to their loads, but its
-  detailed route stopped on DRT-1231 and then for the session's time.
-- The top's slews: 22 pins over the 320 ps limit at the slow corner, 11 at
-  typical and 22 at fast (up to 333.0 ps), all scan enable pins of one
-  deskew member behind one driver.
-- Flat timing across both levels on runs 40 and 42: setup -57.3 ps at
-  the slow corner (TNS -24.9 ns), the partition's own paths into
+  `blk_data[63]` and memory 0's edge, a stub of the wire from the port's
+  buffer, which stands west of memory 0, round the memory to its pin on the
+  north edge. Run 45 moves the buffer under its pin
+  (`flow/rx_phy/eco_edit_r34.tcl`, `make flow-rx_phy-eco-edit`), but its
+  detailed route stopped on DRT-1231 and then for the machine's memory.
+- The `pma_*` interface at the top on run 47: setup -46.8 ps at the slow
+  corner (720 endpoints, TNS -17.96 ns) and hold -12.5 ps at the fast
+  corner in every mode (118 endpoints, TNS -0.66 ns). The window between
+  the two is about 73 ps short. The input delay counts from the top's mean
+  register, clocked about 760 ps after `core_clk` at the slow corner, and
+  the lane input registers inside the partitions about 684 ps after it, on
+  clock paths that share only the port and its first buffer, so the 5%
+  derates take about 67 ps of the slow corner's window and 42 ps of the
+  fast corner's; a hold buffer costs about twice its fast-corner delay at
+  the slow corner. Clock-tree threshold voltages do not mend it (a probe
+  with every clock buffer of both levels in SLVT gained 11 ps). It closes
+  only with less insertion delay at both levels: new trees whose gated
+  branches are shallower, so that the chains that balance the levels
+  (about 190 ps ahead of the group gate, about 350 ps ahead of the lane
+  input registers) shrink (runs record, section 45).
+- The top's register clock slews on run 47: 7 pins over the 60 ps limit
+  at the typical corner (97.3 ps at `u_grp_regs.cfg_req[1]`), three
+  behind the buffers that the repair put on clock nets, two behind a leaf
+  of the fabric clock's tree and one behind a moved buffer.
+- Flat timing across both levels on runs 40 and 47: setup -57.3 ps at
+  the slow corner (TNS -24.87 ns), the partition's own paths into
   `u_rd.flush_all` and then the lane input registers behind `pma_*` at up
-  to -51.2 ps, where the top's own view of the pins reads -18.6 ps; hold
-  -18.5 ps at the fast corner (TNS -1.66 ns) at the same registers,
-  where the top's sign-off reads hold met: flat timing reads that
-  interface about 30 ps worse on both sides than the partition's views
-  do, as in runs 35 and 36, and the cause of that gap has not been
-  traced.
+  to -52.1 ps; hold -16.7 ps at the fast corner (TNS -1.35 ns) at the same
+  registers. Its gap to the top's sign-off at `pma_*`, about 30 ps on
+  runs 40 and 42, was the views' missing derates, and is about 5 ps now.
 - The top's `levels` check, since the partition is not signed off.
 - `make signoff` (both levels from a clean checkout to GDS and sign-off)
   has not been run end to end. On this machine its detailed routes alone
@@ -249,8 +268,8 @@ Other targets:
 | `make bench` | builds the top testbench with Verilator and runs every run |
 | `make model` | Python model tests and the Murphi models (needs the rumur package) |
 | `make flow-rx_phy-final`, `make flow-rx_group-final` | the flow of each level to its routed database and GDS |
-| `make flow-LEVEL-eco`, `make flow-LEVEL-eco-clock`, `make flow-LEVEL-vt-swap` | on a level's routed database: the post-route repair; clock-tree edits named in `flow/LEVEL/eco_clock_VARIANT.tcl`; threshold-voltage swaps, with clock-tree swaps named in `flow/LEVEL/vt_clock_VARIANT.tcl` (`VT_CLOCK_NAME` for another variant's file) |
-| `make flow-rx_phy-abstract` | the partition's LEF and Liberty for the top, one corner a session |
+| `make flow-LEVEL-eco`, `make flow-LEVEL-eco-clock`, `make flow-LEVEL-eco-edit`, `make flow-LEVEL-vt-swap` | on a level's routed database: the post-route repair; clock-tree edits named in `flow/LEVEL/eco_clock_VARIANT.tcl`; placement edits of other cells named in `flow/LEVEL/eco_edit_VARIANT.tcl`; threshold-voltage swaps, with clock-tree swaps named in `flow/LEVEL/vt_clock_VARIANT.tcl` (`VT_CLOCK_NAME` for another variant's file) |
+| `make flow-rx_phy-abstract` | the partition's LEF and Liberty for the top, one corner a session, with the constraints' derates on the inputs' setup and hold values |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then `make own-checks` |
 | `make own-checks` | scan shift, four-state reset, layout targets, clock trees, flat timing, memory enables and power ratios; `PHY_VARIANT`, `GROUP_VARIANT`, `PHY_SIGNOFF` and `GROUP_SIGNOFF` name each level's run and sign-off folder |
 | `make bump-sources` | the top's bump feed points for the drop analysis, found on the M9 straps of its routed database |
