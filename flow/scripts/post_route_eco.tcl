@@ -161,6 +161,112 @@ proc eco_move_to_port {name} {
   eco_move $inst $x $y
 }
 
+# A cell moved to a point in um, such as a buffer that drives one far load
+# moved to the middle of its input and output wires
+proc eco_move_to {name x y} {
+  set block [ord::get_db_block]
+  set inst [eco_find $block $name]
+  set units [$block getDbUnitsPerMicron]
+  eco_move $inst [expr {$x * $units}] [expr {$y * $units}]
+}
+
+# A cell given another master of its function, such as a stronger clock
+# buffer; it is legalized and routed again like a new cell
+proc eco_resize {name master_name} {
+  set block [ord::get_db_block]
+  set inst [eco_find $block $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "ECO: no master $master_name"
+  }
+  set old [[$inst getMaster] getName]
+  if {![$inst swapMaster $master]} {
+    error "ECO: $name ($old) cannot take $master_name"
+  }
+  lappend ::eco_moved $name
+  eco_log "resized $name from $old to $master_name"
+}
+
+# Repeaters on nets whose wire alone takes a load's slew over the limit.
+# A long net's own resistance and capacitance give most of the slew and
+# the delay at its far loads (run 40: 350 to 365 ps of slew behind BUFx6f
+# drivers whose output slew is about 20 ps, and 109 to 117 ps of wire
+# delay on the worst setup paths), so a stronger driver helps little; a
+# repeater halfway between the driver and the far loads quarters each
+# half's wire delay.
+#
+# The position of a pin, in database units
+proc eco_pin_xy {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found} {
+    set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# A net's listed loads move to a new buffer halfway from the net's driver
+# (a cell's or a memory's pin) to their centre; the driver keeps the other
+# loads. A net driven by a port has no cell driver and is left, with a
+# line in the log.
+proc eco_split_net {name loads cell} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set net [get_nets $name]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $drivers] != 1} {
+    eco_log "split: net $name left, [llength $drivers] cell drivers"
+    return 0
+  }
+  lassign [eco_pin_xy [lindex $drivers 0]] x0 y0
+  set xs 0.0
+  set ys 0.0
+  foreach pin $loads {
+    lassign [eco_pin_xy $pin] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  set n [llength $loads]
+  set x [expr {($x0 + $xs / $n) / 2.0 / $units}]
+  set y [expr {($y0 + $ys / $n) / 2.0 / $units}]
+  set buffer eco_split_[incr ::eco_split_count]
+  insert_buffer -net $net -load_pins $loads -buffer_cell $cell \
+    -location [list $x $y] -buffer_name $buffer -net_name ${buffer}_net
+  lappend ::eco_moved $buffer
+  eco_log [format "split: %s at (%.1f, %.1f) um drives %d of the loads of %s" \
+    $buffer $x $y $n $name]
+  return 1
+}
+set ::eco_split_count 0
+
+# Every net with a load over the threshold (ps) at any corner gets a
+# repeater for those loads. The limit is Liberty's (320 ps); a design limit
+# at the threshold lists the pins above it, and a design limit far above
+# Liberty's leaves Liberty's binding again.
+proc eco_split_slow_nets {threshold cell} {
+  set_max_transition $threshold [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_max_transition 1e6 [current_design]
+  set far [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    dict set far [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin] $pin
+  }
+  set count 0
+  dict for {name named} $far {
+    incr count [eco_split_net $name [dict values $named] $cell]
+  }
+  eco_log "split: $count repeaters on nets with loads over $threshold ps"
+}
+
 proc eco_move {inst x y} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$inst getLocation] x0 y0
