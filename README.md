@@ -55,8 +55,8 @@ commits change only this file.
 | top cells of its own logic (plan 16,000) | | 21,614 synthesized | run 31 | over plan |
 | placed setup, slow corner, ideal clocks | about -47 ps or better | partition +10.3 ps (run 28), top +67.8 ps (run 29) | flow reports | met |
 | global route overflow | 0 | 0 at both levels (runs 28 and 31) | flow reports | met |
-| partition routed, GDS | clean | run 28 routed with no violation; run 35, after its repair, keeps one metal spacing violation on M4 at memory 0's edge, a stub of `blk_data[63]`'s wire from its port buffer west of the memory (signoff `routing`); run 43 routed the net again and kept it, and run 45, which moves the buffer under its pin, stopped in its detailed route; `drc` and `lvs` pass | signoff on run 40 | open |
-| partition setup, slow corner | >= 0 | -57.3 ps (18 endpoints, TNS -0.30 ns) from the crossbar's group flags into `u_rd.flush_all`, behind long wires that small drivers feed; the `pma_*` inputs meet; run 35 read -90.0 ps on 354 endpoints, and run 43, a placement repair with 560 nets routed again, -69.4 ps | signoff on run 40 | open |
+| partition routed, GDS | clean | run 28 routed with no violation; run 35, after its repair, keeps one metal spacing violation on M4 at memory 0's edge, a stub of `blk_data[63]`'s wire from its port buffer west of the memory (signoff `routing`); run 43 routed the net again and kept it, run 45, which moves the buffer under its pin, stopped in its detailed route, and run 48 moved it and routed with no violation but was not kept for its setup; `drc` and `lvs` pass | signoff on run 40 | open |
+| partition setup, slow corner | >= 0 | -57.3 ps (18 endpoints, TNS -0.30 ns) from the crossbar's group flags into `u_rd.flush_all`, behind long wires that small drivers feed; the `pma_*` inputs meet; run 35 read -90.0 ps on 354 endpoints, run 43, a placement repair with 560 nets routed again, -69.4 ps, and run 48, 191 repeaters with 3,908 nets routed again, -230.6 ps (flow) | signoff on run 40 | open |
 | partition hold | >= 0 | met at every corner in every mode; run 35 read -4.8 ps at fast on one scan input | signoff on run 40 | met |
 | top routed, GDS | clean | after four clock buffers moved and one slew buffer, every signal wire routed again with no violation in seven passes (run 47), its cells swapped to other threshold voltages and streamed with run 40's layout; signoff `routing`, `drc` and `lvs` pass | signoff on run 47 | met |
 | top setup | >= 0 | -46.8 ps at slow at the `pma_*` pins (720 endpoints, TNS -17.96 ns) with run 40's derated views; run 42 read -18.6 ps through views that left the partition's derates out | signoff on run 47 | open |
@@ -210,19 +210,33 @@ Open (each sign-off miss has its row and figure in `signoff/pending`):
   A placement repair with the incremental route estimated -28.3 ps, but
   when run through (run 43) the 560 nets that it routed again came out
   longer and it read -69.4 ps, so it was not kept (runs record, sections
-  43 and 46). The partition's setup needs a new placement and route.
+  43 and 46). The slowest stages are wires: 109 to 117 ps of wire delay
+  with 326 to 350 ps of slew behind BUFx4f and BUFx6f drivers. Run 48
+  put a repeater on each of the 191 nets with a load over 280 ps
+  (`eco_split_slow_nets`, `flow/rx_phy/eco_edit_r35.tcl`) and routed its
+  3,908 nets again with no violation, but some of those wires came out
+  far longer than before (50.2 fF between two cells 32 um apart), and it
+  read -230.6 ps; it was not kept (runs record, section 48). The
+  partition's setup needs a new placement, with the repeaters in it, and
+  a new route.
 - The partition's slews: 73 pins over the 320 ps limit at the slow
-  corner, 47 at typical and 43 at fast (108, 49 and 43 on run 35), behind
-  drivers already in SLVT or too small for their nets.
+  corner, 47 at typical and 43 at fast (108, 49 and 43 on run 35), at
+  the far ends of long wires, whose own resistance and capacitance give
+  the slew (run 48's repeaters, not kept, above).
 - The partition's one routing violation, a metal spacing on M4 between
   `blk_data[63]` and memory 0's edge, a stub of the wire from the port's
   buffer, which stands west of memory 0, round the memory to its pin on the
   north edge. Run 45 moves the buffer under its pin
   (`flow/rx_phy/eco_edit_r34.tcl`, `make flow-rx_phy-eco-edit`), but its
-  detailed route stopped on DRT-1231 and then for the machine's memory.
+  detailed route stopped on DRT-1231 and then for the machine's memory;
+  run 48 moved it too and routed with no violation, but was not kept for
+  its setup.
 - The `pma_*` interface at the top on run 47: setup -46.8 ps at the slow
   corner (720 endpoints, TNS -17.96 ns) and hold -12.5 ps at the fast
-  corner in every mode (118 endpoints, TNS -0.66 ns). The window between
+  corner in every mode (118 endpoints, TNS -0.66 ns). Every partition
+  misses setup (-34.8 to -46.8 ps); only `u_phy0`, whose clock arrives
+  last after 95 um of wire, misses hold, and the other three meet it by
+  3.2 to 21.8 ps (runs record, section 48). The window between
   the two is about 73 ps short. The input delay counts from the top's mean
   register, clocked about 760 ps after `core_clk` at the slow corner, and
   the lane input registers inside the partitions about 684 ps after it, on
@@ -266,7 +280,7 @@ Other targets:
 | `make bench` | builds the top testbench with Verilator and runs every run |
 | `make model` | Python model tests and the Murphi models (needs the rumur package) |
 | `make flow-rx_phy-final`, `make flow-rx_group-final` | the flow of each level to its routed database and GDS |
-| `make flow-LEVEL-eco`, `make flow-LEVEL-eco-clock`, `make flow-LEVEL-eco-edit`, `make flow-LEVEL-vt-swap` | on a level's routed database: the post-route repair; clock-tree edits named in `flow/LEVEL/eco_clock_VARIANT.tcl`; placement edits of other cells named in `flow/LEVEL/eco_edit_VARIANT.tcl`; threshold-voltage swaps, with clock-tree swaps named in `flow/LEVEL/vt_clock_VARIANT.tcl` (`VT_CLOCK_NAME` for another variant's file) |
+| `make flow-LEVEL-eco`, `make flow-LEVEL-eco-clock`, `make flow-LEVEL-eco-edit`, `make flow-LEVEL-vt-swap` | on a level's routed database: the post-route repair; clock-tree edits named in `flow/LEVEL/eco_clock_VARIANT.tcl`; placement edits of other cells named in `flow/LEVEL/eco_edit_VARIANT.tcl` (moves, resizes, and repeaters on nets over a slew threshold); threshold-voltage swaps, with clock-tree swaps named in `flow/LEVEL/vt_clock_VARIANT.tcl` (`VT_CLOCK_NAME` for another variant's file) |
 | `make flow-rx_phy-abstract` | the partition's LEF and Liberty for the top, one corner a session, with the constraints' derates on the inputs' setup and hold values |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then `make own-checks` |
 | `make own-checks` | scan shift, four-state reset, layout targets, clock trees, flat timing, memory enables and power ratios; `PHY_VARIANT`, `GROUP_VARIANT`, `PHY_SIGNOFF` and `GROUP_SIGNOFF` name each level's run and sign-off folder |
