@@ -250,9 +250,12 @@ Open (each sign-off miss has its row and figure in `signoff/pending`):
   (about 190 ps ahead of the group gate, about 350 ps ahead of the lane
   input registers) shrink (runs record, section 45).
 - The top's register clock slews on run 47: 7 pins over the 60 ps limit
-  at the typical corner (97.3 ps at `u_grp_regs.cfg_req[1]`), three
-  behind the buffers that the repair put on clock nets, two behind a leaf
-  of the fabric clock's tree and one behind a moved buffer.
+  at the typical corner (97.3 ps at `u_grp_regs.cfg_req[1]`), each at the
+  far end of a long wire from a buffer at its other end. Run 49 moves the
+  seven buffers along their wires (`flow/rx_group/eco_clock_t34.tcl`),
+  but its detailed route of the 135 nets around them stopped twice on
+  DRT-1231 at scan pins; it needs every signal
+  wire routed again, as run 47 was (runs record, section 49).
 - Flat timing across both levels on runs 40 and 47: setup -57.3 ps at
   the slow corner (TNS -24.87 ns), the partition's own paths into
   `u_rd.flush_all` and then the lane input registers behind `pma_*` at up
