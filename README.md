@@ -39,9 +39,9 @@ run signoff/rx_group.toml -D variant=t32 -D partition=r31d --record`
 The project's own checks ran on runs 40 and 47 with the scripts of commit
 5a516e0 (runs record, section 47). Runs 9 to 26 are of the RTL before the turns, and their
 figures are given only where the present layouts have none.
-A clean-checkout `.ci/run` passed at commit fb3de72 in 24.6 minutes,
-run beside a detailed route (and at 97bee7f in 18.7 minutes); later
-commits change only this file, the runs record and `signoff/pending`.
+A clean-checkout `.ci/run` passed at commit a60e5ac in 17.8 minutes
+(and at fb3de72 in 24.6 minutes, run beside a detailed route); later
+commits change only this file.
 
 | target | limit | result | source | state |
 |---|---|---|---|---|
