@@ -218,7 +218,11 @@ Open (each sign-off miss has its row and figure in `signoff/pending`):
   far longer than before (50.2 fF between two cells 32 um apart), and it
   read -230.6 ps; it was not kept (runs record, section 48). The
   partition's setup needs a new placement, with the repeaters in it, and
-  a new route.
+  a new route. Run 50 started one from run 28's global placement with
+  the repair's slew margin at 40%: at the global route it buffered 960
+  nets (run 28: 320) and the setup repair started from 422 failing
+  endpoints (run 28: 728); it was stopped before the detailed route
+  (runs record, section 50).
 - The partition's slews: 73 pins over the 320 ps limit at the slow
   corner, 47 at typical and 43 at fast (108, 49 and 43 on run 35), at
   the far ends of long wires, whose own resistance and capacitance give
