@@ -41,7 +41,7 @@ The project's own checks ran on runs 40 and 47 with the scripts of commit
 figures are given only where the present layouts have none.
 A clean-checkout `.ci/run` passed at commit a60e5ac in 17.8 minutes
 (and at fb3de72 in 24.6 minutes, run beside a detailed route); later
-commits change only this file.
+commits change only this file and the runs record.
 
 | target | limit | result | source | state |
 |---|---|---|---|---|
