@@ -166,7 +166,8 @@ module rx_am_engine #(
   assign payload        = block[65:2];
   assign header_data    = block[1:0] == 2'b10;
   assign header_control = block[1:0] == 2'b01;
-  assign marker_form    = header_control & (payload[55:32] == ~payload[23:0]);
+  // A marker matches on its code bytes alone, whatever its sync header
+  assign marker_form    = payload[55:32] == ~payload[23:0];
   assign match_expected = marker_form & (payload[23:0] == lane_code(select_number));
 
   always_comb begin

@@ -320,24 +320,32 @@ module rx_phy_ctrl (
   // It closes only after PIPELINE_DEPTH further cycles without any of these,
   // which covers every block still in flight behind blk_valid.
 
+  // The lanes' input valid opens the gate for the edge after the one that
+  // takes a lane's first byte after a gap, as the lane gate does, so that
+  // byte enters the gearbox. The registered enable alone opens it one edge
+  // late and loses the first byte of every burst.
+
   logic       activity;
   logic [4:0] hold;
+  logic       gate_held;
 
   assign activity = (|in_valid) | (|block_lock) | aligned | datapath_busy | blk_valid | bist_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      gate_en <= 1'b1;
-      hold    <= 5'(PIPELINE_DEPTH);
+      gate_held <= 1'b1;
+      hold      <= 5'(PIPELINE_DEPTH);
     end else begin
       if (activity) begin
         hold <= 5'(PIPELINE_DEPTH);
       end else if (hold != 5'd0) begin
         hold <= hold - 5'd1;
       end
-      gate_en <= activity | (hold != 5'd0);
+      gate_held <= activity | (hold != 5'd0);
     end
   end
+
+  assign gate_en = gate_held | (|in_valid);
 
   // Set when the last edge reached the gated region
   always_ff @(posedge clk) begin

@@ -63,39 +63,44 @@ module rx_xbar_group (
   // Selection per port
   // ==========================================================================
 
-  // The selection does not wait for the port grant of this cycle. When the
-  // port takes the block that is also selected again, the copy is marked
-  // taken and hidden from the port, and the group's next block follows one
-  // cycle later. Rounds from before alignment can form a cycle with no
+  // The lane that the port takes in this cycle is left out of the next
+  // selection, so the group's next lane reaches the port in the next cycle.
+  // Both selections are formed ahead of the port grant, which only chooses
+  // between them. Rounds from before alignment can form a cycle with no
   // first lane, and then the next cycle orders by rank alone, so that no
   // block waits for ever.
   logic [3:0][4:0] select;
   logic [3:0]      stuck;
-  logic [3:0]      taken;
   logic [3:0]      local_held;
 
-  assign local_valid = local_held & ~taken;
+  assign local_valid = local_held;
 
   for (genvar m = 0; m < 4; m++) begin : g_port
     logic [4:0]      valid;
     logic [4:0]      held;
+    logic [4:0]      rest;
     logic [4:0][4:0] order;
+    logic [4:0]      select_all;
+    logic [4:0]      select_rest;
+    logic            any_valid;
 
     for (genvar i = 0; i < 5; i++) begin : g_lane
       assign valid[i] = candidate_valid[i] & (candidate_tag[i][1:0] == 2'(m));
       assign held[i]  = local_held[m] & (local_index[m] == 3'(i));
     end
 
-    assign order     = stuck[m] ? by_rank : ahead;
-    assign select[m] = pick(valid, order);
+    assign rest        = valid & ~held;
+    assign order       = stuck[m] ? by_rank : ahead;
+    assign select_all  = pick(valid, order);
+    assign select_rest = pick(rest, order);
+    assign select[m]   = grant[m] ? select_rest : select_all;
+    assign any_valid   = grant[m] ? (|rest) : (|valid);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         stuck[m] <= 1'b0;
-        taken[m] <= 1'b0;
       end else begin
-        stuck[m] <= (|valid) & ~(|select[m]);
-        taken[m] <= grant[m] & (|(select[m] & held));
+        stuck[m] <= any_valid & ~(|select[m]);
       end
     end
 
