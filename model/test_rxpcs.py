@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 """python3 -m unittest model.test_rxpcs (from the repository root)"""
 
+import dataclasses
 import os
 import random
 import tempfile
@@ -53,14 +54,36 @@ def assert_consecutive(test, indices):
     test.assertEqual(indices, list(range(indices[0], indices[0] + len(indices))))
 
 
-def check_words(test, transmitters, words, oh_period, line_offsets=None):
-    """Every word holds the next two source blocks of every PHY, rebuilt and typed."""
+def stream_positions(phys):
+    """Position of every delivered block in its PHY's stream since its alignment."""
+    positions = {}
+    for result in phys:
+        epoch = None
+        for block in result.delivered:
+            if block.epoch != epoch:
+                epoch = block.epoch
+                position = 0
+            positions[id(block)] = position
+            position += 1
+    return positions
+
+
+def check_words(test, transmitters, phys, words, oh_period, line_offsets=None):
+    """Every word holds the next delivered pair of every PHY, rebuilt and typed.
+
+    The first word holds each PHY's overhead block, as block 2p at an even
+    stream position and 2p+1 at an odd one, and every later pair lies the same
+    number of pairs after it. Returns the overhead indices of the first word.
+    """
     line_offsets = line_offsets or {}
+    positions = stream_positions(phys)
     starts = None
+    overheads = []
     for number, word in enumerate(words):
         rebuilt = word_blocks(word)
         types = word_types(word)
         indices = []
+        places = []
         for slot in range(8):
             phy = slot // 2
             member = word.members[slot]
@@ -70,6 +93,7 @@ def check_words(test, transmitters, words, oh_period, line_offsets=None):
             source = transmitters[phy].source(member.source.lane, line_bit)
             index = source[1]
             indices.append(index)
+            places.append(positions[id(member.source)])
             header, payload = transmitters[phy].plain[index]
             if header in (blocks.HEADER_DATA, blocks.HEADER_CONTROL):
                 test.assertEqual(rebuilt[slot], blocks.make_block(header, payload))
@@ -78,17 +102,25 @@ def check_words(test, transmitters, words, oh_period, line_offsets=None):
             phase = transmitters[phy].config.oh_phase % oh_period
             if index % oh_period == phase:
                 test.assertEqual(types[slot], blocks.TYPE_OVERHEAD)
+                test.assertEqual(slot, 2 * phy + places[slot] % 2)
+                if number == 0:
+                    overheads.append(index)
             else:
                 expected = {blocks.HEADER_DATA: blocks.TYPE_DATA,
                             blocks.HEADER_CONTROL: blocks.TYPE_CONTROL}.get(header, blocks.TYPE_INVALID)
                 test.assertEqual(types[slot], expected)
+
+        # One delivered pair of every PHY
+        for phy in range(blocks.PHYS):
+            test.assertEqual(places[2 * phy] % 2, 0)
+            test.assertEqual(places[2 * phy + 1], places[2 * phy] + 1)
+            test.assertEqual(indices[2 * phy + 1], indices[2 * phy] + 1)
+            test.assertIs(word.members[2 * phy].source.epoch, word.members[2 * phy + 1].source.epoch)
         if starts is None:
-            starts = indices[0::2]
-            for phy, index in enumerate(starts):
-                test.assertEqual(types[2 * phy], blocks.TYPE_OVERHEAD)
-        test.assertEqual(indices[0::2], [start + 2 * number for start in starts])
-        test.assertEqual(indices[1::2], [start + 2 * number + 1 for start in starts])
-    return starts
+            starts = places[0::2]
+            test.assertEqual(len(overheads), blocks.PHYS)
+        test.assertEqual(places[0::2], [start + 2 * number for start in starts])
+    return overheads
 
 
 # ----------------------------------------------------------------------------
@@ -159,8 +191,16 @@ class BipTest(unittest.TestCase):
             self.assertEqual((payload >> 56) & 0xFF, 0x5A)
             self.assertEqual(payload & 0xFF, blocks.LANE_CODES[lane][0])
             self.assertEqual((payload >> 32) & 0xFF, blocks.LANE_CODES[lane][0] ^ 0xFF)
-        self.assertIsNone(blocks.match_marker(blocks.make_block(blocks.HEADER_DATA,
-                                                                blocks.marker_payload(3, 0))))
+
+    def test_marker_match_ignores_header(self):
+        # The code bytes alone decide, under any sync header
+        for header in range(4):
+            for lane in (0, 3, 19):
+                block = blocks.make_block(header, blocks.marker_payload(lane, 0x3C))
+                self.assertEqual(blocks.match_marker(block), lane)
+
+                # one wrong code bit is no marker
+                self.assertIsNone(blocks.match_marker(block ^ (1 << (2 + 40))))
 
     def test_transmitted_bip(self):
         transmitter = PhyTransmitter(small_config(), 1500)
@@ -290,6 +330,26 @@ class PhyTest(unittest.TestCase):
         self.assertEqual(errors.pop(index + 1), 1 << 11)
         self.assertEqual(errors, {})
 
+    def test_marker_with_data_header(self):
+        # Four markers of lane 6 in a row arrive with a data sync header and
+        # still hold the lane's marker lock
+        positions = [AM_PERIOD * number + 32 for number in range(3, 7)]
+        errors = [(6, 66 * position + bit) for position in positions for bit in (0, 1)]
+        transmitter, result = self.run_phy(small_config(bit_errors=errors), 7000)
+        for position in positions:
+            self.assertEqual(transmitter.source(6, 66 * position)[0], "marker")
+        self.assertGreater(result.lanes[6].am_lock_cycles[0],
+                           transmitter.line_bit_cycle(6, 66 * (positions[0] - 2 * AM_PERIOD)))
+        self.assertLess(result.lanes[6].am_lock_cycles[0], transmitter.line_bit_cycle(6, 66 * positions[0]))
+        self.assertEqual([event[0] for event in result.lanes[6].events if event[0] != "pass"], ["lock"])
+        self.assertTrue(result.lanes[6].am_lock)
+        self.assertEqual(result.align_loss, 0)
+        self.assertEqual(len(result.align_cycles), 1)
+
+        # Each flipped header lands in the next marker's BIP3
+        self.assertEqual(result.lanes[6].bip_errors, len(positions))
+        assert_consecutive(self, source_indices(self, transmitter, result.delivered))
+
     def test_signal_loss(self):
         transmitter = PhyTransmitter(small_config(), 7000)
         inputs = []
@@ -331,8 +391,16 @@ class GroupTest(unittest.TestCase):
         self.assertTrue(group.aligned)
         self.assertEqual(group.restarts, 0)
         self.assertGreater(len(group.words), 2000)
-        starts = check_words(self, transmitters, group.words, OH_PERIOD)
-        self.assertEqual(len(set(starts)), 1)
+        overheads = check_words(self, transmitters, phys, group.words, OH_PERIOD)
+        self.assertEqual(len(set(overheads)), 1)
+
+
+        # The overhead blocks sit at odd stream positions, so the first word
+        # starts with the block before each and holds it as block 2p + 1
+        types = word_types(group.words[0])
+        self.assertEqual(types[1::2], [blocks.TYPE_OVERHEAD] * blocks.PHYS)
+        self.assertNotIn(blocks.TYPE_OVERHEAD, types[0::2])
+        self.assertEqual(len(set(overheads)), 1)
 
         # The words run out only where the delivered pairs do
         remaining = []
@@ -346,14 +414,43 @@ class GroupTest(unittest.TestCase):
         skews = [0, 66 * 6 + 3, 66 * 2, 66 * 9 + 1]
         configs = []
         for phy in range(blocks.PHYS):
-            configs.append(small_config(seed=30 + phy, oh_period=oh_period, oh_phase=3300 % oh_period,
+            configs.append(small_config(seed=30 + phy, oh_period=oh_period, oh_phase=3301 % oh_period,
                                         lane_skew=[skews[phy]] * blocks.LANES))
         transmitters, phys, group = self.run_group(configs, 7000)
         self.assertTrue(group.aligned)
         self.assertEqual(group.restarts, 0)
-        starts = check_words(self, transmitters, group.words, oh_period)
-        self.assertEqual(len(set(starts)), 1)
+        overheads = check_words(self, transmitters, phys, group.words, oh_period)
+        self.assertEqual(len(set(overheads)), 1)
         self.assertGreater(max(group.store_peak), 2 * 9 * blocks.LANES // 2)
+
+        # Overhead blocks at even stream positions lead their words
+        types = word_types(group.words[0])
+        self.assertEqual(types[0::2], [blocks.TYPE_OVERHEAD] * blocks.PHYS)
+        self.assertNotIn(blocks.TYPE_OVERHEAD, types[1::2])
+
+    def test_mixed_overhead_parity(self):
+        # PHYs 1 and 3 carry their overhead block one block later, so it sits
+        # at the other parity of their streams
+        configs = [small_config(seed=60 + phy, oh_phase=61 + phy % 2) for phy in range(blocks.PHYS)]
+        transmitters, phys, group = self.run_group(configs, 6000)
+        self.assertTrue(group.aligned)
+        self.assertEqual(group.restarts, 0)
+        overheads = check_words(self, transmitters, phys, group.words, OH_PERIOD)
+        self.assertEqual(overheads[1] - overheads[0], 1)
+        self.assertEqual(overheads[3] - overheads[2], 1)
+        overhead_slots = [slot for slot, kind in enumerate(word_types(group.words[0]))
+                          if kind == blocks.TYPE_OVERHEAD]
+        self.assertEqual(overhead_slots, [1, 2, 5, 6])
+
+        # OH_PERIOD is odd, so in the next period the parities swap and the
+        # overhead blocks of the two parities leave in neighbouring words
+        following = [number for number, word in enumerate(group.words[1:], 1)
+                     if blocks.TYPE_OVERHEAD in word_types(word)][:2]
+        self.assertEqual(following, [OH_PERIOD // 2, OH_PERIOD // 2 + 1])
+        self.assertEqual([slot for slot, kind in enumerate(word_types(group.words[following[0]]))
+                          if kind == blocks.TYPE_OVERHEAD], [3, 7])
+        self.assertEqual([slot for slot, kind in enumerate(word_types(group.words[following[1]]))
+                          if kind == blocks.TYPE_OVERHEAD], [0, 4])
 
     def test_overhead_misses(self):
         # Overhead blocks of PHY 1 at 3394, 3495 (and 3596) arrive with invalid headers
@@ -397,7 +494,7 @@ class GroupTest(unittest.TestCase):
         before = [word for word in group.words if word.cycle < restart_cycle]
         after = [word for word in group.words if word.cycle > restart_cycle]
         self.assertTrue(before and after)
-        check_words(self, transmitters, before, OH_PERIOD)
+        check_words(self, transmitters, phys, before, OH_PERIOD)
 
         # Line bits of PHY 2 after the gap sit the lost bytes later at the source
         byte_cycles = transmitters[2].byte_cycles[0]
@@ -407,7 +504,87 @@ class GroupTest(unittest.TestCase):
         def shift(line_bit):
             return line_bit + 8 * lost if line_bit >= 8 * first_lost else line_bit
 
-        check_words(self, transmitters, after, OH_PERIOD, {2: shift})
+        check_words(self, transmitters, phys, after, OH_PERIOD, {2: shift})
+
+    def damaged_group(self, seed, damage):
+        """A group run with PHY 1's overhead block at source index 3394 changed by damage."""
+        configs = [small_config(seed=seed + phy) for phy in range(blocks.PHYS)]
+        transmitters = [PhyTransmitter(config, 6000) for config in configs]
+        stimulus = Stimulus(transmitters, 6000)
+        phys = [PhyReceiver(AM_PERIOD).run(stimulus.lane_inputs(phy)) for phy in range(blocks.PHYS)]
+        changed = None
+        for number, block in enumerate(phys[1].delivered):
+            if transmitters[1].source(block.lane, block.line_bit)[1] == 3394:
+                changed = damage(phys[1].delivered, number)
+                break
+        self.assertIsNotNone(changed)
+        return transmitters, phys, GroupReceiver(OH_PERIOD).run(phys), changed
+
+    def test_damage_at_overhead_position(self):
+        # Any block at the locked place that is not an overhead block is one
+        # miss and is delivered, typed by its header
+        def data_header(delivered, number):
+            delivered[number] = dataclasses.replace(delivered[number], kind=blocks.KIND_DATA)
+            return delivered[number]
+
+        def invalid_header(delivered, number):
+            delivered[number] = dataclasses.replace(delivered[number], kind=blocks.KIND_INVALID)
+            return delivered[number]
+
+        def wrong_payload(delivered, number):
+            delivered[number] = dataclasses.replace(delivered[number], payload=delivered[number].payload ^ 0x01)
+            return delivered[number]
+
+        for damage, expected in ((data_header, blocks.TYPE_DATA), (invalid_header, blocks.TYPE_INVALID),
+                                 (wrong_payload, blocks.TYPE_OVERHEAD)):
+            with self.subTest(damage=damage.__name__):
+                transmitters, phys, group, changed = self.damaged_group(70, damage)
+                self.assertEqual(group.restarts, 0)
+                self.assertEqual(group.slip_cycles, [])
+                self.assertTrue(group.aligned)
+                self.assertEqual(group.oh_lock, [True] * blocks.PHYS)
+                found = [(word, slot) for word in group.words for slot in (2, 3)
+                         if word.members[slot].source is changed]
+                self.assertEqual(len(found), 1)
+                word, slot = found[0]
+                self.assertEqual(word_types(word)[slot], expected)
+                self.assertEqual(word_blocks(word)[slot], blocks.make_block(blocks.kind_header(changed.kind),
+                                                                            changed.payload))
+
+                # The other members' overhead blocks of that period leave in the same word
+                self.assertEqual([word_types(word)[other] for other in (slot - 2, slot + 2, slot + 4)],
+                                 [blocks.TYPE_OVERHEAD] * 3)
+
+    def test_slip_restarts(self):
+        # PHY 2 loses one delivered block while locked: its next overhead
+        # block comes one place early, and the group restarts on it
+        def lose_block(delivered, number):
+            return delivered.pop(number - 40)
+
+        configs = [small_config(seed=80 + phy) for phy in range(blocks.PHYS)]
+        transmitters = [PhyTransmitter(config, 8000) for config in configs]
+        stimulus = Stimulus(transmitters, 8000)
+        phys = [PhyReceiver(AM_PERIOD).run(stimulus.lane_inputs(phy)) for phy in range(blocks.PHYS)]
+        lost = None
+        for number, block in enumerate(phys[2].delivered):
+            if transmitters[2].source(block.lane, block.line_bit)[1] == 3394:
+                lost = lose_block(phys[2].delivered, number)
+                break
+        group = GroupReceiver(OH_PERIOD).run(phys)
+
+        self.assertEqual(len(group.slip_cycles), 1)
+        self.assertEqual(group.restarts, 1)
+        self.assertTrue(group.aligned)
+        self.assertGreater(group.slip_cycles[0], lost.cycle)
+        early = [block for block in phys[2].delivered
+                 if transmitters[2].source(block.lane, block.line_bit)[1] == 3394]
+        self.assertEqual(group.slip_cycles[0], early[0].cycle)
+
+        before = [word for word in group.words if word.cycle < lost.cycle]
+        after = [word for word in group.words if word.cycle > group.slip_cycles[0]]
+        self.assertTrue(before and after)
+        check_words(self, transmitters, phys, before, OH_PERIOD)
+        check_words(self, transmitters, phys, after, OH_PERIOD)
 
 
 # ----------------------------------------------------------------------------
@@ -524,7 +701,7 @@ class VectorTest(unittest.TestCase):
             self.assertEqual((phy.align_loss, phy.overflow, len(phy.align_cycles)), (0, 0, 1))
         self.assertEqual(case["group"].restarts, 0)
         self.assertGreater(len(case["group"].words), 3000)
-        check_words(self, case["transmitters"], case["group"].words, case["oh_period"])
+        check_words(self, case["transmitters"], case["phys"], case["group"].words, case["oh_period"])
 
     def test_stored_smoke_decodes(self):
         # The stored files read back, by the formats alone, as the transmitted streams

@@ -49,6 +49,7 @@ module rx_grp_core #(
   logic         read;
   logic         relock;
   logic [3:0]   member_busy;
+  logic [3:0]   stray;
   logic [3:0]   started;
   logic [3:0]   overflow;
   logic [3:0]   available_without_read;
@@ -78,6 +79,7 @@ module rx_grp_core #(
       .pair_type   (pair_type),
       .pair_mark   (pair_mark),
       .oh_lock     (oh_lock[p]),
+      .stray       (stray[p]),
       .busy        (member_busy[p])
     );
 
@@ -122,6 +124,9 @@ module rx_grp_core #(
   logic control_restart;
   logic control_busy;
 
+  // A slipped member restarts the group and drops every overhead lock
+  assign mismatch = active && (|stray);
+
   rx_packer u_packer (
     .clk                    (clk),
     .rst                    (rst),
@@ -134,7 +139,6 @@ module rx_grp_core #(
     .member_type            (member_type),
     .read                   (read),
     .blk_ready              (blk_ready),
-    .mismatch               (mismatch),
     .grp_data               (grp_data),
     .grp_type               (grp_type),
     .grp_valid              (packer_valid),

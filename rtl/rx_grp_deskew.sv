@@ -42,9 +42,10 @@ module rx_grp_deskew #(
   logic       store;
   logic       write;
 
-  // The store starts at the overhead block. A pair is refused when fewer than
-  // two entries are free before this edge, so a write never meets the read of
-  // the same entry.
+  // The store starts at the pair that holds the overhead block, so a word
+  // never joins the last pair of a row to the first of the next. A pair is
+  // refused when fewer than two entries are free before this edge, so a
+  // write never meets the read of the same entry.
   assign capture  = capture_enable && !started && in_valid && (|in_mark);
   assign store    = started && in_valid && !clear;
   assign overflow = store && (count > 9'd254);
@@ -58,17 +59,7 @@ module rx_grp_deskew #(
   logic [8:0] count_sum;
   logic [8:0] count_drained;
 
-  always_comb begin
-    if (capture && in_mark[0]) begin
-      increment = 2'd2;
-    end else if (capture) begin
-      increment = 2'd1;
-    end else if (write) begin
-      increment = 2'd2;
-    end else begin
-      increment = 2'd0;
-    end
-  end
+  assign increment = write ? 2'd2 : 2'd0;
 
   assign count_sum     = count + {7'd0, increment};
   assign count_drained = count_sum - 9'd2;
@@ -83,25 +74,19 @@ module rx_grp_deskew #(
   // Pointers
   // ==========================================================================
 
-  logic [6:0] read_address_even;
-  logic [6:0] read_address_odd;
-  logic       parity;
+  logic [6:0] read_address;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      started           <= 1'b0;
-      count             <= '0;
-      write_address     <= '0;
-      read_address_even <= '0;
-      read_address_odd  <= '0;
-      parity            <= 1'b0;
+      started       <= 1'b0;
+      count         <= '0;
+      write_address <= '0;
+      read_address  <= '0;
     end else if (clear) begin
-      started           <= 1'b0;
-      count             <= '0;
-      write_address     <= '0;
-      read_address_even <= '0;
-      read_address_odd  <= '0;
-      parity            <= 1'b0;
+      started       <= 1'b0;
+      count         <= '0;
+      write_address <= '0;
+      read_address  <= '0;
     end else begin
       if (read) begin
         count <= count_drained;
@@ -113,16 +98,11 @@ module rx_grp_deskew #(
         write_address <= write_address + 7'd1;
       end
 
-      // An overhead block in the second half of a pair makes the odd memory
-      // lead the even one by one address.
       if (capture) begin
-        started           <= 1'b1;
-        read_address_odd  <= write_address;
-        read_address_even <= write_address + {6'd0, in_mark[1]};
-        parity            <= in_mark[1];
+        started      <= 1'b1;
+        read_address <= write_address;
       end else if (read) begin
-        read_address_even <= read_address_even + 7'd1;
-        read_address_odd  <= read_address_odd + 7'd1;
+        read_address <= read_address + 7'd1;
       end
     end
   end
@@ -142,7 +122,7 @@ module rx_grp_deskew #(
     .waddr      (write_address),
     .wdata      (in_data[63:0]),
     .ren        (read),
-    .raddr      (read_address_even),
+    .raddr      (read_address),
     .rdata      (rdata_even),
     .bist_wen   (bist_wen),
     .bist_waddr (bist_waddr),
@@ -159,7 +139,7 @@ module rx_grp_deskew #(
     .waddr      (write_address),
     .wdata      (in_data[127:64]),
     .ren        (read),
-    .raddr      (read_address_odd),
+    .raddr      (read_address),
     .rdata      (rdata_odd),
     .bist_wen   (bist_wen),
     .bist_waddr (bist_waddr),
@@ -222,8 +202,7 @@ module rx_grp_deskew #(
   // loads every cycle and needs no enable.
   logic [1:0]  part_even [8];
   logic [1:0]  part_odd  [8];
-  logic [2:0]  low_even_q;
-  logic [2:0]  low_odd_q;
+  logic [2:0]  low_q;
   logic [63:0] data_even;
   logic [63:0] data_odd;
   logic [1:0]  kind_even;
@@ -235,28 +214,26 @@ module rx_grp_deskew #(
         part_even[i] <= 2'b00;
         part_odd[i]  <= 2'b00;
       end
-      low_even_q <= '0;
-      low_odd_q  <= '0;
-      data_even  <= '0;
-      data_odd   <= '0;
-      kind_even  <= '0;
-      kind_odd   <= '0;
+      low_q     <= '0;
+      data_even <= '0;
+      data_odd  <= '0;
+      kind_even <= '0;
+      kind_odd  <= '0;
     end else begin
       for (int i = 0; i < 8; i++) begin
-        part_even[i] <= type_even[{read_address_even[6:3], 3'(i)}];
-        part_odd[i]  <= type_odd[{read_address_odd[6:3], 3'(i)}];
+        part_even[i] <= type_even[{read_address[6:3], 3'(i)}];
+        part_odd[i]  <= type_odd[{read_address[6:3], 3'(i)}];
       end
-      low_even_q <= read_address_even[2:0];
-      low_odd_q  <= read_address_odd[2:0];
-      data_even  <= rdata_even;
-      data_odd   <= rdata_odd;
-      kind_even  <= part_even[low_even_q];
-      kind_odd   <= part_odd[low_odd_q];
+      low_q     <= read_address[2:0];
+      data_even <= rdata_even;
+      data_odd  <= rdata_odd;
+      kind_even <= part_even[low_q];
+      kind_odd  <= part_odd[low_q];
     end
   end
 
-  // block order
-  assign out_data = parity ? {data_even, data_odd} : {data_odd, data_even};
-  assign out_type = parity ? {kind_even, kind_odd} : {kind_odd, kind_even};
+  // Pairs leave as the partition delivered them
+  assign out_data = {data_odd, data_even};
+  assign out_type = {kind_odd, kind_even};
 
 endmodule

@@ -16,6 +16,7 @@ module rx_oh_lock (
   output logic [3:0]   pair_type,
   output logic [1:0]   pair_mark,
   output logic         oh_lock,
+  output logic         stray,
   output logic         busy
 );
 
@@ -152,6 +153,21 @@ module rx_oh_lock (
         due_first  <= 1'b0;
         due_second <= 1'b0;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Stray overhead block
+  // ==========================================================================
+
+  // A locked PHY whose overhead block turns up away from its locked place has
+  // lost or repeated blocks. A damaged block at the locked place is only a
+  // miss, so the slip is judged here and not from the block at that place.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stray <= 1'b0;
+    end else begin
+      stray <= valid_q && (state == LOCKED) && (|(match & ~expected));
     end
   end
 

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// rx_packer.sv  Group read, overhead position check and output register
+// rx_packer.sv  Group read and output register
 // ----------------------------------------------------------------------------
 
 module rx_packer (
@@ -14,7 +14,6 @@ module rx_packer (
   input  logic [15:0]  member_type,
   output logic         read,
   output logic [3:0]   blk_ready,
-  output logic         mismatch,
   output logic [527:0] grp_data,
   output logic [15:0]  grp_type,
   output logic         grp_valid,
@@ -62,33 +61,6 @@ module rx_packer (
   end
 
   // ==========================================================================
-  // Overhead position check
-  // ==========================================================================
-
-  // An overhead block of one member beside a data or control block of another
-  // at the same position means the members have slipped. Invalid blocks are
-  // taken as unknown, so a damaged overhead header alone does not realign.
-  logic [1:0] overhead_seen;
-  logic [1:0] plain_seen;
-
-  always_comb begin
-    overhead_seen = '0;
-    plain_seen    = '0;
-    for (int p = 0; p < 4; p++) begin
-      for (int i = 0; i < 2; i++) begin
-        if (member_type[4*p + 2*i +: 2] == 2'b10) begin
-          overhead_seen[i] = 1'b1;
-        end
-        if (!member_type[4*p + 2*i + 1]) begin
-          plain_seen[i] = 1'b1;
-        end
-      end
-    end
-  end
-
-  assign mismatch = register_valid && (|(overhead_seen & plain_seen));
-
-  // ==========================================================================
   // Output register
   // ==========================================================================
 
@@ -118,7 +90,7 @@ module rx_packer (
       grp_data  <= '0;
       grp_type  <= '0;
     end else begin
-      grp_valid <= register_valid && active && !mismatch;
+      grp_valid <= register_valid && active;
       if (register_valid) begin
         grp_data <= word;
         grp_type <= member_type;

@@ -105,9 +105,7 @@ def marker_block(lane, bip):
 
 
 def match_marker(block):
-    """Lane number of a marker block, or None."""
-    if block_header(block) != HEADER_CONTROL:
-        return None
+    """Lane number of a marker block, or None. The sync header takes no part."""
     return MARKER_PATTERNS.get(block_payload(block) & MARKER_COMPARE_MASK)
 
 

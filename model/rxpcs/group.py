@@ -7,21 +7,25 @@ Rules of the reference:
   overhead lock   while searching, the first overhead block is the
                   candidate and the block oh_period later confirms it, else
                   the search starts again. Locked, three consecutive misses
-                  lose the lock. A new alignment of the PHY starts a search.
+                  lose the lock. Any block at the locked position that is not
+                  an overhead block is a miss, whatever its header. A new
+                  alignment of the PHY starts a search.
+  slip            an overhead block away from the locked position of a
+                  locked PHY, while every member holds lock, restarts the
+                  group and starts the search again on every member.
   group store     while the group is not aligned, a member's store discards
-                  blocks until an overhead block at a locked position (the
-                  confirming block included) and keeps everything from it.
-  packer          once every store has started, each word takes two blocks
-                  from every member (PHY p gives blocks 2p and 2p+1).
-  restart         a member's loss of alignment or overhead lock, or a store
-                  above its depth, empties every store and counts one
-                  restart when the group was aligned.
-
-Because every store starts on an overhead block and all members share
-oh_period, the locked overhead positions of the members always fall at the
-same place in a word, so the packer's position check never fires here. A
-missed overhead block at a locked position is typed as what it is and
-counts only towards the loss of overhead lock.
+                  blocks until the pair that holds an overhead block at a
+                  locked position (the confirming block included) and keeps
+                  everything from the first block of that pair.
+  packer          once every store has started, each word takes one pair of
+                  every member as delivered (PHY p gives blocks 2p and 2p+1),
+                  so an overhead block at an odd stream position is block
+                  2p+1.
+  types           a block at the locked position with a control header is
+                  typed as overhead whatever its payload.
+  restart         a member's loss of alignment or overhead lock, a slip, or
+                  a store above its depth, empties every store and counts
+                  one restart when the group was aligned.
 """
 
 import heapq
@@ -43,12 +47,15 @@ class GroupBlock:
     cycle:      int
     offered:    int
     overhead:   bool
+    marked:     bool
     confirms:   bool
     loses:      bool
+    stray:      bool
+    epoch:      int
     source:     object = None
 
     def group_type(self):
-        if self.overhead:
+        if self.marked and self.kind == blocks.KIND_CONTROL:
             return blocks.TYPE_OVERHEAD
         return {blocks.KIND_DATA: blocks.TYPE_DATA,
                 blocks.KIND_CONTROL: blocks.TYPE_CONTROL}.get(self.kind, blocks.TYPE_INVALID)
@@ -69,61 +76,72 @@ class GroupWord:
 class GroupResult:
     words:          list = field(default_factory=list)
     restarts:       int = 0
+    slip_cycles:    list = field(default_factory=list)
     oh_lock:        list = field(default_factory=list)
     aligned:        bool = False
     store_peak:     list = field(default_factory=list)
 
 
-def overhead_lock(delivered, oh_period, phy=0):
-    """Annotates one PHY's delivered blocks with the overhead lock state."""
-    annotated = []
-    epoch = None
-    index = 0
-    locked = False
-    candidate = None
-    expected = None
-    misses = 0
-    for block in delivered:
-        if block.epoch != epoch:
-            epoch = block.epoch
-            index = 0
-            locked = False
-            candidate = None
-            misses = 0
+class OverheadLock:
+    """Overhead lock of one PHY, fed its delivered blocks in order."""
+
+    def __init__(self, oh_period, phy=0):
+        self.oh_period = oh_period
+        self.phy = phy
+        self.epoch = None
+        self.index = 0
+        self.search()
+
+    def search(self):
+        self.locked = False
+        self.candidate = None
+        self.expected = None
+        self.misses = 0
+
+    def step(self, block):
+        if block.epoch != self.epoch:
+            self.epoch = block.epoch
+            self.index = 0
+            self.search()
+        index = self.index
+        self.index += 1
         found = blocks.is_overhead(block.kind, block.payload)
         overhead = False
+        marked = False
         confirms = False
         loses = False
+        stray = False
 
-        if not locked:
-            if candidate is None:
+        if not self.locked:
+            if self.candidate is None:
                 if found:
-                    candidate = index
-            elif index == candidate + oh_period:
+                    self.candidate = index
+            elif index == self.candidate + self.oh_period:
                 if found:
-                    locked = True
+                    self.locked = True
                     overhead = True
+                    marked = True
                     confirms = True
-                    expected = index + oh_period
-                    misses = 0
+                    self.expected = index + self.oh_period
+                    self.misses = 0
                 else:
-                    candidate = None
-        elif index == expected:
-            expected += oh_period
+                    self.candidate = None
+        elif index == self.expected:
+            self.expected += self.oh_period
+            marked = True
             if found:
                 overhead = True
-                misses = 0
+                self.misses = 0
             else:
-                misses += 1
-                if misses == OH_MISSES_TO_LOSE:
-                    locked = False
+                self.misses += 1
+                if self.misses == OH_MISSES_TO_LOSE:
+                    self.search()
                     loses = True
-                    candidate = None
+        elif found:
+            stray = True
 
-        annotated.append(GroupBlock(phy, index, block.kind, block.payload, block.cycle, block.offered,
-                                    overhead, confirms, loses, block))
-        index += 1
-    return annotated
+        return GroupBlock(self.phy, index, block.kind, block.payload, block.cycle, block.offered,
+                          overhead, marked, confirms, loses, stray, block.epoch, block)
 
 
 class GroupReceiver:
@@ -135,18 +153,20 @@ class GroupReceiver:
     def run(self, phy_results):
         phys = len(phy_results)
         result = GroupResult(oh_lock=[False] * phys, store_peak=[0] * phys)
+        locks = [OverheadLock(self.oh_period, phy) for phy in range(phys)]
 
         # Time-ordered merge of blocks and alignment losses
         queue = []
         for phy, phy_result in enumerate(phy_results):
-            for block in overhead_lock(phy_result.delivered, self.oh_period, phy):
-                queue.append((block.cycle, 1, phy, block.index, block))
+            for sequence, block in enumerate(phy_result.delivered):
+                queue.append((block.cycle, 1, phy, sequence, block))
             for number, cycle in enumerate(phy_result.loss_cycles):
                 queue.append((cycle, 0, phy, number, None))
         heapq.heapify(queue)
 
         ready = [False] * phys
         stores = [None] * phys
+        previous = [None] * phys
 
         def restart():
             if all(store is not None for store in stores):
@@ -155,12 +175,15 @@ class GroupReceiver:
                 stores[phy] = None
 
         while queue:
-            cycle, _, phy, _, block = heapq.heappop(queue)
-            if block is None:
+            cycle, _, phy, _, delivered = heapq.heappop(queue)
+            if delivered is None:
                 ready[phy] = False
                 restart()
                 continue
 
+            block = locks[phy].step(delivered)
+            before = previous[phy]
+            previous[phy] = block
             if block.confirms:
                 ready[phy] = True
             if block.loses:
@@ -168,11 +191,23 @@ class GroupReceiver:
                 restart()
                 continue
 
-            # Store start on an overhead block
+            # Slip of a locked member
+            if block.stray and all(ready):
+                result.slip_cycles.append(cycle)
+                restart()
+                for lock in locks:
+                    lock.search()
+                ready = [False] * phys
+                continue
+
+            # Store start on the pair that holds an overhead block
             if stores[phy] is None:
                 if not (block.overhead and ready[phy]):
                     continue
                 stores[phy] = deque()
+                if block.index % 2 == 1:
+                    assert before.epoch == block.epoch and before.index == block.index - 1
+                    stores[phy].append(before)
             stores[phy].append(block)
 
             # Packer

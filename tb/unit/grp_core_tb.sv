@@ -25,9 +25,14 @@ module grp_core_tb;
 
   // Inter-PHY skew tolerance in cycles between the cycles in which the first
   // and the last member present an overhead block, at line rate with rows
-  // every 13.6 cycles, the early overhead block first in its pair and the
-  // late one second
-  localparam int SKEW_TOLERANCE = 156;
+  // every 13.6 cycles. Every store starts at a whole pair, so the figure is
+  // the same for either parity of the early and the late overhead block.
+  localparam int SKEW_TOLERANCE = 157;
+
+  // A slip must restart the group within one overhead period at line rate,
+  // plus the pipeline from the read side to the restart
+  localparam int SLIP_LIMIT = (OH_PERIOD * 68 + 99) / 100 + PIPE_DEPTH + 6;
+  localparam int OCCURRENCES = 64;
 
   // ==========================================================================
   // Clock, reset and the group clock gate
@@ -120,6 +125,7 @@ module grp_core_tb;
   int    down_from     [MEMBERS];
   int    down_until    [MEMBERS];
   int    slip_at       [MEMBERS];
+  int    slip_blocks   [MEMBERS];
   int    pause_from    [MEMBERS];
   int    pause_until   [MEMBERS];
   int    damage_first  [MEMBERS][2];
@@ -145,6 +151,7 @@ module grp_core_tb;
     return k >= OH_OFFSET && ((k - OH_OFFSET) % OH_PERIOD) == 0;
   endfunction
 
+  // damage kinds: 1 wrong type byte, 2 invalid header, 3 data header
   function automatic int damage_of(int p, int k);
     int occurrence;
     if (!is_overhead(k)) begin
@@ -166,6 +173,9 @@ module grp_core_tb;
     distance = (k - OH_OFFSET) % OH_PERIOD;
     if (is_overhead(k) && damage_of(p, k) == 2) begin
       return 2'b11;
+    end
+    if (is_overhead(k) && damage_of(p, k) == 3) begin
+      return 2'b00;
     end
     if (is_overhead(k)) begin
       return 2'b01;
@@ -232,13 +242,31 @@ module grp_core_tb;
   bit  up            [MEMBERS];
   int  resync_until  [MEMBERS];
   bit  slipped       [MEMBERS];
+  int  shift_from    [MEMBERS];
   bit  pipe_valid    [MEMBERS][PIPE_DEPTH];
   int  pipe_pair     [MEMBERS][PIPE_DEPTH];
   int  present_cycle [MEMBERS][PRESENT_STORE];
   int  lane_overflows[MEMBERS];
   int  backlog_max   [MEMBERS];
   int  ready_low     [MEMBERS];
-  int  overhead_seen_cycle;
+  int  overhead_cycle[MEMBERS][OCCURRENCES];
+
+  // Stream index of block i of pair q. A slip drops slip_blocks blocks in
+  // front of pair shift_from, so the pairs after it straddle the old ones.
+  function automatic int block_index(int p, int q, int i);
+    int shift;
+    shift = (slipped[p] && q >= shift_from[p]) ? slip_blocks[p] : 0;
+    return 2 * q + i + base[p] + shift;
+  endfunction
+
+  function automatic int stream_position(int p, int k);
+    int position;
+    position = k - base[p];
+    if (slipped[p] && position >= 2 * shift_from[p] + slip_blocks[p]) begin
+      position -= slip_blocks[p];
+    end
+    return position;
+  endfunction
 
   task automatic step_member(int p);
     bit want_up;
@@ -286,8 +314,8 @@ module grp_core_tb;
     if (read_now) begin
       next_read[p]++;
       if (slip_at[p] >= 0 && cycle >= slip_at[p] && !slipped[p]) begin
-        slipped[p] = 1'b1;
-        next_read[p]++;
+        slipped[p]    = 1'b1;
+        shift_from[p] = next_read[p];
       end
     end
 
@@ -296,11 +324,11 @@ module grp_core_tb;
     phy_aligned[p] <= up[p];
     blk_valid[p]   <= pipe_valid[p][PIPE_DEPTH-1];
     for (int i = 0; i < 2; i++) begin
-      k = 2 * pair + i + base[p];
+      k = block_index(p, pair, i);
       blk_data[128*p + 64*i +: 64] <= payload_of(p, k);
       blk_type[4*p + 2*i +: 2]     <= source_type(p, k);
-      if (pipe_valid[p][PIPE_DEPTH-1] && p == MEMBERS - 1 && is_overhead(k)) begin
-        overhead_seen_cycle = cycle;
+      if (pipe_valid[p][PIPE_DEPTH-1] && is_overhead(k) && (k - OH_OFFSET) / OH_PERIOD < OCCURRENCES) begin
+        overhead_cycle[p][(k - OH_OFFSET) / OH_PERIOD] = cycle;
       end
     end
     if (pipe_valid[p][PIPE_DEPTH-1]) begin
@@ -316,9 +344,11 @@ module grp_core_tb;
   int words;
   int words_late;
   int restarts;
-  int session_start_words;
   bit session;
-  int last_first;
+  int last_first [MEMBERS];
+  int align_parity [MEMBERS];
+  int session_overhead;
+  int damaged_words;
   int latency_min;
   int latency_max;
   int misaligned_words;
@@ -343,9 +373,11 @@ module grp_core_tb;
 
   task automatic check_word();
     int first [MEMBERS];
+    bit holds [MEMBERS];
     int latest;
     int k;
     int pair;
+    int position;
     logic [65:0] block;
     logic [63:0] payload;
     logic [1:0]  kind;
@@ -384,35 +416,66 @@ module grp_core_tb;
       if (block[1:0] != header_of(kind)) begin
         fail($sformatf("block %0d header %b for type %b", j, block[1:0], kind));
       end
+      if (damage_of(p, k) != 0) begin
+        damaged_words++;
+      end
+
+      // pairs as delivered, overhead block at 2p or 2p+1 by its parity
+      position = stream_position(p, k);
+      pair     = position / 2;
+      if (position % 2 != i) begin
+        fail($sformatf("block %0d index %0d is at stream position %0d, pair split", j, k, position));
+      end
+      if (is_overhead(k) && j != 2 * p + position % 2) begin
+        fail($sformatf("overhead block %0d of member %0d in block %0d", k, p, j));
+      end
       if (i == 0) begin
         first[p] = k;
       end else if (k != first[p] + 1) begin
         fail($sformatf("member %0d blocks %0d and %0d in one word", p, first[p], k));
       end
-      pair = (k - base[p]) / 2;
       if (present_cycle[p][pair % PRESENT_STORE] > latest) begin
         latest = present_cycle[p][pair % PRESENT_STORE];
       end
     end
 
+    // Every member's word lies the same number of pairs after the pair that
+    // held its overhead block at the alignment, so the members' first blocks
+    // differ by at most one. OH_PERIOD is odd, so the overhead blocks of two
+    // members that aligned on different parities leave in one word only in
+    // every other period. Members of one parity always leave them together.
     aligned_members = 1'b1;
-    for (int p = 1; p < MEMBERS; p++) begin
-      if (first[p] != first[0]) begin
+    for (int p = 0; p < MEMBERS; p++) begin
+      holds[p] = is_overhead(first[p]) || is_overhead(first[p] + 1);
+      if (first[p] > first[0] + 1 || first[p] < first[0] - 1) begin
         aligned_members = 1'b0;
       end
     end
     if (!aligned_members) begin
       fail($sformatf("members at %0d %0d %0d %0d in one word", first[0], first[1], first[2], first[3]));
-    end else if (session && first[0] != last_first + 2) begin
-      fail($sformatf("word at %0d follows %0d", first[0], last_first));
-    end else if (!session && !is_overhead(first[0])) begin
-      fail($sformatf("group started at %0d, not an overhead block", first[0]));
     end
-    if (!session) begin
-      session_start_words = words;
+    for (int p = 0; p < MEMBERS; p++) begin
+      if (session && first[p] != last_first[p] + 2) begin
+        fail($sformatf("member %0d word at %0d follows %0d", p, first[p], last_first[p]));
+      end else if (!session && !holds[p]) begin
+        fail($sformatf("member %0d started at %0d, not the pair of an overhead block", p, first[p]));
+      end
+      if (!session) begin
+        align_parity[p] = stream_position(p, is_overhead(first[p]) ? first[p] : first[p] + 1) % 2;
+      end
+      last_first[p] = first[p];
     end
-    session    = 1'b1;
-    last_first = first[0];
+    for (int p = 1; p < MEMBERS; p++) begin
+      for (int q = 0; q < p; q++) begin
+        if (align_parity[p] == align_parity[q] && holds[p] != holds[q]) begin
+          fail($sformatf("overhead blocks of members %0d and %0d apart, at %0d and %0d", q, p, first[q], first[p]));
+        end
+      end
+    end
+    if (!session && holds[0]) begin
+      session_overhead = is_overhead(first[0]) ? first[0] : first[0] + 1;
+    end
+    session = 1'b1;
 
     // latency from the last member's part of the word
     if (cycle - 1 - latest < latency_min) begin
@@ -447,6 +510,7 @@ module grp_core_tb;
       down_from[p]    = -1;
       down_until[p]   = -1;
       slip_at[p]      = -1;
+      slip_blocks[p]  = 2;
       pause_from[p]   = -1;
       pause_until[p]  = -1;
       for (int w = 0; w < 2; w++) begin
@@ -595,6 +659,44 @@ module grp_core_tb;
         expect_restarts_max = 1;
       end
 
+      // a member loses one block, so its later pairs straddle the old ones
+      "slip_block": begin
+        slip_at[2]          = 9000;
+        slip_blocks[2]      = 1;
+        expect_restarts_min = 1;
+        expect_restarts_max = 1;
+      end
+
+      // A damaged block at PHY 0's locked overhead position is one miss and
+      // is delivered. Occurrence 8 is at an odd stream position, 9 at an even.
+      "oh_data": begin
+        damage_first[0][0] = 8;
+        damage_count[0][0] = 1;
+        damage_kind[0][0]  = 3;
+      end
+
+      "oh_invalid": begin
+        damage_first[0][0] = 9;
+        damage_count[0][0] = 1;
+        damage_kind[0][0]  = 2;
+      end
+
+      "oh_payload": begin
+        damage_first[0][0] = 8;
+        damage_count[0][0] = 1;
+        damage_kind[0][0]  = 1;
+      end
+
+      // three data headers in a row lose the lock of PHY 0 alone
+      "oh_data3": begin
+        damage_first[0][0]  = 8;
+        damage_count[0][0]  = 3;
+        damage_kind[0][0]   = 3;
+        expect_restarts_min = 1;
+        expect_restarts_max = 1;
+        run_cycles          = 30000;
+      end
+
       default: begin
         $display("BENCH FAIL unknown test %s", test);
         $finish;
@@ -618,13 +720,21 @@ module grp_core_tb;
       am_phase[1] = am_phase[0];
       am_phase[2] = am_phase[0];
     end
+    if ($value$plusargs("early_base=%d", base[0])) begin
+      base[1] = base[0];
+      base[2] = base[0];
+    end
+    if ($value$plusargs("late_base=%d", base[3])) begin
+      $display("base of member 3 set to %0d", base[3]);
+    end
 
     errors              = 0;
     words               = 0;
     words_late          = 0;
     restarts            = 0;
     session             = 1'b0;
-    last_first          = 0;
+    session_overhead    = -1;
+    damaged_words       = 0;
     latency_min         = 1 << 30;
     latency_max         = -1;
     misaligned_words    = 0;
@@ -640,9 +750,14 @@ module grp_core_tb;
     ever_aligned        = 1'b0;
     oh_lock_losses      = 0;
     oh_lock_before      = '0;
-    overhead_seen_cycle = -1;
     cycle               = 0;
     for (int p = 0; p < MEMBERS; p++) begin
+      last_first[p]     = 0;
+      shift_from[p]     = 0;
+      misses_max[p]     = 0;
+      for (int n = 0; n < OCCURRENCES; n++) begin
+        overhead_cycle[p][n] = -1;
+      end
       slot[p]           = 0;
       released[p]       = 0;
       next_read[p]      = 0;
@@ -736,6 +851,8 @@ module grp_core_tb;
   end
 
   // memory accesses, none while the group is idle
+  int misses_max [MEMBERS];
+
   for (genvar p = 0; p < MEMBERS; p++) begin : g_access
     logic write_access;
     logic read_access;
@@ -745,6 +862,9 @@ module grp_core_tb;
 
     always @(posedge gclk) begin
       if (!rst) begin
+        if (int'(dut.g_member[p].u_oh_lock.misses) > misses_max[p]) begin
+          misses_max[p] = int'(dut.g_member[p].u_oh_lock.misses);
+        end
         if (write_access) begin
           memory_writes++;
         end
@@ -779,6 +899,8 @@ module grp_core_tb;
 
   task automatic finish_test();
     int expected_late;
+    int overhead_skew;
+    int occurrence;
 
     if (restarts < expect_restarts_min || restarts > expect_restarts_max) begin
       fail($sformatf("%0d restarts, expected %0d to %0d", restarts, expect_restarts_min, expect_restarts_max));
@@ -831,11 +953,34 @@ module grp_core_tb;
     if (test == "oh_loss" && oh_lock_losses != 5) begin
       fail($sformatf("%0d overhead lock losses, expected 5", oh_lock_losses));
     end
-    if (test == "slip" && oh_lock_losses != 4) begin
+    // a slip relocks every member
+    if ((test == "slip" || test == "slip_block") && oh_lock_losses != 4) begin
       fail($sformatf("%0d overhead lock losses, expected 4", oh_lock_losses));
     end
-    if (test == "slip" && (slip_detect_cycles < 0 || slip_detect_cycles > OH_PERIOD)) begin
-      fail($sformatf("slip found after %0d cycles", slip_detect_cycles));
+    if ((test == "slip" || test == "slip_block") && (slip_detect_cycles < 0 || slip_detect_cycles > SLIP_LIMIT)) begin
+      fail($sformatf("slip found after %0d cycles, limit %0d", slip_detect_cycles, SLIP_LIMIT));
+    end
+
+    // damaged overhead blocks
+    if (test == "oh_data" || test == "oh_invalid" || test == "oh_payload") begin
+      if (oh_lock_losses != 0) begin
+        fail($sformatf("%0d overhead lock losses, expected 0", oh_lock_losses));
+      end
+      if (misses_max[0] != 1 || misses_max[1] != 0 || misses_max[2] != 0 || misses_max[3] != 0) begin
+        fail($sformatf("most misses in a row %0d %0d %0d %0d, expected 1 0 0 0",
+                       misses_max[0], misses_max[1], misses_max[2], misses_max[3]));
+      end
+      if (damaged_words != 1) begin
+        fail($sformatf("%0d damaged overhead blocks delivered, expected 1", damaged_words));
+      end
+    end
+    if (test == "oh_data3") begin
+      if (oh_lock_losses != 1) begin
+        fail($sformatf("%0d overhead lock losses, expected 1", oh_lock_losses));
+      end
+      if (damaged_words < 2 || damaged_words > 3) begin
+        fail($sformatf("%0d damaged overhead blocks delivered, expected 2 or 3", damaged_words));
+      end
     end
     if (test == "reserve" && store_max != 256) begin
       fail($sformatf("early store filled to %0d entries, expected 256", store_max));
@@ -852,6 +997,24 @@ module grp_core_tb;
              ready_low[3], backlog_max[0], backlog_max[1], backlog_max[2], backlog_max[3]);
     $display("memory writes %0d reads %0d, gate closed %0d cycles, misaligned words %0d, slip found after %0d, store max %0d",
              memory_writes, memory_reads, idle_cycles, misaligned_words, slip_detect_cycles, store_max);
+    $display("most overhead misses in a row %0d %0d %0d %0d, overhead lock losses %0d, damaged overhead blocks delivered %0d",
+             misses_max[0], misses_max[1], misses_max[2], misses_max[3], oh_lock_losses, damaged_words);
+
+    // skew of the overhead blocks that the first group word held
+    if (session_overhead >= 0 && (session_overhead - OH_OFFSET) / OH_PERIOD < OCCURRENCES) begin
+      occurrence    = (session_overhead - OH_OFFSET) / OH_PERIOD;
+      overhead_skew = 0;
+      for (int p = 0; p < MEMBERS; p++) begin
+        for (int q = 0; q < MEMBERS; q++) begin
+          if (overhead_cycle[p][occurrence] - overhead_cycle[q][occurrence] > overhead_skew) begin
+            overhead_skew = overhead_cycle[p][occurrence] - overhead_cycle[q][occurrence];
+          end
+        end
+      end
+      $display("FIGURE overhead_skew_cycles %0d (block %0d at cycles %0d %0d %0d %0d)", overhead_skew, session_overhead,
+               overhead_cycle[0][occurrence], overhead_cycle[1][occurrence], overhead_cycle[2][occurrence],
+               overhead_cycle[3][occurrence]);
+    end
     if (expect_words && expect_latency) begin
       $display("FIGURE top_latency_cycles %0d", latency_max);
     end

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 
 build=${1:-build/unit/grp_core}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-tests="zero_skew tolerance tolerance_edge window beyond marker_gap reserve gate_hold oh_loss dropout idle overflow slip"
+tests="zero_skew tolerance tolerance_edge window beyond marker_gap reserve gate_hold oh_loss oh_data oh_invalid oh_payload oh_data3 dropout idle overflow slip slip_block"
 
 # build
 mkdir -p "$build"
