@@ -62,8 +62,10 @@ a PHY may reach 17 blocks (217.6 ns), and skew between PHYs 210.8 ns, each
 taken alone (specification section 3.4 and 4.2).
 
 ``grp_valid`` has no ready. The demultiplexer must take every valid word.
-Each word holds two blocks of each PHY at the same position of the four
-aligned streams, with the overhead blocks marked in ``grp_type``.
+Each word holds one delivered pair of each PHY, with the overhead blocks
+marked in ``grp_type``. An overhead block at an odd stream position is the
+second block of its PHY's pair, and the members' overhead blocks can leave in
+two neighbouring words (interface, section 3.2).
 
 4. Configuration at start-up
 ============================
@@ -72,9 +74,9 @@ After reset the defaults serve a standard group: markers every 16,384 blocks
 and overhead blocks every 20,461. No write is needed before traffic. The
 PHYs align on their own once their lanes lock, and the group aligns once
 every member is aligned and has found its overhead blocks. ``GRP_STATUS``
-shows the progress. MBIST is started by writing 1 to ``BIST_CTRL`` and ends
-1,327 core cycles later. It drops traffic until the PHYs and the group
-realign.
+shows the progress. MBIST is started by writing 1 to ``BIST_CTRL``, and
+``BIST_STATUS`` shows when it is done (specification, section 7). It drops
+traffic until the PHYs and the group realign.
 
 5. Physical integration
 =======================

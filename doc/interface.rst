@@ -65,20 +65,34 @@ port                 dir    width            function
 ``bist_start``       in     1                one-cycle strobe that starts March C-
 ``bist_busy``        out    1                MBIST is running
 ``bist_fail``        out    1                a miscompare since the last start (sticky)
-``test_mode``        in     1                test mode, enables every clock gate
+``test_mode``        in     1                test mode, 0 in the func and mbist modes
 ``scan_en``          in     1                scan shift enable
 ``scan_in``          in     ``SCAN_CHAINS``  scan chain inputs
 ``scan_out``         out    ``SCAN_CHAINS``  scan chain outputs
 ===================  =====  ===============  ==================================================
 
+The partition registers ``core_rst_n`` twice. The partition's outputs are at
+rest from the fourth ``core_clk`` edge after the pin falls, and its first
+normal edge is the third after the pin rises. A ``cfg_req`` in the first two
+cycles after the rise is not taken and gets no ``sts_ack``. The pin must stay
+low for at least 2 core cycles, because the first reset edge opens every gate
+enable and the gated regions take their reset on the second.
+
+Pairs already read when ``sts_aligned`` falls still leave, at most four, in
+its first low cycle and the three after it.
+
+``test_mode`` must be 0 in the functional and MBIST modes. With it high every
+lane gate stays open, so the lane gearboxes take a byte in every cycle,
+valid or not, and do not work.
+
 2.2 Registers
 -------------
 
 The partition registers are reached through ``cfg_*`` (and over AHB at the
-top, section 3.3). Unlisted addresses read as 0 and ignore writes. A write whose 32-bit value
-lies outside a field's legal range, reserved bits included, is ignored whole.
-A read of
-an RC register returns the count and clears it in the same cycle. An event
+top, section 3.3). Unlisted addresses read as 0 and ignore writes, and writes
+to RO and RC registers are ignored. A write whose 32-bit value lies outside a
+field's legal range, reserved bits included, is ignored whole. A read of an
+RC register returns the count and clears it in the same cycle. An event
 in that cycle is kept, so the counter then holds 1 and no event is lost.
 Counters saturate at their maximum.
 
@@ -108,9 +122,9 @@ of ``AM_PERIOD`` restarts marker lock on every lane.
 Blocks leave in pairs, in the order of the aggregate stream, with alignment
 markers removed. Every cycle with ``blk_valid`` high transfers a pair,
 whatever ``blk_ready`` is in that cycle. ``blk_ready`` only stops the
-partition from starting new reads. At most ``BLK_INFLIGHT`` pairs can follow
-the first cycle in which ``blk_ready`` is low (spec section 4.6), and the top
-must accept them.
+partition from starting new reads. At most ``BLK_INFLIGHT`` pairs appear from
+the first cycle in which ``blk_ready`` is low (specification, section 3.5),
+and the top must accept them.
 
 ``bist_start`` during traffic is allowed. The PHY then leaves alignment,
 its lane stores are emptied, and it realigns on the markers once MBIST ends.
@@ -149,7 +163,7 @@ port                 dir    width   clock        function
 ``ahb_hrdata``       out    32      fabric       read data
 ``ahb_hreadyout``    out    1       fabric       slave ready
 ``ahb_hresp``        out    1       fabric       1 for ERROR
-``test_mode``        in     1                    test mode
+``test_mode``        in     1                    test mode, 0 in the func and mbist modes
 ``scan_en``          in     1                    scan shift enable
 ``scan_in``          in     148     per chain    [15:0] top chains, ``[16+33p +: 33]`` PHY p
 ``scan_out``         out    148     per chain    as ``scan_in``
@@ -164,17 +178,29 @@ the even one. The header is rebuilt as ``2'b10`` for data, ``2'b01`` for
 control and ``2'b00`` for an invalid header. ``grp_type[2j+1:2j]`` gives the
 block's type as shown in the following table.
 
-==========  ================================================
+==========  ========================================================================
 type        block
-==========  ================================================
+==========  ========================================================================
 ``2'b00``   data
 ``2'b01``   control
-``2'b10``   the PHY's overhead block at its locked position
+``2'b10``   control block at the PHY's locked overhead position, whatever its payload
 ``2'b11``   invalid sync header
-==========  ================================================
+==========  ========================================================================
 
-Each valid word holds the same position of all four PHYs' aligned streams.
-The overhead blocks of all members leave in one word at one position.
+A block at the locked overhead position with a data header has type ``2'b00``,
+and one with an invalid header ``2'b11``. A block there that is not an
+overhead block counts only as a miss of the overhead lock (specification,
+section 4.1) and is delivered.
+
+Each word holds one pair of each PHY as the PHY delivered it at ``blk_*``,
+and every pair in a word lies the same number of pairs after the pair that
+held its PHY's overhead block at the alignment. PHY p's overhead block is
+block 2p when its position in the PHY's delivered stream is even, and 2p + 1
+when it is odd. The overhead blocks of all members leave in the first word
+after the alignment. With an odd ``OH_PERIOD`` the parity of a position
+alternates from period to period, so where the members' overhead blocks had
+different parities at the alignment, they leave in two neighbouring words in
+every other period.
 
 3.3 Registers
 -------------
@@ -182,10 +208,11 @@ The overhead blocks of all members leave in one word at one position.
 The bus slave accepts single 32-bit word transfers. Any other size or an
 unaligned address gets an ERROR response. Fabric-side registers answer with
 no wait state. Core-side registers cross to the core domain and answer after
-the wait states given in the spec (section 6.4). While the core domain is in
-reset, a core-side access gets an ERROR response. Unmapped addresses read as
-0 and ignore writes. A write whose 32-bit value lies outside a field's legal
-range, reserved bits included, is ignored whole.
+the wait states given in the specification (section 6.4). While the core
+domain is in reset, a core-side access gets an ERROR response. Unmapped
+addresses read as 0 and ignore writes, and writes to RO and RC registers are
+ignored. A write whose 32-bit value lies outside a field's legal range,
+reserved bits included, is ignored whole.
 
 ==========================  ================  ======  ==========  ======================================
 address                     name              access  reset       fields
@@ -200,11 +227,27 @@ address                     name              access  reset       fields
                                                                   lock, [8] group aligned
 ``0x010C``                  ``GRP_ERRORS``    RC      0           [15:0] group restarts
 ``0x0110``                  ``BIST_CTRL``     WO      0           [0] write 1 to start MBIST on all
-                                                                  24 memories
+                                                                  24 memories, reads as 0
 ``0x0114``                  ``BIST_STATUS``   RO      0           [0] busy, [1] done, [2] any fail,
                                                                   [3] top fail, [7:4] PHY 0 to 3 fail
-``0x1000+0x400p+4a``        PHY p register a  as 2.2  as 2.2      partition register a of PHY p
+``0x1000+0x400p+4a``        PHY p register a  as 2.2  as 2.2      partition register a of PHY p, for
+                                                                  every a from 0 to 255
 ==========================  ================  ======  ==========  ======================================
+
+Setting ``GRP_CTRL[0]`` to 0 stops the group as a restart does
+(specification, section 4.4), with no count in ``GRP_ERRORS``. The group
+aligns again once the bit is 1.
+
+``GRP_ERRORS`` counts each stop of specification, section 4.4 and each
+expired start window of section 4.2. When the start falls between the
+members' overhead blocks of one frame, the window expires, so one fault can
+count twice and an alignment can count one with no fault.
+
+A start while MBIST runs restarts it on all 24 memories, and
+``BIST_STATUS[1]`` clears at every start.
+
+An unlisted a is still a partition access, with the partition's wait states
+(specification, section 6.4), and reads 0 and ignores writes.
 
 3.4 Ordering rules
 ------------------
@@ -215,6 +258,8 @@ then the lowest logical lane), so the order between requests on one port is
 fixed. A counter read while it counts returns the count before the event of
 that cycle, and the event is kept in the cleared counter. A configuration
 write during traffic applies from the next block. An MBIST start during
-traffic drops traffic until the PHYs and the group realign. A bus access
-during a core reset gets ERROR. A bus access during a fabric reset is not
-taken, and ``ahb_hreadyout`` is high during that reset.
+traffic drops traffic until the PHYs and the group realign. An MBIST start
+counts one loss in the ``ALIGN_LOSS`` of each aligned PHY and no restart in
+``GRP_ERRORS``. A bus access during a core reset gets ERROR. A bus access
+during a fabric reset is not taken, and ``ahb_hreadyout`` is high during that
+reset.

@@ -104,8 +104,10 @@ for its port.
 
 Its matcher compares each block of a locked lane with the 20 lane
 codes of Clause 82 (Table 82-2), and its BIP-8 tree folds each block into the
-lane's parity (Table 82-3). A marker matches lane n when its bytes M0, M1, M2,
-M4, M5 and M6 equal the code of lane n and its complement exactly.
+lane's parity (Table 82-3). A marker matches lane n when its payload bytes
+M0, M1, M2, M4, M5 and M6 equal the code of lane n and its complement
+exactly. The sync header takes no part in the match, neither in the search
+for a candidate nor in the compare at an expected marker place.
 
 Marker lock follows the Clause 82 lock process. A block that matches any
 code starts a candidate, and the block exactly ``AM_PERIOD`` blocks later must
@@ -139,7 +141,9 @@ granted in read order, the block's round first and then the lowest logical
 lane, so that the lanes that the read side needs first are written first.
 Selection is split over two registered stages, 5:1 inside each group of five
 physical lanes and then 4:1 across the groups, and the port register drives
-the memory pins.
+the memory pins. The lane that a port takes in a cycle is left out of the
+group's next selection for that port, so a group passes one block to a write
+port in every cycle.
 
 3.4 Deskew store
 ----------------
@@ -188,8 +192,9 @@ a pair written in this cycle can be read in the next.
 
 The descrambler (x^58 + x^39 + 1, self-synchronizing) works on the payloads in
 stream order, two blocks a cycle, and carries its 58 bits of state across
-rows and marker rows. The first pair after alignment only seeds that state
-and is not delivered. Setting ``PHY_CTRL[0]`` to 0 bypasses it.
+rows and marker rows. Setting ``PHY_CTRL[0]`` to 0 bypasses it. The first pair
+after alignment only seeds that state and is not delivered, with the
+descrambler bypassed or not.
 
 A new pair is read only while ``blk_ready`` is high. ``blk_ready`` is used unregistered in the read decision.
 If it is low in cycle c, at most ``BLK_INFLIGHT`` = 5 pairs appear at
@@ -227,9 +232,10 @@ wait for the read of the last lane pair           up to 9
 total                                             18 + L
 ================================================  =============
 
-At ``LANES_PER_MATCHER`` = 4 the total is 22 cycles, against a limit of 22.
-Because each write port is granted in read order, the worst lane map of the
-design review (logical lane 0 on a matcher's last lane) costs no cycle.
+At ``LANES_PER_MATCHER`` = 4 the total is 22 cycles, exactly the limit of
+section 9. Because each write port is granted in read order, the worst lane
+map of the design review (logical lane 0 on a matcher's last lane) costs no
+cycle.
 
 4. Top ``rx_group``
 ===================
@@ -242,7 +248,10 @@ first payload byte is ``0x4B`` and whose O code (payload bits 35 to 32) is
 ``0x5``. The period is ``OH_PERIOD`` blocks of the delivered stream (20,461 by
 default). A candidate starts a count, and an overhead block exactly
 ``OH_PERIOD`` blocks later gives lock. A locked PHY loses lock after three
-misses in a row at the expected place, and when it leaves alignment.
+misses in a row at the expected place, and when it leaves alignment. A block
+at the expected place that is not an overhead block counts only as a miss,
+whatever its header. An overhead block at any other place of a locked PHY
+means that its stream has slipped, and the group restarts (section 4.4).
 
 4.2 Group deskew
 ----------------
@@ -250,14 +259,18 @@ misses in a row at the expected place, and when it leaves alignment.
 Each PHY has two memories in the top, one for even and one for odd block
 positions, which hold 256 blocks together. A pair at ``blk_*`` is written at
 one address of both memories. The group aligns once every member is aligned
-and holds overhead lock. Each member's read position then starts at its
-overhead block, and the packer reads two blocks of every member in one cycle
-whenever every member has two. The overhead blocks of all members must then
-leave in one word at one position, or the group realigns. 
+and holds overhead lock. Each member's read position then starts at the pair
+that holds its overhead block, and the packer reads one pair of every member
+in one cycle whenever every member has one. Pairs are never split, so a word
+never waits for a block of the next row. An overhead block at an odd stream
+position is the second block of its pair, so the first word after such an
+alignment begins with the block before it. The overhead blocks of all members
+leave in that first word, and in later periods in one word or, where their
+parities differ, in two neighbouring words (interface, section 3.2).
 
 The skew between members is measured between the cycles in which the first
 and the last member present their overhead block at ``blk_*``. The group
-stores alone hold 156 cycles (146.8 ns, about 229 blocks) while keeping
+stores alone hold 157 cycles (147.7 ns, about 231 blocks) while keeping
 ``RESERVE`` free. Up to 224 cycles (210.8 ns) the group still aligns with no
 block lost, because ``blk_ready`` then holds the early members in their lane
 stores (up to 5 blocks a lane). This is the stated inter-PHY skew tolerance,
@@ -289,21 +302,22 @@ ready is being computed and the pair in the top's input register.
 4.4 Group restart
 -----------------
 
-When any member leaves alignment or loses overhead lock, or any group store
-overflows, ``grp_valid`` stops, every group store is emptied, ``blk_ready`` is
-held high and the arriving blocks are discarded. The group aligns again once
-every member is aligned and holds overhead lock. Each restart is counted in
-``GRP_ERRORS``. A member that returns after an outage therefore never has its
-new blocks joined to old ones.
+When any member leaves alignment, loses overhead lock or shows an overhead
+block away from its locked place, or any group store overflows, ``grp_valid``
+stops, every group store is emptied, ``blk_ready`` is held high and the
+arriving blocks are discarded. A slip also clears the overhead lock of every
+member. The group aligns again once every member is aligned and holds overhead
+lock. Each restart is counted in ``GRP_ERRORS``. A member that returns after
+an outage therefore never has its new blocks joined to old ones.
 
 4.5 Top latency
 ---------------
 
 Top latency is counted from the cycle in which the last member presents its
 part of a word at ``blk_*`` to the cycle in which the word is at ``grp_*``.
-The top's pipeline is fixed at 5 cycles: input
-register, memory write, memory read, read register, and the packer logic in
-front of the output register. The limit is 8 cycles.
+The top's pipeline is fixed at 5 cycles: input register, memory write, memory
+read, read register, and the packer logic in front of the output register. The
+limit is given in section 9.
 
 5. Memories
 ===========
@@ -400,16 +414,20 @@ overhead lock, group deskew and packer. Each partition has a gate at its own
 root, each lane front end a gate below it, and each macro clock a gate in its
 wrapper. Every enable is computed one cycle early and registered beside its
 gate, because a root gate sees the clock ahead of the tree's insertion delay.
-The input and valid registers, the enable logic, the marker engines' turn
-counts, the configuration registers and the core side of every synchronizer
-run on ungated clocks, so that a PHY
-wakes when its ``pma_valid`` returns and a bus access is taken with every PHY
-down. Every enable register resets open and is held open during its reset,
-MBIST and a pending crossing. A partition's enable falls only after the PHY is
-out of alignment, flushed, and ``blk_valid`` has been low for the depth of its
-pipeline. Every valid that leaves a gated region is qualified by the region's
-registered enable for the same cycle, so a valid held by a closed gate is
-never taken twice.
+The partition root gate is the one exception. It also opens on the lanes'
+input valid registers directly, so that it opens for the edge after the one
+that takes a lane's first byte after a gap, as the lane gate does. A
+registered enable alone would open a closed root gate one edge late, and the
+first byte of the burst that opens it would be lost. The input and valid
+registers, the enable logic, the marker engines' turn counts, the
+configuration registers and the core side of every synchronizer run on ungated
+clocks, so that a PHY wakes when its ``pma_valid`` returns and a bus access is
+taken with every PHY down. Every enable register resets open and is held open
+during its reset, MBIST and a pending crossing. A partition's enable falls
+only after the PHY is out of alignment, flushed, and ``blk_valid`` has been
+low for the depth of its pipeline. Every valid that leaves a gated region is
+qualified by a register that records whether the region's last edge was let
+through, so a valid held by a closed gate is never taken twice.
 
 6.4 Bus and crossings
 ---------------------
@@ -423,15 +441,15 @@ back the same way. Held data is taken only after its toggle has been
 synchronized. The wait states are given in the following table (one more is
 possible where a synchronizer resolves late).
 
-========================================  ===========
-access                                    wait states
-========================================  ===========
-fabric-side register or unmapped address  0
-ERROR (size, alignment, core in reset)    1, then the ERROR cycle
-core group register (``0x0100`` to        5
-``0x0114``)
-partition register                        6
-========================================  ===========
+==============================================  ==============================================
+access                                          wait states
+==============================================  ==============================================
+fabric-side register or unmapped address        0
+ERROR (size, alignment, core in reset)          1, with ``ahb_hresp`` high (the first cycle of
+                                                the ERROR response), then the ERROR cycle
+core group register (``0x0100`` to ``0x0114``)  5
+partition (``0x1000+0x400p+4a``, any a)         6
+==============================================  ==============================================
 
 A write whose 32-bit value lies outside a field's legal range, reserved bits
 included, is ignored whole. Crossings are constrained with
@@ -469,10 +487,11 @@ counts added ten.
 
 MBIST runs March C- on all 24 memories in parallel, started by a write to
 ``BIST_CTRL``. The elements are (w0), up (r0, w1), up (r1, w0), down (r0, w1),
-down (r1, w0), (r0), on all-zero and all-one words. Each controller takes 1,283 cycles, and MBIST on all 24
-memories ends 1,327 core cycles after the start is written. Each
-read-and-write element takes two cycles a word, so every write lands before
-the next word is read.
+down (r1, w0), (r0), on all-zero and all-one words. Each read-and-write
+element takes two cycles a word, so every write lands before the next word
+is read. Each controller takes 1,283 cycles. ``BIST_STATUS[1]`` (done) is set
+1,276 or 1,277 core cycles after the ``BIST_CTRL`` write completes on the bus,
+with the phase between the clocks.
 
 8. Floorplan and power
 ======================
@@ -509,9 +528,10 @@ each macro, an estimate.
 9. Figures
 ==========
 
-The testbench's workload run drives all four PHYs at line rate (165 valid
-cycles in 272 on every lane, evenly spread) with scrambled random payload at
-zero skew, and prints four figures, defined as follows.
+The workload run of the top testbench drives all four PHYs at line rate (165
+valid cycles in 272 on every lane, evenly spread) with scrambled random
+payload at zero skew. Four figures are defined over its measurement window as
+follows.
 
 ``phy_gbps``
     For each PHY, the blocks of its aggregate stream that were offered in a
@@ -524,20 +544,52 @@ zero skew, and prints four figures, defined as follows.
     The same count over all four PHYs, taken at ``grp_*``.
 
 ``phy_latency_cycles``
-    The largest end-to-end latency of any block, from the cycle that
-    carries its last bit at ``pma_*`` to the cycle in which its word is at
-    ``grp_*``, less the top's fixed pipeline of 5 cycles (section 4.5). The
-    partition's ``blk_*`` is not visible at the top's ports. The top figure
-    is the same end-to-end latency less the partition's depth of 22 cycles,
-    so an excess in either level raises both figures.
+    The largest partition latency of any block whose last bit is at
+    ``pma_*`` inside the measurement window, over all four PHYs. A block's
+    partition latency is the number of core cycles from the cycle that
+    carries its last bit at ``pma_*`` to the cycle in which its PHY presents
+    the pair that holds it at ``blk_*`` (``blk_valid`` high).
 
 ``top_latency_cycles``
-    The largest end-to-end latency less the partition's depth of 22 cycles
-    (section 3.7). It stands for the cycles from the last member's part of a
-    word at ``blk_*`` to the word at ``grp_*``.
+    The largest top latency of any group word whose blocks were all offered
+    inside the measurement window, the first word after an alignment
+    excluded. A word's top latency is the number of core cycles from the
+    latest cycle in which one of its eight blocks was presented at ``blk_*``
+    (the last member's part of the word, section 4.5) to the cycle in which
+    the word is at ``grp_*``.
 
-The limits are at least 103.125 Gb/s and 412.5 Gb/s, and at most 22 and 8
-cycles.
+Cycles are counted as every port is sampled, just before the clock edge that
+ends the cycle. The limits are given in the following table.
+
+======================================  =====================
+figure                                  limit
+======================================  =====================
+``phy_gbps``                            at least 103.125 Gb/s
+``group_gbps``                          at least 412.5 Gb/s
+``phy_latency_cycles``                  at most 22 cycles
+``top_latency_cycles``                  at most 8 cycles
+end to end, ``pma_*`` to ``grp_*``      at most 30 cycles
+======================================  =====================
+
+The top testbench sees only the design's own ports. It times every block end
+to end, from the cycle that carries its last bit at ``pma_*`` to the cycle in
+which its word is at ``grp_*``, and holds every block to the end-to-end
+limit. It prints the largest end-to-end latency of a word, counted from the
+last bit of its latest block, as ``end_to_end_latency_cycles``. It prints
+``phy_latency_cycles`` and ``top_latency_cycles`` as that figure less the
+other level's design depth, 5 cycles for the top (section 4.5) and 22 for
+the partition (section 3.7), so an excess in either level raises both
+printed figures.
+
+The two latency figures as defined above are measured by the level-latency
+check, which observes the ``blk_*`` ports of the partition instances
+``u_phy0`` to ``u_phy3`` and identifies each pair there by its two payloads
+and kinds. It is a check of its own outside the top testbench, because the
+testbench may not reach inside the design. It runs the workload run and the
+``fabric_reset`` run, whose overhead blocks lie at an odd stream position,
+prints ``level_phy_latency_cycles`` and ``level_top_latency_cycles`` and
+holds each to its own limit, so an excess in one level does not raise the
+other's figure.
 
 10. Model checking
 ==================
