@@ -142,17 +142,23 @@ own-checks-bad-inputs:
 
 HANDOFF = $(BUILD)/handoff
 
-.PHONY: handoff
+# Each level from its own variant, the top on the partition's views
+PHY_FLOW   = $(MAKE) --no-print-directory FLOW_VARIANT=$(PHY_VARIANT)
+GROUP_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=$(GROUP_VARIANT) PARTITION_DIR=$(abspath $(PHY_VIEWS))
 
-handoff: flow-rx_group-abstract
+.PHONY: handoff flow-levels
+
+flow-levels:
+	$(PHY_FLOW) flow-rx_phy-abstract
+	$(GROUP_FLOW) flow-rx_group-abstract
+
+handoff: flow-levels
 	mkdir -p $(HANDOFF)/rx_phy $(HANDOFF)/rx_group
-	cp $(call FLOW_RESULTS,rx_phy)/6_final.gds $(call FLOW_RESULTS,rx_phy)/6_final.v \
-	  $(call FLOW_RESULTS,rx_phy)/6_final.spef $(call FLOW_RESULTS,rx_phy)/rx_phy.lef \
-	  $(call FLOW_RESULTS,rx_phy)/rx_phy_slow.lib $(call FLOW_RESULTS,rx_phy)/rx_phy_fast.lib \
+	cp $(PHY_VIEWS)/6_final.gds $(PHY_VIEWS)/6_final.v $(PHY_VIEWS)/6_final.spef $(PHY_VIEWS)/rx_phy.lef \
+	  $(PHY_VIEWS)/rx_phy_slow.lib $(PHY_VIEWS)/rx_phy_fast.lib $(PHY_VIEWS)/rx_phy_typical.lib \
 	  flow/rx_phy/func.sdc flow/rx_phy/shift.sdc flow/rx_phy/mbist.sdc $(HANDOFF)/rx_phy/
-	cp $(call FLOW_RESULTS,rx_group)/6_final.gds $(call FLOW_RESULTS,rx_group)/6_final.v \
-	  $(call FLOW_RESULTS,rx_group)/6_final.spef $(call FLOW_RESULTS,rx_group)/rx_group.lef \
-	  $(call FLOW_RESULTS,rx_group)/rx_group_slow.lib $(call FLOW_RESULTS,rx_group)/rx_group_fast.lib \
+	cp $(GROUP_VIEWS)/6_final.gds $(GROUP_VIEWS)/6_final.v $(GROUP_VIEWS)/6_final.spef $(GROUP_VIEWS)/rx_group.lef \
+	  $(GROUP_VIEWS)/rx_group_slow.lib $(GROUP_VIEWS)/rx_group_fast.lib $(GROUP_VIEWS)/rx_group_typical.lib \
 	  flow/rx_group/func.sdc flow/rx_group/shift.sdc flow/rx_group/mbist.sdc $(HANDOFF)/rx_group/
 
 # ============================================================================
@@ -163,16 +169,30 @@ ci:
 	.ci/run
 
 # Each level from its routed database: the partition first, then the top on
-# the partition's views. A run that ends OPEN or FAIL stops nothing here, so
-# that every result is made; the verdicts are read from the reports.
-signoff-rx_phy: flow-rx_phy-abstract
-	-signoff run signoff/rx_phy.toml -D variant=$(PHY_VARIANT) --out $(PHY_SIGNOFF)
+# the partition's views. Both levels run whatever the partition's verdict, and
+# the target then fails unless each verdict is SIGNOFF PASS, or SIGNOFF OPEN
+# with rows of that level in signoff/pending.
+.PHONY: signoff-verdicts
 
-signoff-rx_group: signoff-rx_phy flow-rx_group-final
-	-signoff run signoff/rx_group.toml -D variant=$(GROUP_VARIANT) -D partition=$(PHY_VARIANT) \
-	  --out $(GROUP_SIGNOFF)
+signoff-rx_phy: flow-levels
+	signoff run signoff/rx_phy.toml -D variant=$(PHY_VARIANT) --out $(PHY_SIGNOFF) \
+	  > $(PHY_SIGNOFF).log 2>&1 || true
+	tail -1 $(PHY_SIGNOFF).log
 
-signoff: signoff-rx_group own-checks
+signoff-rx_group: signoff-rx_phy
+	signoff run signoff/rx_group.toml -D variant=$(GROUP_VARIANT) -D partition=$(PHY_VARIANT) \
+	  --out $(GROUP_SIGNOFF) > $(GROUP_SIGNOFF).log 2>&1 || true
+	tail -1 $(GROUP_SIGNOFF).log
+
+signoff-verdicts:
+	$(PYTHON) scripts/signoff_verdicts.py signoff/pending rx_phy=$(PHY_SIGNOFF).log \
+	  rx_group=$(GROUP_SIGNOFF).log
+
+signoff: signoff-rx_group
+	status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-verdicts || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

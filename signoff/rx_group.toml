@@ -93,7 +93,11 @@ reason = "read data held from its toggle and taken only on the synchronized togg
 
 [[crossing]]
 scheme = "static"
-from   = ["u_phy*.sts_rdata"]
+from   = [
+  "u_phy*.sts_rdata[20]", "u_phy*.sts_rdata[21]", "u_phy*.sts_rdata[22]", "u_phy*.sts_rdata[23]",
+  "u_phy*.sts_rdata[24]", "u_phy*.sts_rdata[25]", "u_phy*.sts_rdata[26]", "u_phy*.sts_rdata[27]",
+  "u_phy*.sts_rdata[28]", "u_phy*.sts_rdata[29]", "u_phy*.sts_rdata[30]", "u_phy*.sts_rdata[31]",
+]
 to     = ["u_bus_cross.src_response"]
 reason = "the partition ties sts_rdata[31:20] to 0, so its timing view gives those bits no clock"
 
