@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 #
 # Usage: scripts/bad_inputs.sh BUILD_FOLDER [--quick]
-# --quick leaves out the two checks that simulate the bench or need a
+# --quick leaves out the checks that simulate the bench or need a
 # synthesized partition, for CI.
 
 set -uo pipefail
@@ -62,6 +62,12 @@ expect_failure flat_timing_bad '' \
     TOP_SPEF=$CASE/rx_group.spef PHY_SPEF=$CASE/rx_phy.spef SDC=$CASE/func.sdc \
     REPORT_DIR="$BUILD/flat_timing_bad" sta -no_splash -exit scripts/flat_timing.tcl
 
+# Sign-off verdicts: a FAIL, an OPEN without a pending row and a missing log
+CASE=tests/cases/signoff_verdicts_bad
+expect_failure signoff_verdicts_bad '^REJECTED|^accepted' \
+  python3 scripts/signoff_verdicts.py $CASE/pending rx_phy=$CASE/rx_phy_fail.log \
+    rx_group=$CASE/rx_group_open.log rx_top=$CASE/missing.log
+
 # Memory enables and power ratios
 if [[ "$QUICK" != "--quick" ]]; then
   expect_failure macro_enables_bad '' \
@@ -70,6 +76,16 @@ if [[ "$QUICK" != "--quick" ]]; then
   expect_failure power_ratios_bad '' \
     python3 scripts/power_ratios.py --top-netlist tests/cases/power_ratios_bad/rx_group.v \
       --phy-netlist build/flow/results/asap7/rx_phy/base/1_2_yosys.v --build "$BUILD/power_bad"
+
+  # Top latency: four more output registers in the packer
+  COPY=$BUILD/level_latency_bad_rtl
+  rm -rf "$COPY"
+  mkdir -p "$COPY"
+  cp -r rtl "$COPY/"
+  patch -s -d "$COPY" -p1 < tests/cases/level_latency_bad/extra_stages.patch
+  expect_failure level_latency_bad '^test=[a-z_]+: level_top|^BENCH FAIL: level latency' \
+    env RTL_FILES="$(ls "$COPY"/rtl/models/*.sv) $(ls "$COPY"/rtl/*.sv)" \
+      scripts/level_latency.sh "$BUILD/level_latency_bad"
 fi
 
 exit $status

@@ -49,8 +49,12 @@ module grp_scoreboard
   // holds while no lane runs a block or more behind another.
   bit  pair_timing;
   int  pairs_timed;
+  int  pairs_late;
   int  matcher_position [PHYS][LANES];
   int  turn_zero_cycle;
+
+  // Per block, from its last bit at pma_* to its word at grp_*
+  int  block_latency_max;
 
   localparam int ERRORS_SHOWN = 12;
 
@@ -88,6 +92,7 @@ module grp_scoreboard
     latency_min     = 1 << 30;
     pair_timing     = 1'b0;
     pairs_timed     = 0;
+    pairs_late      = 0;
     turn_zero_cycle = 0;
     for (int phy = 0; phy < PHYS; phy++) begin
       next_index[phy]   = 0;
@@ -114,18 +119,25 @@ module grp_scoreboard
   endfunction
 
   function automatic void open_window(int first_cycle, int last_cycle);
-    window_start  = first_cycle;
-    window_end    = last_cycle;
-    latency_words = 0;
-    latency_max   = -1;
-    latency_min   = 1 << 30;
+    window_start      = first_cycle;
+    window_end        = last_cycle;
+    latency_words     = 0;
+    latency_max       = -1;
+    latency_min       = 1 << 30;
+    block_latency_max = -1;
   endfunction
 
   // Pair timing follows the lane maps in force when it is switched on
+  // Late words are named three at a time, so that a run with a slow top
+  // still reaches its figures
   function automatic void time_pairs(bit enable);
     pair_timing = enable;
     if (enable) begin
       pairs_timed = 0;
+      pairs_late  = 0;
+    end else if (pairs_late > 3) begin
+      complain($sformatf("%0d words in all at grp_* later than their pairs allow", pairs_late));
+      pairs_late = 0;
     end
     for (int phy = 0; phy < PHYS; phy++) begin
       for (int lane = 0; lane < LANES; lane++) begin
@@ -210,7 +222,8 @@ module grp_scoreboard
     end
     slot = index % STORE;
     return stored_index[phy][slot] == index && last_bit_cycle[phy][slot] >= 0 &&
-           expected_block[phy][slot] == block && expected_type[phy][slot] == kind;
+           expected_block[phy][slot] == block &&
+           (expected_type[phy][slot] == kind || index == either_type_index[phy] && kind == TYPE_OVERHEAD);
   endfunction
 
   function automatic string describe(int phy, int index, logic [65:0] block, logic [1:0] kind);
@@ -226,18 +239,24 @@ module grp_scoreboard
                      expected_block[phy][slot], expected_type[phy][slot]);
   endfunction
 
-  // Overhead block of a PHY that starts a word after (re)alignment
-  function automatic int find_overhead(int phy, logic [65:0] block, logic [1:0] kind);
+  // Overhead block of a PHY in the word that starts a (re)alignment. The
+  // member's part is the pair that holds it, so the block stands first at an
+  // even stream position and second, after the block before it, at an odd
+  // one. A block that only took the overhead type at the locked place
+  // starts nothing.
+  function automatic int find_overhead(int phy, logic [65:0] block [2], logic [1:0] kind [2]);
     int candidate;
-    if (kind != TYPE_OVERHEAD) begin
-      return -1;
-    end
+    int place;
     candidate = oh_offset;
     if (last_index[phy] >= oh_offset) begin
       candidate = oh_offset + ((last_index[phy] - oh_offset) / oh_period + 1) * oh_period;
     end
     while (candidate < generated[phy]) begin
-      if (block_matches(phy, candidate, block, kind)) begin
+      place = candidate % 2;
+      if (kind[place] == TYPE_OVERHEAD && kind[1 - place] != TYPE_OVERHEAD &&
+          expected_type[phy][candidate % STORE] == TYPE_OVERHEAD &&
+          block_matches(phy, candidate - place, block[0], kind[0]) &&
+          block_matches(phy, candidate - place + 1, block[1], kind[1])) begin
         return candidate;
       end
       candidate += oh_period;
@@ -277,6 +296,9 @@ module grp_scoreboard
     int          slot;
     int          found;
     bit          skewed_start;
+    int          overhead [PHYS];
+    logic [65:0] part [2];
+    logic [1:0]  part_kind [2];
 
     word_cycle = sample.cycle;
     if (sample.grp_valid === 1'b1) begin
@@ -299,24 +321,29 @@ module grp_scoreboard
                    block_matches(phy, next_index[phy] + 1, block[2 * phy + 1], kind[2 * phy + 1]);
       end
 
-      // Otherwise a start at the overhead blocks, equal in every PHY. A start
-      // on overhead blocks of different frames is named once, and each PHY is
-      // then followed from its own block.
+      // Otherwise a start at the overhead blocks of one frame, all in this
+      // word. PHY p's overhead block is block 2p or 2p + 1 by the parity of
+      // its stream position, each member on its own. A start on overhead
+      // blocks of different frames is named once, and each PHY is then
+      // followed from its own block.
       aligned_start = 1'b0;
       if (!in_order) begin
         aligned_start = 1'b1;
         skewed_start  = 1'b0;
         for (int phy = 0; phy < PHYS; phy++) begin
-          start[phy] = find_overhead(phy, block[2 * phy], kind[2 * phy]);
-          if (start[phy] < 0 || !block_matches(phy, start[phy] + 1, block[2 * phy + 1], kind[2 * phy + 1])) begin
+          part      = '{block[2 * phy], block[2 * phy + 1]};
+          part_kind = '{kind[2 * phy], kind[2 * phy + 1]};
+          overhead[phy] = find_overhead(phy, part, part_kind);
+          start[phy]    = overhead[phy] < 0 ? -1 : overhead[phy] - overhead[phy] % 2;
+          if (overhead[phy] < 0) begin
             aligned_start = 1'b0;
-          end else if (start[phy] != start[0]) begin
+          end else if ((overhead[phy] - oh_offset) / oh_period != (overhead[0] - oh_offset) / oh_period) begin
             skewed_start = 1'b1;
           end
         end
         if (aligned_start && skewed_start) begin
           complain($sformatf("group started on overhead blocks of different frames: blocks %0d %0d %0d %0d in one word",
-                             start[0], start[1], start[2], start[3]));
+                             overhead[0], overhead[1], overhead[2], overhead[3]));
         end
       end
 
@@ -406,6 +433,14 @@ module grp_scoreboard
         latency = word_cycle - ready;
         if (window_start >= 0 && ready > window_start && ready <= window_end &&
             word_cycle - sync_cycle > 0) begin
+          for (int phy = 0; phy < PHYS; phy++) begin
+            for (int half = 0; half < 2; half++) begin
+              slot = (start[phy] + half) % STORE;
+              if (word_cycle - last_bit_cycle[phy][slot] > block_latency_max) begin
+                block_latency_max = word_cycle - last_bit_cycle[phy][slot];
+              end
+            end
+          end
           latency_words++;
           if (latency > latency_max) begin
             latency_max = latency;
@@ -438,6 +473,9 @@ module grp_scoreboard
     word_due += TOP_DEPTH_CYCLES;
     pairs_timed++;
     if (word_cycle > word_due) begin
+      pairs_late++;
+    end
+    if (word_cycle > word_due && pairs_late <= 3) begin
       complain($sformatf("word of blocks %0d to %0d at grp_* %0d cycles after its pairs allow (due at cycle %0d, set by PHY %0d)",
                          start[0], start[0] + 1, word_cycle - word_due, word_due, late_phy));
     end

@@ -58,6 +58,10 @@ module pcs_tx_model
     tx_fast_cycles[PHY]    = 0;
     tx_corrupted[PHY]      = 0;
     tx_corrupted_last[PHY] = -1;
+    tx_overhead_fault_index[PHY] = -1;
+    tx_overhead_fault[PHY]       = OVERHEAD_INTACT;
+    tx_catch_up[PHY]             = 0;
+    either_type_index[PHY]       = -1;
     generated[PHY]         = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       tx_lane_down[PHY][lane]    = 1'b0;
@@ -68,6 +72,7 @@ module pcs_tx_model
       tx_lane_hold[PHY][lane]    = 0;
       tx_corrupt[PHY][lane]      = 0;
       tx_bip_mismatch[PHY][lane] = 0;
+      tx_marker_damage[PHY][lane] = '0;
       lane_generated[lane]       = 0;
       lane_bip[lane]             = '0;
       lane_bip_line[lane]        = '0;
@@ -142,6 +147,31 @@ module pcs_tx_model
       kind   = TYPE_DATA;
     end
 
+    // Overhead fault
+    if (index == tx_overhead_fault_index[PHY] && kind == TYPE_OVERHEAD) begin
+      case (tx_overhead_fault[PHY])
+        OVERHEAD_DATA_HEADER: begin
+          header = HEADER_DATA;
+          kind   = TYPE_DATA;
+        end
+        OVERHEAD_DATA_DAMAGED: begin
+          payload[7:0] = ~payload[7:0];
+          header       = HEADER_DATA;
+          kind         = TYPE_DATA;
+        end
+        OVERHEAD_WRONG_CODE: begin
+          payload[35:32]         = 4'h6;
+          kind                   = TYPE_CONTROL;
+          either_type_index[PHY] = index;
+        end
+        OVERHEAD_INVALID: begin
+          header = HEADER_INVALID;
+          kind   = TYPE_INVALID;
+        end
+        default: ;
+      endcase
+    end
+
     // Scrambler x^58 + x^39 + 1 over the payload bits in line order
     for (int bit_index = 0; bit_index < payload_width; bit_index++) begin
       scrambled_bit        = payload[bit_index] ^ scrambler[38] ^ scrambler[57];
@@ -172,6 +202,14 @@ module pcs_tx_model
     position = lane_generated[logical];
     if (is_marker_position(position)) begin
       block             = marker_block(logical, lane_bip[logical]);
+      case (tx_marker_damage[PHY][logical][3:0])
+        MARKER_HEADER_00: block[1:0] = 2'b00;
+        MARKER_HEADER_11: block[1:0] = 2'b11;
+        MARKER_HEADER_10: block[1:0] = 2'b10;
+        MARKER_BAD_CODE:  block[9:2] = ~block[9:2];
+        default: ;
+      endcase
+      tx_marker_damage[PHY][logical] = tx_marker_damage[PHY][logical] >> 4;
       if (lane_bip_line[logical] != lane_bip[logical]) begin
         tx_bip_mismatch[PHY][logical]++;
       end
@@ -302,6 +340,10 @@ module pcs_tx_model
       tx_pause[PHY]--;
     end else if (tx_running[PHY]) begin
       now_pattern = (run_cycles < tx_fast_cycles[PHY]) ? PATTERN_MAX : tx_pattern[PHY];
+      if (tx_catch_up[PHY] > 0) begin
+        now_pattern = PATTERN_MAX;
+        tx_catch_up[PHY]--;
+      end
       for (int lane = 0; lane < lane_count; lane++) begin
         lane_valid = pattern_valid(now_pattern, pattern_count + tx_lane_phase[PHY][lane]);
         if (lane_valid && tx_lane_hold[PHY][lane] > 0) begin

@@ -44,6 +44,7 @@ module rx_group_tb;
   logic [79:0]  transmit_valid;
   bit           playback;
   bit           reset_acted;
+  int           overhead_offset;
 
   real          period_ns;
   real          fabric_period_ns;
@@ -438,7 +439,7 @@ module rx_group_tb;
     am_period = marker_period;
     am_phase  = 8;
     oh_period = overhead_period;
-    oh_offset = 2 * overhead_period / 3;
+    oh_offset = overhead_offset >= 0 ? overhead_offset : 2 * overhead_period / 3;
     for (int phy = 0; phy < PHYS; phy++) begin
       tx_pattern[phy]       = pattern;
       tx_fast_cycles[phy]   = fast ? fast_lock_cycles() : 0;
@@ -630,13 +631,15 @@ module rx_group_tb;
   // zero skew. Prints the four figures of the specification and the
   // full-load power window, which is also the measurement window. Each
   // latency figure is the largest end-to-end latency less the other level's
-  // depth, as the package defines them.
+  // depth, as the package defines them. Then overhead blocks and markers
+  // with faults that must cost no alignment.
   //
   // Covers: throughput and latency limits; R3 (spread valid, a duplicate
   // fails the scoreboard); R5 (zero-skew top latency, markers and overhead
   // blocks leaving the PMA together); R6 (latency at the partition's own
   // LANES_PER_MATCHER); R1 (read-order port grants: every pair leaves at its
-  // stage latency or one cycle after the pair before it, with no port queue).
+  // stage latency or one cycle after the pair before it, with no port queue);
+  // overhead lock misses and marker lock at the expected places.
   task automatic run_workload();
     real     phy_rate;
     real     group_rate;
@@ -645,7 +648,7 @@ module rx_group_tb;
     int      phy_latency;
     int      top_latency;
 
-    watchdog_cycles = 12000;
+    watchdog_cycles = 24000;
     power_on();
     configure_design(TEST_AM_PERIOD, TEST_OH_PERIOD);
     start_plain_traffic(PATTERN_LINE);
@@ -676,6 +679,9 @@ module rx_group_tb;
     $display("FIGURE load_end_ns %.3f", to_ns);
 
     expect_that(u_score.latency_words > 1000, $sformatf("only %0d words measured", u_score.latency_words));
+    expect_that(u_score.block_latency_max <= PHY_LATENCY_LIMIT + TOP_LATENCY_LIMIT,
+                $sformatf("a block reaches grp_* %0d cycles after its last bit, over %0d through both levels",
+                          u_score.block_latency_max, PHY_LATENCY_LIMIT + TOP_LATENCY_LIMIT));
     expect_that(phy_rate >= PHY_GBPS_LIMIT, $sformatf("phy_gbps %.3f below %.3f", phy_rate, PHY_GBPS_LIMIT));
     expect_that(group_rate >= GROUP_GBPS_LIMIT, $sformatf("group_gbps %.3f below %.3f", group_rate, GROUP_GBPS_LIMIT));
     expect_that(phy_latency <= PHY_LATENCY_LIMIT,
@@ -686,14 +692,127 @@ module rx_group_tb;
                 $sformatf("earliest word %0d cycles after its last bit, a row's first pair takes %0d",
                           u_score.latency_min, FIRST_PAIR_DEPTH_CYCLES + TOP_DEPTH_CYCLES));
     expect_that(u_score.restarts == 0, "group restarted during the workload");
+
+    overhead_faults();
+    marker_faults();
+  endtask
+
+  // A group restart counted, or a block not delivered, names its phase
+  task automatic expect_no_restart(string what, int restarts_before);
+    int errors;
+    errors = 0;
+    read_counter(ADDR_GRP_ERRORS, errors);
+    expect_that(errors == 0, $sformatf("%s: GRP_ERRORS counted %0d group restarts", what, errors));
+    expect_that(u_score.restarts == restarts_before, $sformatf("%s: group restarted", what));
+    expect_that(u_score.synced && cycle - u_score.last_word_cycle < 100,
+                $sformatf("%s: group output stopped at cycle %0d", what, u_score.last_word_cycle));
+  endtask
+
+  // ==========================================================================
+  // Overhead blocks with faults
+  // ==========================================================================
+  // One block at a PHY's expected overhead place arrives as another block:
+  // first a control block with a wrong O code on PHY 1 and an invalid
+  // header on PHY 2, then a data header with the payload intact on PHY 0,
+  // then a data header with a damaged payload on PHY 3, one overhead period
+  // apart. Each is one miss of its PHY's overhead lock, so the group keeps
+  // its alignment and delivers the block as what it is.
+  task automatic overhead_faults();
+    string names [PHYS];
+    int    fault [PHYS];
+    int    target [PHYS];
+    int    order [PHYS];
+    int    first;
+    int    newest;
+    int    deadline;
+    int    phy;
+    int    restarts_before;
+
+    names  = '{"a data header on PHY 0", "a wrong O code on PHY 1", "an invalid header on PHY 2",
+               "a data header and damaged payload on PHY 3"};
+    fault  = '{OVERHEAD_DATA_HEADER, OVERHEAD_WRONG_CODE, OVERHEAD_INVALID, OVERHEAD_DATA_DAMAGED};
+    order  = '{1, 2, 0, 3};
+    newest = 0;
+    for (int index = 0; index < PHYS; index++) begin
+      if (generated[index] > newest) begin
+        newest = generated[index];
+      end
+    end
+    first  = oh_offset + ((newest + 4 * LANES - oh_offset) / oh_period + 1) * oh_period;
+    target = '{first + oh_period, first, first, first + 2 * oh_period};
+    for (int index = 0; index < PHYS; index++) begin
+      tx_overhead_fault_index[index] = target[index];
+      tx_overhead_fault[index]       = fault[index];
+    end
+    clear_counters();
+    restarts_before = u_score.restarts;
+
+    // Each case is judged once the group has passed its block
+    for (int step = 0; step < PHYS; step++) begin
+      phy      = order[step];
+      deadline = cycle + 3 * overhead_period_cycles();
+      while (u_score.next_index[phy] <= target[phy] + 2 && cycle < deadline) begin
+        @(core_cb);
+      end
+      core_cycles(40);
+      expect_that(delivered[phy][target[phy] % STORE],
+                  $sformatf("overhead block with %s: block %0d not delivered", names[phy], target[phy]));
+      expect_no_restart({"overhead block with ", names[phy]}, restarts_before);
+      expect_all_aligned({"overhead block with ", names[phy]});
+    end
+    for (int index = 0; index < PHYS; index++) begin
+      tx_overhead_fault_index[index] = -1;
+    end
+  endtask
+
+  // ==========================================================================
+  // Markers with faults
+  // ==========================================================================
+  // On PHY 1 lane 5, four markers in a row with their code intact and sync
+  // headers 00, 11, 10 and 00. On PHY 2 lane 12, markers with a damaged
+  // code byte, a damaged one, one with header 10 and a damaged one: three
+  // mismatches. Neither lane loses marker lock.
+  task automatic marker_faults();
+    int losses;
+    int restarts_before;
+    int row;
+
+    clear_counters();
+    restarts_before       = u_score.restarts;
+    tx_marker_damage[1][5]  = {MARKER_HEADER_00, MARKER_HEADER_10, MARKER_HEADER_11, MARKER_HEADER_00};
+    tx_marker_damage[2][12] = {MARKER_BAD_CODE, MARKER_HEADER_10, MARKER_BAD_CODE, MARKER_BAD_CODE};
+    while ((tx_marker_damage[1][5] != 0 || tx_marker_damage[2][12] != 0) && cycle < watchdog_cycles) begin
+      @(core_cb);
+    end
+
+    // The last damaged marker is on the line; one good marker follows it
+    for (int phy = 1; phy <= 2; phy++) begin
+      row = markers_seen(phy);
+      wait_marker(phy, row + 1);
+    end
+    core_cycles(100);
+    losses = 0;
+    read_counter(phy_address(1, REG_ALIGN_LOSS), losses);
+    expect_that(losses == 0, $sformatf("markers with bad sync headers on PHY 1 lane 5: ALIGN_LOSS %0d", losses));
+    bus_expect(phy_address(1, REG_AM_LOCK), 32'hFFFFF, 32'hFFFFF, "markers with bad sync headers on PHY 1 lane 5: AM_LOCK");
+    losses = 0;
+    read_counter(phy_address(2, REG_ALIGN_LOSS), losses);
+    expect_that(losses == 0,
+                $sformatf("three mismatched markers and one with a bad sync header on PHY 2 lane 12: ALIGN_LOSS %0d", losses));
+    bus_expect(phy_address(2, REG_AM_LOCK), 32'hFFFFF, 32'hFFFFF,
+               "three mismatched markers and one with a bad sync header on PHY 2 lane 12: AM_LOCK");
+    expect_no_restart("markers with bad sync headers", restarts_before);
+    expect_all_aligned("markers with bad sync headers");
   endtask
 
   // ==========================================================================
   // Run 2: input rates
   // ==========================================================================
-  // Bursty valid at line rate (165 high then 107 low, per-lane and per-PHY
-  // phases), a short burst at pma_valid always high that the lane stores
-  // absorb, then always high for long enough to overflow them.
+  // Block lock and alignment from reset with bursty valid at line rate on
+  // every lane in one phase. Bursty valid at line rate (165 high then 107
+  // low, per-lane and per-PHY phases), a short burst at pma_valid always high
+  // that the lane stores absorb, then always high for long enough to
+  // overflow them.
   //
   // Covers: R3 (bursty valid, duplicates); maximum input rate; lane store
   // overflow leaves alignment, is counted and realigns (review case); blocks
@@ -709,9 +828,12 @@ module rx_group_tb;
     int      losses;
     int      since;
 
-    watchdog_cycles = 18000;
+    watchdog_cycles = 26000;
     power_on();
     configure_design(TEST_AM_PERIOD, TEST_OH_PERIOD);
+    bursty_from_reset();
+    stop_traffic();
+    u_score.allow_restart = 1'b0;
 
     // Lanes 16 to 18 run 17 cycles (about two blocks) ahead of lane 19,
     // which shares their marker engine. Their bursts end first, so lane 19
@@ -771,6 +893,35 @@ module rx_group_tb;
     wait_group(since, 7000, "after the full input rate");
     u_score.allow_restart = 1'b0;
     expect_traffic(800, "after the full input rate");
+  endtask
+
+  // Every lane of every PHY in one burst phase from the first cycle, no fast
+  // start. Block lock within 160 blocks, then alignment within four marker
+  // periods.
+  task automatic bursty_from_reset();
+    int no_delay [PHYS];
+    int since;
+    int deadline;
+    for (int phy = 0; phy < PHYS; phy++) begin
+      no_delay[phy] = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        tx_lane_phase[phy][lane] = 0;
+      end
+    end
+    start_traffic(TEST_AM_PERIOD, TEST_OH_PERIOD, PATTERN_BURST, 1'b0, no_delay);
+    since    = cycle;
+    deadline = since + 160 * BLOCK_BITS * LINE_PERIOD / (8 * LINE_VALID);
+    for (int phy = 0; phy < PHYS; phy++) begin
+      wait_register(phy_address(phy, REG_BLOCK_LOCK), 32'hFFFFF, 32'hFFFFF, deadline > cycle ? deadline - cycle : 1,
+                    $sformatf("bursty valid from reset: BLOCK_LOCK of PHY %0d", phy));
+    end
+    $display("bursty valid from reset: block lock read on every lane %0d cycles after the start", cycle - since);
+    deadline = cycle + 4 * marker_period_cycles();
+    for (int phy = 0; phy < PHYS; phy++) begin
+      wait_phy_aligned(phy, 1'b1, deadline > cycle ? deadline - cycle : 1,
+                       $sformatf("bursty valid from reset: PHY %0d aligned", phy));
+    end
+    $display("bursty valid from reset: every PHY aligned %0d cycles after the start", cycle - since);
   endtask
 
   // ==========================================================================
@@ -1442,7 +1593,9 @@ module rx_group_tb;
   // first access after the end is served normally, and one a cycle earlier is
   // not taken); a fabric reset leaves the core configuration and traffic
   // alone; accesses during a fabric reset are not taken and ahb_hreadyout
-  // stays high.
+  // stays high. The stream has its overhead blocks at an odd position
+  // (logical lane 15 of a row, OH_PERIOD even), and the run ends with the
+  // end-to-end latency at zero skew there.
   task automatic run_fabric_reset();
     logic [31:0] data;
     bit          error;
@@ -1453,10 +1606,12 @@ module rx_group_tb;
     bit          write  [3];
     logic [15:0] am_address;
 
-    watchdog_cycles = 18000;
+    watchdog_cycles = 20000;
     power_on();
     configure_design(TEST_AM_PERIOD, TEST_OH_PERIOD);
+    overhead_offset = 34 * LANES + 15;
     start_plain_traffic(PATTERN_LINE);
+    overhead_offset = -1;
     wait_group(0, 8000, "before fabric resets");
     clear_counters();
 
@@ -1540,6 +1695,36 @@ module rx_group_tb;
     expect_that(tx_corrupted[1] == 1, "the line error was not sent");
     expect_quiet_counters("after fabric resets");
     expect_that(u_score.restarts == 0, "group restarted during fabric resets");
+    odd_overhead_latency();
+  endtask
+
+  // Latency with the overhead blocks at an odd stream position, over a
+  // window that holds a marker row
+  task automatic odd_overhead_latency();
+    real     phy_rate;
+    real     group_rate;
+    realtime from_ns;
+    realtime to_ns;
+    string   what;
+    int      phy_latency;
+    int      top_latency;
+    what = "overhead blocks at an odd stream position";
+    measure_window(4, 100, phy_rate, group_rate, from_ns, to_ns);
+    phy_latency = u_score.latency_max - TOP_DEPTH_CYCLES;
+    top_latency = u_score.latency_max - PHY_DEPTH_CYCLES;
+    $display("FIGURE odd_overhead_phy_latency_cycles %0d", phy_latency);
+    $display("FIGURE odd_overhead_top_latency_cycles %0d", top_latency);
+    $display("FIGURE odd_overhead_end_to_end_latency_cycles %0d", u_score.latency_max);
+    $display("FIGURE odd_overhead_block_latency_cycles %0d", u_score.block_latency_max);
+    expect_that(u_score.latency_words > 500, $sformatf("%s: only %0d words measured", what, u_score.latency_words));
+    expect_that(u_score.block_latency_max <= PHY_LATENCY_LIMIT + TOP_LATENCY_LIMIT,
+                $sformatf("%s: a block reaches grp_* %0d cycles after its last bit, over %0d through both levels", what,
+                          u_score.block_latency_max, PHY_LATENCY_LIMIT + TOP_LATENCY_LIMIT));
+    expect_that(phy_latency <= PHY_LATENCY_LIMIT,
+                $sformatf("%s: phy_latency_cycles %0d over %0d", what, phy_latency, PHY_LATENCY_LIMIT));
+    expect_that(top_latency <= TOP_LATENCY_LIMIT,
+                $sformatf("%s: top_latency_cycles %0d over %0d", what, top_latency, TOP_LATENCY_LIMIT));
+    expect_that(phy_rate >= PHY_GBPS_LIMIT, $sformatf("%s: phy_gbps %.3f below %.3f", what, phy_rate, PHY_GBPS_LIMIT));
   endtask
 
   // ==========================================================================
@@ -2004,12 +2189,14 @@ module rx_group_tb;
   // Covers: March C- on all 24 memories started over AHB-Lite in idle (R2:
   // MBIST started with every PHY down) and during traffic, which drops the
   // traffic until the PHYs and the group realign; no PHY realigns while its
-  // own controller runs.
+  // own controller runs. The traffic puts the five lanes of each write port
+  // on one group of five physical lanes, and the run ends with bursty valid
+  // and a pause of every lane on that map.
   task automatic run_mbist();
     int since;
     int start;
 
-    watchdog_cycles = 22000;
+    watchdog_cycles = 27000;
     power_on();
 
     start = cycle;
@@ -2019,6 +2206,11 @@ module rx_group_tb;
     $display("FIGURE mbist_cycles %0d", cycle - start);
 
     configure_design(TEST_AM_PERIOD, TEST_OH_PERIOD);
+    for (int phy = 0; phy < PHYS; phy++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        tx_lane_map[phy][lane] = 4 * (lane % 5) + lane / 5;
+      end
+    end
     start_plain_traffic(PATTERN_LINE);
     wait_group(0, 8000, "before MBIST in traffic");
     expect_traffic(400, "before MBIST in traffic");
@@ -2040,6 +2232,53 @@ module rx_group_tb;
     wait_group(since, 9000, "after MBIST in traffic");
     u_score.allow_restart = 1'b0;
     expect_traffic(600, "after MBIST in traffic");
+    port_lane_groups();
+  endtask
+
+  // Write ports on single lane groups: six periods of bursty valid on every
+  // lane in one phase, then every lane held low for 128 cycles and sent at
+  // pma_valid always high until it has caught up with the line rate
+  task automatic port_lane_groups();
+    string what;
+    int    catch_up;
+    int    restarts_before;
+
+    what = "write ports on single lane groups, bursty valid";
+    clear_counters();
+    restarts_before = u_score.restarts;
+    for (int phy = 0; phy < PHYS; phy++) begin
+      tx_pattern[phy] = PATTERN_BURST;
+    end
+    core_cycles(6 * LINE_PERIOD);
+    for (int phy = 0; phy < PHYS; phy++) begin
+      tx_pattern[phy] = PATTERN_LINE;
+    end
+    expect_quiet_counters(what);
+    expect_no_restart(what, restarts_before);
+
+    // The pause starts after a low cycle of the line pattern, so the lanes
+    // are low for exactly 128 cycles
+    what = "write ports on single lane groups, every lane paused 128 cycles";
+    if (!u_score.synced || cycle - u_score.last_word_cycle > 100) begin
+      u_score.allow_restart = 1'b1;
+      wait_group(u_score.sync_cycle, 6000, {what, ", aligned before the pause"});
+      u_score.allow_restart = 1'b0;
+    end
+    clear_counters();
+    restarts_before = u_score.restarts;
+    catch_up = (LOSS_OF_SIGNAL_CYCLES * LINE_VALID + LINE_PERIOD - LINE_VALID - 1) / (LINE_PERIOD - LINE_VALID);
+    do begin
+      @(posedge core_clk);
+      #0.1;
+    end while (transmit_valid !== '0);
+    for (int phy = 0; phy < PHYS; phy++) begin
+      tx_pause[phy]    = LOSS_OF_SIGNAL_CYCLES - 1;
+      tx_catch_up[phy] = catch_up;
+    end
+    core_cycles(LOSS_OF_SIGNAL_CYCLES + catch_up + 600);
+    expect_quiet_counters(what);
+    expect_no_restart(what, restarts_before);
+    expect_all_aligned(what);
   endtask
 
   // ==========================================================================
@@ -2192,6 +2431,7 @@ module rx_group_tb;
     am_phase        = 8;
     oh_period       = TEST_OH_PERIOD;
     oh_offset       = 0;
+    overhead_offset = -1;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end

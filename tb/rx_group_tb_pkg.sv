@@ -284,6 +284,18 @@ package rx_group_tb_pkg;
   localparam int PATTERN_MAX   = 1;
   localparam int PATTERN_BURST = 2;
 
+  localparam int OVERHEAD_INTACT       = 0;
+  localparam int OVERHEAD_DATA_HEADER  = 1;
+  localparam int OVERHEAD_DATA_DAMAGED = 2;
+  localparam int OVERHEAD_WRONG_CODE   = 3;
+  localparam int OVERHEAD_INVALID      = 4;
+
+  localparam logic [3:0] MARKER_GOOD      = 4'd0;
+  localparam logic [3:0] MARKER_HEADER_00 = 4'd1;
+  localparam logic [3:0] MARKER_HEADER_11 = 4'd2;
+  localparam logic [3:0] MARKER_HEADER_10 = 4'd3;
+  localparam logic [3:0] MARKER_BAD_CODE  = 4'd4;
+
   // Down and lane_down drop the bits, so the stream keeps its place in time.
   // A pause holds the stream and adds its length to the PHY's delay. A lane
   // hold skips that many valid cycles of one lane and adds to its skew.
@@ -307,6 +319,19 @@ package rx_group_tb_pkg;
   int          tx_corrupted     [PHYS];
   int          tx_corrupted_last[PHYS];
   int          tx_bip_mismatch  [PHYS][LANES];
+
+  // Faults at fixed places. The overhead fault replaces the sync header or
+  // payload of the overhead block with that data block number. Each marker
+  // damage nibble, lowest first, applies to the next marker of a logical
+  // lane. Catch-up gives that many cycles of pma_valid always high.
+  int          tx_overhead_fault_index [PHYS];
+  int          tx_overhead_fault       [PHYS];
+  logic [15:0] tx_marker_damage        [PHYS][LANES];
+  int          tx_catch_up             [PHYS];
+
+  // A control block at the locked overhead place leaves typed as control or
+  // as the overhead block, as the interface leaves it open
+  int          either_type_index       [PHYS];
 
   // Coding shared by all four PHYs. Markers sit at lane positions
   // am_phase + m * am_period, and every other lane position is a data row.
