@@ -175,6 +175,7 @@ ci:
 .PHONY: signoff-verdicts
 
 signoff-rx_phy: flow-levels
+	mkdir -p $(dir $(PHY_SIGNOFF)) $(dir $(GROUP_SIGNOFF))
 	signoff run signoff/rx_phy.toml -D variant=$(PHY_VARIANT) --out $(PHY_SIGNOFF) \
 	  > $(PHY_SIGNOFF).log 2>&1 || true
 	tail -1 $(PHY_SIGNOFF).log
