@@ -62,7 +62,7 @@ module rx_wr_xbar (
   // ==========================================================================
 
   logic [19:0]       candidate_valid;
-  logic [19:0][63:0] candidate_payload;
+  logic [19:0][63:0] staged_payload;
   logic [19:0][1:0]  candidate_kind;
   logic [19:0][4:0]  candidate_tag;
   logic [19:0][7:0]  candidate_round;
@@ -82,10 +82,10 @@ module rx_wr_xbar (
       .arrival_tag       (lane_tag[5*p +: 5]),
       .granted           (granted[p]),
       .candidate_valid   (candidate_valid[p]),
-      .candidate_payload (candidate_payload[p]),
       .candidate_kind    (candidate_kind[p]),
       .candidate_tag     (candidate_tag[p]),
       .candidate_round   (candidate_round[p]),
+      .staged_payload    (staged_payload[p]),
       .staged            (staged[p]),
       .overflow          (staging_overflow[p])
     );
@@ -112,7 +112,7 @@ module rx_wr_xbar (
       .clk               (clk),
       .rst               (rst),
       .candidate_valid   (candidate_valid[5*g +: 5]),
-      .candidate_payload (candidate_payload[5*g +: 5]),
+      .staged_payload    (staged_payload[5*g +: 5]),
       .candidate_kind    (candidate_kind[5*g +: 5]),
       .candidate_tag     (candidate_tag[5*g +: 5]),
       .candidate_round   (candidate_round[5*g +: 5]),

@@ -6,7 +6,7 @@ module rx_xbar_group (
   input  logic             clk,
   input  logic             rst,
   input  logic [4:0]       candidate_valid,
-  input  logic [4:0][63:0] candidate_payload,
+  input  logic [4:0][63:0] staged_payload,
   input  logic [4:0][1:0]  candidate_kind,
   input  logic [4:0][4:0]  candidate_tag,
   input  logic [4:0][7:0]  candidate_round,
@@ -19,7 +19,7 @@ module rx_xbar_group (
   output logic [3:0][7:0]  local_round
 );
 
-  logic [3:0][2:0] local_index;
+  logic [3:0][4:0] local_select;
 
   // ==========================================================================
   // Pairwise read order
@@ -65,82 +65,89 @@ module rx_xbar_group (
 
   // The lane that the port takes in this cycle is left out of the next
   // selection, so the group's next lane reaches the port in the next cycle.
-  // Both selections are formed ahead of the port grant, which only chooses
-  // between them. Rounds from before alignment can form a cycle with no
-  // first lane, and then the next cycle orders by rank alone, so that no
-  // block waits for ever.
-  logic [3:0][4:0] select;
-  logic [3:0]      stuck;
-  logic [3:0]      local_held;
+  // Both selections and their fields are formed ahead of the port grant,
+  // which only chooses between them, and the payload is not copied: the
+  // registered one-hot select reads it from the chosen lane's staging
+  // register, where a selected block still waits in the next cycle. Rounds
+  // from before alignment can form a cycle with no first lane, and then the
+  // next cycle orders by rank alone, so that no block waits for ever.
+  logic [3:0] stuck;
+  logic [3:0] local_held;
 
   assign local_valid = local_held;
 
   for (genvar m = 0; m < 4; m++) begin : g_port
     logic [4:0]      valid;
-    logic [4:0]      held;
     logic [4:0]      rest;
     logic [4:0][4:0] order;
     logic [4:0]      select_all;
     logic [4:0]      select_rest;
-    logic            any_valid;
 
     for (genvar i = 0; i < 5; i++) begin : g_lane
       assign valid[i] = candidate_valid[i] & (candidate_tag[i][1:0] == 2'(m));
-      assign held[i]  = local_held[m] & (local_index[m] == 3'(i));
     end
 
-    assign rest        = valid & ~held;
+    assign rest        = valid & ~(local_select[m] & {5{local_held[m]}});
     assign order       = stuck[m] ? by_rank : ahead;
     assign select_all  = pick(valid, order);
     assign select_rest = pick(rest, order);
-    assign select[m]   = grant[m] ? select_rest : select_all;
-    assign any_valid   = grant[m] ? (|rest) : (|valid);
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        stuck[m] <= 1'b0;
-      end else begin
-        stuck[m] <= any_valid & ~(|select[m]);
-      end
-    end
-
-    logic [63:0] next_payload;
-    logic [1:0]  next_kind;
-    logic [4:0]  next_tag;
-    logic [7:0]  next_round;
-    logic [2:0]  next_index;
+    // Fields of each selection
+    logic [1:0] kind_all;
+    logic [1:0] kind_rest;
+    logic [4:0] tag_all;
+    logic [4:0] tag_rest;
+    logic [7:0] round_all;
+    logic [7:0] round_rest;
 
     always_comb begin
-      next_payload = 64'd0;
-      next_kind    = 2'd0;
-      next_tag     = 5'd0;
-      next_round   = 8'd0;
-      next_index   = 3'd0;
+      kind_all   = 2'd0;
+      kind_rest  = 2'd0;
+      tag_all    = 5'd0;
+      tag_rest   = 5'd0;
+      round_all  = 8'd0;
+      round_rest = 8'd0;
       for (int i = 0; i < 5; i++) begin
-        next_payload = next_payload | ({64{select[m][i]}} & candidate_payload[i]);
-        next_kind    = next_kind    | ({2{select[m][i]}}  & candidate_kind[i]);
-        next_tag     = next_tag     | ({5{select[m][i]}}  & candidate_tag[i]);
-        next_round   = next_round   | ({8{select[m][i]}}  & candidate_round[i]);
-        next_index   = next_index   | ({3{select[m][i]}}  & 3'(i));
+        kind_all   = kind_all   | ({2{select_all[i]}}  & candidate_kind[i]);
+        kind_rest  = kind_rest  | ({2{select_rest[i]}} & candidate_kind[i]);
+        tag_all    = tag_all    | ({5{select_all[i]}}  & candidate_tag[i]);
+        tag_rest   = tag_rest   | ({5{select_rest[i]}} & candidate_tag[i]);
+        round_all  = round_all  | ({8{select_all[i]}}  & candidate_round[i]);
+        round_rest = round_rest | ({8{select_rest[i]}} & candidate_round[i]);
       end
     end
 
     // Local register
     always_ff @(posedge clk) begin
       if (rst) begin
-        local_held[m]    <= 1'b0;
-        local_payload[m] <= 64'd0;
-        local_kind[m]    <= 2'd0;
-        local_tag[m]     <= 5'd0;
-        local_round[m]   <= 8'd0;
-        local_index[m]   <= 3'd0;
+        stuck[m]        <= 1'b0;
+        local_held[m]   <= 1'b0;
+        local_select[m] <= 5'd0;
+        local_kind[m]   <= 2'd0;
+        local_tag[m]    <= 5'd0;
+        local_round[m]  <= 8'd0;
+      end else if (grant[m]) begin
+        stuck[m]        <= (|rest) & ~(|select_rest);
+        local_held[m]   <= |select_rest;
+        local_select[m] <= select_rest;
+        local_kind[m]   <= kind_rest;
+        local_tag[m]    <= tag_rest;
+        local_round[m]  <= round_rest;
       end else begin
-        local_held[m]    <= |select[m];
-        local_payload[m] <= next_payload;
-        local_kind[m]    <= next_kind;
-        local_tag[m]     <= next_tag;
-        local_round[m]   <= next_round;
-        local_index[m]   <= next_index;
+        stuck[m]        <= (|valid) & ~(|select_all);
+        local_held[m]   <= |select_all;
+        local_select[m] <= select_all;
+        local_kind[m]   <= kind_all;
+        local_tag[m]    <= tag_all;
+        local_round[m]  <= round_all;
+      end
+    end
+
+    // Payload from the staging register of the held lane
+    always_comb begin
+      local_payload[m] = 64'd0;
+      for (int i = 0; i < 5; i++) begin
+        local_payload[m] = local_payload[m] | ({64{local_select[m][i]}} & staged_payload[i]);
       end
     end
   end
@@ -152,11 +159,7 @@ module rx_xbar_group (
   always_comb begin
     granted = 5'd0;
     for (int m = 0; m < 4; m++) begin
-      for (int i = 0; i < 5; i++) begin
-        if (grant[m] && local_valid[m] && local_index[m] == 3'(i)) begin
-          granted[i] = 1'b1;
-        end
-      end
+      granted = granted | ({5{grant[m] & local_valid[m]}} & local_select[m]);
     end
   end
 

@@ -13,10 +13,10 @@ module rx_xbar_lane (
   input  logic [4:0]  arrival_tag,
   input  logic        granted,
   output logic        candidate_valid,
-  output logic [63:0] candidate_payload,
   output logic [1:0]  candidate_kind,
   output logic [4:0]  candidate_tag,
   output logic [7:0]  candidate_round,
+  output logic [63:0] staged_payload,
   output logic        staged,
   output logic        overflow
 );
@@ -24,7 +24,6 @@ module rx_xbar_lane (
   localparam logic [1:0] KIND_MARKER = 2'b10;
 
   logic        staged_valid;
-  logic [63:0] staged_payload;
   logic [1:0]  staged_kind;
   logic [4:0]  staged_tag;
   logic [7:0]  staged_round;
@@ -132,12 +131,10 @@ module rx_xbar_lane (
   always_comb begin
     if (staged_valid) begin
       candidate_valid   = ~flush;
-      candidate_payload = staged_payload;
       candidate_kind    = staged_kind;
       candidate_tag     = staged_tag;
     end else begin
       candidate_valid   = arrival_valid & ~flush;
-      candidate_payload = arrival_payload;
       candidate_kind    = arrival_kind;
       candidate_tag     = arrival_tag;
     end
