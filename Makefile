@@ -63,7 +63,7 @@ PHY_FINAL      = $(PHY_VIEWS)/6_final.odb
 GROUP_FINAL    = $(GROUP_VIEWS)/6_final.odb
 CHECKS      = $(BUILD)/checks
 
-.PHONY: own-checks scan-shift x-check own-checks-bad-inputs
+.PHONY: own-checks scan-shift x-check level-latency own-checks-bad-inputs
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift_sim.py --level rx_phy --config flow/rx_phy/config.mk \
@@ -75,6 +75,10 @@ x-check:
 	$(PYTHON) scripts/x_check.py --level rx_phy --build $(CHECKS)/xcheck $(PHY_FINAL)
 	$(PYTHON) scripts/x_check.py --level rx_group --build $(CHECKS)/xcheck \
 	  --partition $(PHY_FINAL) $(GROUP_FINAL)
+
+# Each level's latency at the partitions' blk_* ports
+level-latency:
+	scripts/level_latency.sh $(BUILD)/level_latency
 
 # Layout targets, clock trees, flat timing, memory enables and power ratios.
 # Flat timing reads the netlists and parasitics that signoff writes.
@@ -127,7 +131,7 @@ OWN_LAYOUT_CHECKS = layout-targets clock-trees flat-timing macro-enables power-r
 
 own-checks:
 	status=0; \
-	for check in scan-shift x-check $(OWN_LAYOUT_CHECKS); do \
+	for check in scan-shift x-check level-latency $(OWN_LAYOUT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
 	done; \
 	exit $$status

@@ -53,8 +53,19 @@ module grp_scoreboard
   int  matcher_position [PHYS][LANES];
   int  turn_zero_cycle;
 
-  // Per block, from its last bit at pma_* to its word at grp_*
+  // Per block, from its last bit at pma_* to its word at grp_*, and the
+  // block that set the largest
   int  block_latency_max;
+  int  block_latency_phy;
+  int  block_latency_index;
+  int  block_latency_cycle;
+
+  // Word number and grp_* block of each PHY's overhead block, by overhead
+  // period, and the number of the word that started the alignment
+  int  overhead_word  [PHYS][OVERHEAD_RING];
+  int  overhead_place [PHYS][OVERHEAD_RING];
+  int  overhead_first [PHYS];
+  int  sync_word;
 
   localparam int ERRORS_SHOWN = 12;
 
@@ -95,10 +106,9 @@ module grp_scoreboard
     pairs_late      = 0;
     turn_zero_cycle = 0;
     for (int phy = 0; phy < PHYS; phy++) begin
-      next_index[phy]   = 0;
-      last_index[phy]   = -1;
       stream_ready[phy] = -1;
     end
+    restart_stream();
   end
 
   function automatic void complain(string text);
@@ -112,9 +122,15 @@ module grp_scoreboard
   function automatic void restart_stream();
     synced      = 1'b0;
     ever_synced = 1'b0;
+    sync_word   = -1;
     for (int phy = 0; phy < PHYS; phy++) begin
-      next_index[phy] = 0;
-      last_index[phy] = -1;
+      next_index[phy]     = 0;
+      last_index[phy]     = -1;
+      overhead_first[phy] = -1;
+      for (int period = 0; period < OVERHEAD_RING; period++) begin
+        overhead_word[phy][period]  = -1;
+        overhead_place[phy][period] = -1;
+      end
     end
   endfunction
 
@@ -247,9 +263,9 @@ module grp_scoreboard
   function automatic int find_overhead(int phy, logic [65:0] block [2], logic [1:0] kind [2]);
     int candidate;
     int place;
-    candidate = oh_offset;
-    if (last_index[phy] >= oh_offset) begin
-      candidate = oh_offset + ((last_index[phy] - oh_offset) / oh_period + 1) * oh_period;
+    candidate = oh_offset[phy];
+    if (last_index[phy] >= oh_offset[phy]) begin
+      candidate = oh_offset[phy] + ((last_index[phy] - oh_offset[phy]) / oh_period + 1) * oh_period;
     end
     while (candidate < generated[phy]) begin
       place = candidate % 2;
@@ -297,6 +313,7 @@ module grp_scoreboard
     int          found;
     bit          skewed_start;
     int          overhead [PHYS];
+    int          period;
     logic [65:0] part [2];
     logic [1:0]  part_kind [2];
 
@@ -337,7 +354,7 @@ module grp_scoreboard
           start[phy]    = overhead[phy] < 0 ? -1 : overhead[phy] - overhead[phy] % 2;
           if (overhead[phy] < 0) begin
             aligned_start = 1'b0;
-          end else if ((overhead[phy] - oh_offset) / oh_period != (overhead[0] - oh_offset) / oh_period) begin
+          end else if ((overhead[phy] - oh_offset[phy]) / oh_period != (overhead[0] - oh_offset[0]) / oh_period) begin
             skewed_start = 1'b1;
           end
         end
@@ -365,6 +382,10 @@ module grp_scoreboard
         synced      = 1'b1;
         ever_synced = 1'b1;
         sync_cycle  = word_cycle;
+        sync_word   = words;
+        for (int phy = 0; phy < PHYS; phy++) begin
+          overhead_first[phy] = overhead[phy];
+        end
       end else if (synced) begin
         // Name the fault, then follow the stream from where it really is
         for (int phy = 0; phy < PHYS; phy++) begin
@@ -414,6 +435,12 @@ module grp_scoreboard
           for (int half = 0; half < 2; half++) begin
             slot                 = (start[phy] + half) % STORE;
             delivered[phy][slot] = 1'b1;
+            if (is_overhead_index(phy, start[phy] + half)) begin
+              period                          = (start[phy] + half - oh_offset[phy]) / oh_period % OVERHEAD_RING;
+              overhead_word[phy][period]      = words;
+              overhead_place[phy][period]     = kind[2 * phy] == TYPE_OVERHEAD ? 2 * phy :
+                                                kind[2 * phy + 1] == TYPE_OVERHEAD ? 2 * phy + 1 : -1;
+            end
             if (last_bit_cycle[phy][slot] > newest) begin
               newest = last_bit_cycle[phy][slot];
             end
@@ -437,7 +464,10 @@ module grp_scoreboard
             for (int half = 0; half < 2; half++) begin
               slot = (start[phy] + half) % STORE;
               if (word_cycle - last_bit_cycle[phy][slot] > block_latency_max) begin
-                block_latency_max = word_cycle - last_bit_cycle[phy][slot];
+                block_latency_max   = word_cycle - last_bit_cycle[phy][slot];
+                block_latency_phy   = phy;
+                block_latency_index = start[phy] + half;
+                block_latency_cycle = word_cycle;
               end
             end
           end

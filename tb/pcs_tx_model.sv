@@ -127,7 +127,7 @@ module pcs_tx_model
     slot    = index % STORE;
     payload = next_random(payload_random);
     choice  = next_random(payload_random);
-    if (is_overhead_index(index)) begin
+    if (is_overhead_index(PHY, index)) begin
       payload[7:0]   = 8'h4B;
       payload[35:32] = 4'h5;
       header         = HEADER_CONTROL;

@@ -44,7 +44,7 @@ module rx_group_tb;
   logic [79:0]  transmit_valid;
   bit           playback;
   bit           reset_acted;
-  int           overhead_offset;
+  int           overhead_offset [PHYS];
 
   real          period_ns;
   real          fabric_period_ns;
@@ -409,11 +409,19 @@ module rx_group_tb;
   // Traffic
   // ==========================================================================
 
-  // Input cycles at pma_valid always high that bring the lanes through block
-  // lock, bit slips included, and up to the marker row before the one they
-  // lock on, so the PHYs align only after the lane stores drain at line rate
+  // Input cycles at pma_valid always high at the start of a stream. A lane
+  // locks on 64 headers at the earliest, takes the next marker as its
+  // candidate and locks on the one a period later, and that row can align
+  // the PHY. The fast start ends before the row reaches even the leading lane,
+  // because input above line rate after an alignment fills the lane stores
+  // until they overflow.
   function automatic int fast_lock_cycles();
-    return ((am_phase + 4 * am_period + 14) * BLOCK_BITS) / 8;
+    int candidate;
+    candidate = am_phase;
+    while (candidate < BLOCK_LOCK_HEADERS) begin
+      candidate += am_period;
+    end
+    return ((candidate + am_period) * BLOCK_BITS - LANE_LEAD_MAX_BITS) / 8;
   endfunction
 
   // Core cycles of one marker period of a lane at line rate
@@ -439,8 +447,8 @@ module rx_group_tb;
     am_period = marker_period;
     am_phase  = 8;
     oh_period = overhead_period;
-    oh_offset = overhead_offset >= 0 ? overhead_offset : 2 * overhead_period / 3;
     for (int phy = 0; phy < PHYS; phy++) begin
+      oh_offset[phy]        = overhead_offset[phy] >= 0 ? overhead_offset[phy] : 2 * overhead_period / 3;
       tx_pattern[phy]       = pattern;
       tx_fast_cycles[phy]   = fast ? fast_lock_cycles() : 0;
       tx_seed[phy]          = next_random(bench_random);
@@ -722,7 +730,7 @@ module rx_group_tb;
     int    fault [PHYS];
     int    target [PHYS];
     int    order [PHYS];
-    int    first;
+    int    first [PHYS];
     int    newest;
     int    deadline;
     int    phy;
@@ -738,8 +746,10 @@ module rx_group_tb;
         newest = generated[index];
       end
     end
-    first  = oh_offset + ((newest + 4 * LANES - oh_offset) / oh_period + 1) * oh_period;
-    target = '{first + oh_period, first, first, first + 2 * oh_period};
+    for (int index = 0; index < PHYS; index++) begin
+      first[index] = oh_offset[index] + ((newest + 4 * LANES - oh_offset[index]) / oh_period + 1) * oh_period;
+    end
+    target = '{first[0] + oh_period, first[1], first[2], first[3] + 2 * oh_period};
     for (int index = 0; index < PHYS; index++) begin
       tx_overhead_fault_index[index] = target[index];
       tx_overhead_fault[index]       = fault[index];
@@ -980,11 +990,11 @@ module rx_group_tb;
     tx_lane_skew[2][6]      = spread_bits;
     tx_lane_skew[3][19]     = spread_bits;
 
-    // T5: the late lane is also held off for half the fast start, which is
-    // more than one marker period of its blocks
+    // T5: the late lane is also held off for one and a half marker periods
+    // of its blocks at the fast start
     tx_lane_down[2][6] = 1'b1;
     start_plain_traffic(PATTERN_LINE);
-    core_cycles(fast_lock_cycles() / 2);
+    core_cycles((3 * am_period * BLOCK_BITS) / 16);
     tx_lane_down[2][6] = 1'b0;
     wait_group(0, 12000, "lane skew at the spread tolerance");
     clear_counters();
@@ -1090,9 +1100,10 @@ module rx_group_tb;
   // ==========================================================================
   // PHY 3 is late by the stated tolerance, PHY 2 by the tolerance less half a
   // row time and PHY 1 by what the group stores alone hold, so the late PHYs'
-  // marker gaps fall at different phases of the early PHYs' rows. Then PHY 3 falls one cycle
-  // further back and the group is made to realign: it must stay silent. The
-  // others then fall back by one cycle too, and the group aligns again.
+  // marker gaps fall at different phases of the early PHYs' rows. Then PHY 3
+  // falls one matcher turn cycle (four cycles) further back and the group is
+  // made to realign: it must stay silent. The others then fall back by as
+  // much, and the group aligns again.
   //
   // Covers: R5 (skew at the stated tolerance and just beyond, marker gaps of
   // the late PHYs at unrelated phases, blk_ready holding early PHYs); a group
@@ -1116,20 +1127,25 @@ module rx_group_tb;
     expect_all_aligned("inter-PHY skew at the tolerance");
     expect_quiet_counters("inter-PHY skew at the tolerance");
 
-    // One cycle beyond, then a realignment from empty stores
+    // Beyond by one matcher turn cycle, then a realignment from empty
+    // stores. A delay at pma_* that is not a whole number of turn cycles
+    // moves a member's blocks to other turns, and its skew at blk_* can then
+    // be up to three cycles less, so one cycle beyond at pma_* can still be
+    // within the tolerance at blk_*. The group stays off until the lane
+    // stores that blk_ready filled at the tolerance have drained.
     u_score.allow_restart = 1'b1;
-    tx_pause[3] = 1;
+    tx_pause[3] = LANES_PER_MATCHER;
     core_cycles(20);
     bus_write(ADDR_GRP_CTRL, 32'h0);
-    core_cycles(100);
+    core_cycles(400);
     bus_write(ADDR_GRP_CTRL, 32'h1);
-    expect_silence(3 * overhead_period_cycles(), "inter-PHY skew one cycle beyond the tolerance");
+    expect_silence(3 * overhead_period_cycles(), "inter-PHY skew one turn cycle beyond the tolerance");
     bus_expect(ADDR_GRP_STATUS, 32'h0FF, 32'h1FF, "inter-PHY skew beyond the tolerance: GRP_STATUS");
 
     // Back at the tolerance
     since = cycle;
     for (int phy = 0; phy < PHYS - 1; phy++) begin
-      tx_pause[phy] = 1;
+      tx_pause[phy] = LANES_PER_MATCHER;
     end
     wait_group(since, 4000, "inter-PHY skew back at the tolerance");
     u_score.allow_restart = 1'b0;
@@ -1594,8 +1610,9 @@ module rx_group_tb;
   // not taken); a fabric reset leaves the core configuration and traffic
   // alone; accesses during a fabric reset are not taken and ahb_hreadyout
   // stays high. The stream has its overhead blocks at an odd position
-  // (logical lane 15 of a row, OH_PERIOD even), and the run ends with the
-  // end-to-end latency at zero skew there.
+  // (logical lane 15 of a row, OH_PERIOD even), with the end-to-end latency
+  // at zero skew there. The run ends with overhead blocks of different
+  // parities in the members and an odd OH_PERIOD.
   task automatic run_fabric_reset();
     logic [31:0] data;
     bit          error;
@@ -1606,12 +1623,12 @@ module rx_group_tb;
     bit          write  [3];
     logic [15:0] am_address;
 
-    watchdog_cycles = 20000;
+    watchdog_cycles = 26000;
     power_on();
     configure_design(TEST_AM_PERIOD, TEST_OH_PERIOD);
-    overhead_offset = 34 * LANES + 15;
+    overhead_offset = '{default: 34 * LANES + 15};
     start_plain_traffic(PATTERN_LINE);
-    overhead_offset = -1;
+    overhead_offset = '{default: -1};
     wait_group(0, 8000, "before fabric resets");
     clear_counters();
 
@@ -1695,36 +1712,129 @@ module rx_group_tb;
     expect_that(tx_corrupted[1] == 1, "the line error was not sent");
     expect_quiet_counters("after fabric resets");
     expect_that(u_score.restarts == 0, "group restarted during fabric resets");
-    odd_overhead_latency();
+    overhead_latency(4, 1'b1, "odd_overhead", "overhead blocks at an odd stream position");
+    mixed_overhead_parities();
   endtask
 
-  // Latency with the overhead blocks at an odd stream position, over a
-  // window that holds a marker row
-  task automatic odd_overhead_latency();
+  // Latency with the overhead blocks where the stream has them, over a
+  // window that holds a marker row. Every block is held to the end-to-end
+  // limit only where the members' words hold pairs of one stream position.
+  task automatic overhead_latency(int periods, bit per_block, string figure, string what);
     real     phy_rate;
     real     group_rate;
     realtime from_ns;
     realtime to_ns;
-    string   what;
     int      phy_latency;
     int      top_latency;
-    what = "overhead blocks at an odd stream position";
-    measure_window(4, 100, phy_rate, group_rate, from_ns, to_ns);
+    measure_window(periods, 100, phy_rate, group_rate, from_ns, to_ns);
     phy_latency = u_score.latency_max - TOP_DEPTH_CYCLES;
     top_latency = u_score.latency_max - PHY_DEPTH_CYCLES;
-    $display("FIGURE odd_overhead_phy_latency_cycles %0d", phy_latency);
-    $display("FIGURE odd_overhead_top_latency_cycles %0d", top_latency);
-    $display("FIGURE odd_overhead_end_to_end_latency_cycles %0d", u_score.latency_max);
-    $display("FIGURE odd_overhead_block_latency_cycles %0d", u_score.block_latency_max);
+    $display("FIGURE %s_phy_latency_cycles %0d", figure, phy_latency);
+    $display("FIGURE %s_top_latency_cycles %0d", figure, top_latency);
+    $display("FIGURE %s_end_to_end_latency_cycles %0d", figure, u_score.latency_max);
+    $display("FIGURE %s_block_latency_cycles %0d", figure, u_score.block_latency_max);
     expect_that(u_score.latency_words > 500, $sformatf("%s: only %0d words measured", what, u_score.latency_words));
-    expect_that(u_score.block_latency_max <= PHY_LATENCY_LIMIT + TOP_LATENCY_LIMIT,
-                $sformatf("%s: a block reaches grp_* %0d cycles after its last bit, over %0d through both levels", what,
+    expect_that(!per_block || u_score.block_latency_max <= PHY_LATENCY_LIMIT + TOP_LATENCY_LIMIT,
+                $sformatf("%s: block %0d of PHY %0d reaches grp_* at cycle %0d, %0d cycles after its last bit, over %0d through both levels",
+                          what, u_score.block_latency_index, u_score.block_latency_phy, u_score.block_latency_cycle,
                           u_score.block_latency_max, PHY_LATENCY_LIMIT + TOP_LATENCY_LIMIT));
     expect_that(phy_latency <= PHY_LATENCY_LIMIT,
                 $sformatf("%s: phy_latency_cycles %0d over %0d", what, phy_latency, PHY_LATENCY_LIMIT));
     expect_that(top_latency <= TOP_LATENCY_LIMIT,
                 $sformatf("%s: top_latency_cycles %0d over %0d", what, top_latency, TOP_LATENCY_LIMIT));
     expect_that(phy_rate >= PHY_GBPS_LIMIT, $sformatf("%s: phy_gbps %.3f below %.3f", what, phy_rate, PHY_GBPS_LIMIT));
+  endtask
+
+  // Overhead blocks of PHYs 0 and 2 at an odd position, of PHYs 1 and 3 at
+  // the even one before it, so the members stay at zero skew, and OH_PERIOD
+  // odd, so the parities swap from one period to the next. The first word after the alignment
+  // holds every member's overhead block. In each later period PHY p's block
+  // is block 2p or 2p + 1 by its own parity, and its word lies as many words
+  // after the first as its pair lies pairs after the aligned one, so the
+  // members share one word in every other period and two neighbouring words
+  // in the rest.
+  task automatic mixed_overhead_parities();
+    string what;
+    int    position;
+    int    expected;
+    int    seen;
+    int    periods;
+    int    split;
+    int    first_period [PHYS];
+    int    no_delay [PHYS];
+    bit    same_pair;
+
+    what     = "overhead blocks of mixed parities";
+    no_delay = '{default: 0};
+    stop_traffic();
+    configure_design(TEST_AM_PERIOD, ODD_OH_PERIOD);
+    overhead_offset = '{34 * LANES + 15, 34 * LANES + 14, 34 * LANES + 15, 34 * LANES + 14};
+    start_traffic(TEST_AM_PERIOD, ODD_OH_PERIOD, PATTERN_LINE, 1'b1, no_delay);
+    overhead_offset = '{default: -1};
+    wait_group(0, 9000, what);
+    u_score.allow_restart = 1'b0;
+
+    // The window opens once the blocks held during the alignment have left.
+    // An alignment in a period in which the overhead blocks lie in different
+    // pairs puts the members one pair apart for good, which is a skew at
+    // blk_* (up to a row and a marker row where a row or a marker row falls
+    // between the pairs), so only the figures of section 9 are held there.
+    same_pair = 1'b1;
+    for (int phy = 1; phy < PHYS; phy++) begin
+      same_pair &= u_score.overhead_first[phy] / 2 == u_score.overhead_first[0] / 2;
+    end
+    core_cycles(300);
+    overhead_latency(10, same_pair, "mixed_overhead", what);
+    $display("%s: aligned on blocks %0d %0d %0d %0d, %s", what, u_score.overhead_first[0], u_score.overhead_first[1],
+             u_score.overhead_first[2], u_score.overhead_first[3], same_pair ? "one pair" : "members a pair apart");
+    expect_that(u_score.restarts == 0, $sformatf("%s: group restarted", what));
+
+    // Overhead blocks of the alignment
+    for (int phy = 0; phy < PHYS; phy++) begin
+      first_period[phy] = (u_score.overhead_first[phy] - oh_offset[phy]) / oh_period;
+      expect_that(u_score.overhead_first[phy] >= 0 &&
+                  u_score.overhead_word[phy][first_period[phy] % OVERHEAD_RING] == u_score.sync_word &&
+                  u_score.overhead_place[phy][first_period[phy] % OVERHEAD_RING] ==
+                  2 * phy + u_score.overhead_first[phy] % 2,
+                  $sformatf("%s: PHY %0d's overhead block %0d not in its place in the first word", what, phy,
+                            u_score.overhead_first[phy]));
+    end
+
+    // Later periods, word by word
+    periods = 0;
+    split   = 0;
+    for (int period = 1; period < OVERHEAD_RING; period++) begin
+      seen = 0;
+      for (int phy = 0; phy < PHYS; phy++) begin
+        if (u_score.overhead_word[phy][(first_period[phy] + period) % OVERHEAD_RING] >= 0) begin
+          seen++;
+        end
+      end
+      if (seen < PHYS) begin
+        break;
+      end
+      periods++;
+      for (int phy = 0; phy < PHYS; phy++) begin
+        position = u_score.overhead_first[phy] + period * oh_period;
+        expected = u_score.sync_word + position / 2 - u_score.overhead_first[phy] / 2;
+        expect_that(u_score.overhead_word[phy][(first_period[phy] + period) % OVERHEAD_RING] == expected,
+                    $sformatf("%s: PHY %0d's overhead block %0d in word %0d, expected %0d", what, phy, position,
+                              u_score.overhead_word[phy][(first_period[phy] + period) % OVERHEAD_RING],
+                              expected));
+        expect_that(u_score.overhead_place[phy][(first_period[phy] + period) % OVERHEAD_RING] ==
+                    2 * phy + position % 2,
+                    $sformatf("%s: PHY %0d's overhead block %0d as block %0d of its word, expected %0d", what, phy,
+                              position, u_score.overhead_place[phy][(first_period[phy] + period) % OVERHEAD_RING],
+                              2 * phy + position % 2));
+      end
+      if (u_score.overhead_word[0][(first_period[0] + period) % OVERHEAD_RING] !=
+          u_score.overhead_word[1][(first_period[1] + period) % OVERHEAD_RING]) begin
+        split++;
+      end
+    end
+    $display("%s: %0d periods after the alignment, members in two words in %0d", what, periods, split);
+    expect_that(periods >= 3, $sformatf("%s: only %0d overhead periods delivered", what, periods));
+    expect_that(split > 0 && split < periods, $sformatf("%s: members split in %0d of %0d periods", what, split, periods));
   endtask
 
   // ==========================================================================
@@ -2104,7 +2214,10 @@ module rx_group_tb;
     int      no_delay [PHYS];
     realtime start_ns;
 
-    watchdog_cycles = 30000;
+    // Four wakes at line rate from an arbitrary bit position, each through
+    // block lock with its slips, marker lock and two overhead periods, take
+    // 4,500 to 6,000 cycles apiece, and the two power windows 6,400 more
+    watchdog_cycles = 36000;
     power_on();
 
     // Idle: every PHY down, the configuration written meanwhile
@@ -2127,7 +2240,9 @@ module rx_group_tb;
     // Partial load: PHY 0 wakes alone
     tx_down[0] = 1'b0;
     u_score.expect_silent = 1'b1;
+    since = cycle;
     wait_register(ADDR_GRP_STATUS, 32'h1FF, 32'h011, 7000, "PHY 0 alone aligned and locked");
+    $display("PHY 0 alone: aligned and locked %0d cycles after its wake", cycle - since);
     core_cycles(POWER_SETTLE_CYCLES);
 
     // Partial-load window, with no bus access
@@ -2144,7 +2259,9 @@ module rx_group_tb;
     for (int phy = 1; phy < PHYS; phy++) begin
       tx_down[phy] = 1'b0;
     end
+    since = cycle;
     wait_group(0, 7000, "wake from idle");
+    $display("wake from idle: group aligned %0d cycles after the wake", cycle - since);
     tx_corrupt[1][4]  = 1;
     tx_corrupt[3][17] = 1;
     expect_traffic(600, "with invalid headers");
@@ -2162,6 +2279,7 @@ module rx_group_tb;
     since   = cycle;
     tx_down[2] = 1'b0;
     wait_group(since, 7000, "PHY 2 back");
+    $display("PHY 2 back: group aligned %0d cycles after its return", cycle - since);
     expect_traffic(400, "PHY 2 back");
     errors = 0;
     losses = 0;
@@ -2176,6 +2294,7 @@ module rx_group_tb;
     core_cycles(40 * LINE_PERIOD / 20);
     tx_lane_down[1][9] = 1'b0;
     wait_group(since, 7000, "lane 9 of PHY 1 back");
+    $display("lane 9 of PHY 1 back: group aligned %0d cycles after its stop", cycle - since);
     u_score.allow_restart = 1'b0;
     expect_traffic(400, "lane 9 of PHY 1 back");
     losses = 0;
@@ -2430,8 +2549,8 @@ module rx_group_tb;
     am_period       = TEST_AM_PERIOD;
     am_phase        = 8;
     oh_period       = TEST_OH_PERIOD;
-    oh_offset       = 0;
-    overhead_offset = -1;
+    oh_offset       = '{default: 0};
+    overhead_offset = '{default: -1};
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end

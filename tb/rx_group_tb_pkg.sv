@@ -13,6 +13,7 @@ package rx_group_tb_pkg;
   localparam int STORE_BITS = 17;
   localparam int STORE      = 1 << STORE_BITS;
   localparam int ROW_STORE  = 4096;
+  localparam int OVERHEAD_RING = 64;
 
   // --------------------------------------------------------------------------
   // Specification figures used by the checks
@@ -58,7 +59,11 @@ package rx_group_tb_pkg;
   localparam int  GROUP_STORE_SKEW_CYCLES  = 156;
   localparam int  PHY_SKEW_TOLERANCE_CYCLES = 224;
   localparam int  LOSS_OF_SIGNAL_CYCLES    = 128;
+  localparam int  BLOCK_LOCK_HEADERS       = 64;
   localparam int  BLOCK_LOCK_LOSS_HEADERS  = 65;
+
+  // Largest lead of a lane over its PHY's stream at a start (TIMING_LEAD)
+  localparam int  LANE_LEAD_MAX_BITS       = 8 * BLOCK_BITS;
 
   // Reset lengths, each in cycles of its own clock. From fabric edge 2 after
   // the fall ahb_hreadyout is high, and the first AHB address phase after a
@@ -92,6 +97,7 @@ package rx_group_tb_pkg;
   // Settings of the runs
   localparam int  TEST_AM_PERIOD = AM_PERIOD_MIN;
   localparam int  TEST_OH_PERIOD = OH_PERIOD_MIN;
+  localparam int  ODD_OH_PERIOD  = OH_PERIOD_MIN + 1;
 
   // Lane map with no pattern: logical lane of each physical lane
   localparam int  SCATTERED_MAP [LANES] = '{
@@ -333,15 +339,16 @@ package rx_group_tb_pkg;
   // as the overhead block, as the interface leaves it open
   int          either_type_index       [PHYS];
 
-  // Coding shared by all four PHYs. Markers sit at lane positions
+  // Coding of the four PHYs. Markers sit at lane positions
   // am_phase + m * am_period, and every other lane position is a data row.
+  // Each PHY has its own first overhead block.
   int          am_period;
   int          am_phase;
   int          oh_period;
-  int          oh_offset;
+  int          oh_offset [PHYS];
 
-  function automatic bit is_overhead_index(int index);
-    return index >= oh_offset && ((index - oh_offset) % oh_period) == 0;
+  function automatic bit is_overhead_index(int phy, int index);
+    return index >= oh_offset[phy] && ((index - oh_offset[phy]) % oh_period) == 0;
   endfunction
 
   function automatic bit is_marker_position(int position);
