@@ -207,6 +207,9 @@ module pcs_tx_model
         MARKER_HEADER_11: block[1:0] = 2'b11;
         MARKER_HEADER_10: block[1:0] = 2'b10;
         MARKER_BAD_CODE:  block[9:2] = ~block[9:2];
+        MARKER_BAD_M4:    block[41:34] = ~block[41:34];
+        MARKER_BAD_M5:    block[49:42] = ~block[49:42];
+        MARKER_BAD_M6:    block[57:50] = ~block[57:50];
         default: ;
       endcase
       tx_marker_damage[PHY][logical] = tx_marker_damage[PHY][logical] >> 4;

@@ -656,7 +656,7 @@ module rx_group_tb;
     int      phy_latency;
     int      top_latency;
 
-    watchdog_cycles = 24000;
+    watchdog_cycles = 32000;
     power_on();
     configure_design(TEST_AM_PERIOD, TEST_OH_PERIOD);
     start_plain_traffic(PATTERN_LINE);
@@ -703,6 +703,7 @@ module rx_group_tb;
 
     overhead_faults();
     marker_faults();
+    marker_complement_faults();
   endtask
 
   // A group restart counted, or a block not delivered, names its phase
@@ -779,24 +780,51 @@ module rx_group_tb;
   // Markers with faults
   // ==========================================================================
   // On PHY 1 lane 5, four markers in a row with their code intact and sync
-  // headers 00, 11, 10 and 00. On PHY 2 lane 12, markers with a damaged
-  // code byte, a damaged one, one with header 10 and a damaged one: three
-  // mismatches. Neither lane loses marker lock.
+  // headers 00, 11, 10 and 00. On one lane of every marker engine of every
+  // PHY, three markers with a damaged code byte, one with header 10 and one
+  // more damaged: four mismatches, never four in a row, as the good marker
+  // clears the count. No lane loses marker lock.
+
+  // Physical lane of marker engine m that a fault phase damages, a different
+  // position in each engine and PHY
+  function automatic int engine_lane(int phy, int engine, int shift);
+    return LANES_PER_MATCHER * engine + (engine + phy + shift) % LANES_PER_MATCHER;
+  endfunction
+
+  function automatic bit damage_pending();
+    for (int phy = 0; phy < PHYS; phy++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (tx_marker_damage[phy][lane] != 0) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
   task automatic marker_faults();
-    int losses;
-    int restarts_before;
-    int row;
+    int          losses;
+    int          restarts_before;
+    int          row;
+    logic [31:0] damaged [PHYS];
 
     clear_counters();
-    restarts_before       = u_score.restarts;
-    tx_marker_damage[1][5]  = {MARKER_HEADER_00, MARKER_HEADER_10, MARKER_HEADER_11, MARKER_HEADER_00};
-    tx_marker_damage[2][12] = {MARKER_BAD_CODE, MARKER_HEADER_10, MARKER_BAD_CODE, MARKER_BAD_CODE};
-    while ((tx_marker_damage[1][5] != 0 || tx_marker_damage[2][12] != 0) && cycle < watchdog_cycles) begin
+    restarts_before        = u_score.restarts;
+    tx_marker_damage[1][5] = {MARKER_HEADER_00, MARKER_HEADER_10, MARKER_HEADER_11, MARKER_HEADER_00};
+    for (int phy = 0; phy < PHYS; phy++) begin
+      damaged[phy] = 0;
+      for (int engine = 0; engine < LANES / LANES_PER_MATCHER; engine++) begin
+        damaged[phy] |= 32'h1 << engine_lane(phy, engine, 0);
+        tx_marker_damage[phy][tx_lane_map[phy][engine_lane(phy, engine, 0)]] =
+          {MARKER_BAD_CODE, MARKER_HEADER_10, MARKER_BAD_CODE, MARKER_BAD_CODE, MARKER_BAD_CODE};
+      end
+    end
+    while (damage_pending() && cycle < watchdog_cycles) begin
       @(core_cb);
     end
 
     // The last damaged marker is on the line; one good marker follows it
-    for (int phy = 1; phy <= 2; phy++) begin
+    for (int phy = 0; phy < PHYS; phy++) begin
       row = markers_seen(phy);
       wait_marker(phy, row + 1);
     end
@@ -804,15 +832,72 @@ module rx_group_tb;
     losses = 0;
     read_counter(phy_address(1, REG_ALIGN_LOSS), losses);
     expect_that(losses == 0, $sformatf("markers with bad sync headers on PHY 1 lane 5: ALIGN_LOSS %0d", losses));
-    bus_expect(phy_address(1, REG_AM_LOCK), 32'hFFFFF, 32'hFFFFF, "markers with bad sync headers on PHY 1 lane 5: AM_LOCK");
-    losses = 0;
-    read_counter(phy_address(2, REG_ALIGN_LOSS), losses);
-    expect_that(losses == 0,
-                $sformatf("three mismatched markers and one with a bad sync header on PHY 2 lane 12: ALIGN_LOSS %0d", losses));
-    bus_expect(phy_address(2, REG_AM_LOCK), 32'hFFFFF, 32'hFFFFF,
-               "three mismatched markers and one with a bad sync header on PHY 2 lane 12: AM_LOCK");
-    expect_no_restart("markers with bad sync headers", restarts_before);
-    expect_all_aligned("markers with bad sync headers");
+    for (int phy = 0; phy < PHYS; phy++) begin
+      losses = 0;
+      read_counter(phy_address(phy, REG_ALIGN_LOSS), losses);
+      expect_that(losses == 0,
+                  $sformatf("three mismatched markers, a good one and one more on PHY %0d lanes 0x%05h: ALIGN_LOSS %0d",
+                            phy, damaged[phy], losses));
+      bus_expect(phy_address(phy, REG_AM_LOCK), 32'hFFFFF, 32'hFFFFF,
+                 $sformatf("markers with bad sync headers or code bytes on PHY %0d: AM_LOCK", phy));
+    end
+    expect_no_restart("markers with bad sync headers or code bytes", restarts_before);
+    expect_all_aligned("markers with bad sync headers or code bytes");
+  endtask
+
+  // ==========================================================================
+  // Markers with a damaged complement
+  // ==========================================================================
+  // On one lane of every marker engine of every PHY, four markers in a row
+  // with M0 to M2 intact and one byte of the complement damaged (M4, M5, M6,
+  // M4). Each is a mismatch, so those lanes lose marker lock at the fourth,
+  // and each PHY leaves alignment once.
+  task automatic marker_complement_faults();
+    int          losses;
+    int          row [PHYS];
+    logic [31:0] damaged [PHYS];
+
+    u_score.allow_restart = 1'b1;
+    for (int phy = 0; phy < PHYS; phy++) begin
+      losses = 0;
+      read_counter(phy_address(phy, REG_ALIGN_LOSS), losses);
+      damaged[phy] = 0;
+      for (int engine = 0; engine < LANES / LANES_PER_MATCHER; engine++) begin
+        damaged[phy] |= 32'h1 << engine_lane(phy, engine, 2);
+        tx_marker_damage[phy][tx_lane_map[phy][engine_lane(phy, engine, 2)]] =
+          {MARKER_BAD_M4, MARKER_BAD_M6, MARKER_BAD_M5, MARKER_BAD_M4};
+      end
+    end
+
+    // Three mismatches keep the lock
+    while (tx_marker_damage[0][tx_lane_map[0][engine_lane(0, 0, 2)]] > 32'hF && cycle < watchdog_cycles) begin
+      @(core_cb);
+    end
+    core_cycles(100);
+    for (int phy = 0; phy < PHYS; phy++) begin
+      bus_expect(phy_address(phy, REG_AM_LOCK), 32'hFFFFF, 32'hFFFFF,
+                 $sformatf("three markers with a damaged complement on PHY %0d: AM_LOCK", phy));
+    end
+
+    // The fourth loses it before the next marker
+    while (damage_pending() && cycle < watchdog_cycles) begin
+      @(core_cb);
+    end
+    for (int phy = 0; phy < PHYS; phy++) begin
+      row[phy] = markers_seen(phy);
+    end
+    for (int phy = 0; phy < PHYS; phy++) begin
+      wait_register(phy_address(phy, REG_AM_LOCK), damaged[phy], 32'h0, marker_period_cycles() / 2,
+                    $sformatf("four markers with a damaged complement on PHY %0d lanes 0x%05h: AM_LOCK", phy, damaged[phy]));
+      expect_that(markers_seen(phy) == row[phy] + 1,
+                  $sformatf("PHY %0d lost marker lock outside marker row %0d", phy, row[phy]));
+    end
+    for (int phy = 0; phy < PHYS; phy++) begin
+      losses = 0;
+      read_counter(phy_address(phy, REG_ALIGN_LOSS), losses);
+      expect_that(losses == 1,
+                  $sformatf("four markers with a damaged complement on PHY %0d: ALIGN_LOSS %0d, expected 1", phy, losses));
+    end
   endtask
 
   // ==========================================================================
@@ -942,8 +1027,8 @@ module rx_group_tb;
   // locking at least a marker period after the others. Second, the same with
   // PHY 2 one block and one byte beyond it, and PHY 0 with a single early
   // lane as far beyond it. Third, bursty valid at the held tolerance,
-  // with the PHYs apart by up to 111 cycles; then one lane of PHY 0 four
-  // blocks further.
+  // with the PHYs apart by up to 111 cycles; then every lane of PHY 0 but
+  // one twelve blocks further back, so that the one lane overflows.
   //
   // Covers: lane reorder and skew within a PHY at both stated tolerances and
   // beyond them (the PHY never aligns or overflows, and never delivers a
@@ -1080,18 +1165,29 @@ module rx_group_tb;
     expect_all_aligned("lane skew at the held tolerance");
     expect_quiet_counters("lane skew at the held tolerance");
 
-    // PHY 0 lane 19 four blocks further back, beyond the bursty tolerance
-    // without holds too, so it overflows. The counter is polled, and the run
-    // ends once it has counted.
+    // Every lane of PHY 0 but lane 4 (logical lane 15) twelve blocks further
+    // back, so that lane 15 alone is beyond the bursty tolerance and
+    // overflows. The counter is polled, and the run ends once it has counted.
+    // The hold starts 30 cycles into a burst and ends inside it, because next
+    // to a 107-cycle gap it would be a loss of signal.
     u_score.allow_restart = 1'b1;
-    tx_lane_hold[0][19]   = 4 * BLOCK_BITS / 8;
+    while (transmit_valid[4] !== 1'b0) begin
+      @(core_cb);
+    end
+    while (transmit_valid[4] !== 1'b1) begin
+      @(core_cb);
+    end
+    core_cycles(30);
+    for (int lane = 0; lane < LANES; lane++) begin
+      tx_lane_hold[0][lane] = lane == 4 ? 0 : 12 * BLOCK_BITS / 8;
+    end
     overflow              = 0;
     deadline              = cycle + 2500;
     while (overflow == 0 && cycle < deadline) begin
       core_cycles(100);
       read_counter(phy_address(0, REG_OVERFLOW), overflow);
     end
-    expect_that(overflow > 0, "PHY 0 counted no overflow four blocks beyond the held lane skew tolerance");
+    expect_that(overflow > 0, "PHY 0 counted no overflow with logical lane 15 alone beyond the held lane skew tolerance");
     u_score.allow_restart = 1'b0;
   endtask
 

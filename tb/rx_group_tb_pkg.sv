@@ -301,6 +301,9 @@ package rx_group_tb_pkg;
   localparam logic [3:0] MARKER_HEADER_11 = 4'd2;
   localparam logic [3:0] MARKER_HEADER_10 = 4'd3;
   localparam logic [3:0] MARKER_BAD_CODE  = 4'd4;
+  localparam logic [3:0] MARKER_BAD_M4    = 4'd5;
+  localparam logic [3:0] MARKER_BAD_M5    = 4'd6;
+  localparam logic [3:0] MARKER_BAD_M6    = 4'd7;
 
   // Down and lane_down drop the bits, so the stream keeps its place in time.
   // A pause holds the stream and adds its length to the PHY's delay. A lane
@@ -332,7 +335,7 @@ package rx_group_tb_pkg;
   // lane. Catch-up gives that many cycles of pma_valid always high.
   int          tx_overhead_fault_index [PHYS];
   int          tx_overhead_fault       [PHYS];
-  logic [15:0] tx_marker_damage        [PHYS][LANES];
+  logic [31:0] tx_marker_damage        [PHYS][LANES];
   int          tx_catch_up             [PHYS];
 
   // A control block at the locked overhead place leaves typed as control or
