@@ -12,56 +12,61 @@ times. The top `rx_group` holds the four partitions, the overhead lock and
 group deskew of the four PHYs in eight memories, the packer that delivers
 eight blocks a cycle, and an AHB-Lite slave. The design is not signed off.
 
-![rx_group in run 47, after its clock edits and with every signal wire routed again: the four partitions in a row under the top band with its eight memories, M7 to M9 mesh over the whole die](runs/rx_group_final_run47.png)
+![rx_group in run 47, on the RTL of commit 0278a21, after its clock edits and with every signal wire routed again: the four partitions in a row under the top band with its eight memories, M7 to M9 mesh over the whole die](runs/rx_group_final_run47.png)
 
 ## Targets and results
 
-Bench figures come from the workload run of the top testbench at commit
-4e67a52, on the RTL of commit 0270ad7, in which the marker engine serves
-its lanes in fixed turns. Layout figures name their run in
-`runs/runs.rst`. All layouts named here are of the present RTL (commit
-0278a21). The partition's present layout is run 40 (variant `r31`): run
-28's routed database with its clock tree edited and repaired after
-routing (run 35, runs record section 41), then three rounds of
-threshold-voltage swaps that move no wire (runs 37, 38 and 40, section
-43). Its sign-off figures come from `signoff run signoff/rx_phy.toml -D
-variant=r31 --record` in full with the configuration of commit 460fc57
-(`runs/signoff_rx_phy_run40.txt`). Its timing views are now written
-with the constraints' derates on their setup and hold values (variant
-`r31d`: run 40's routed files with new views; runs record, section 45).
-The top's present layout is run 47 (variant `t32`): run 42's routed top
-with four clock buffers of its ungated register tree moved to their
-loads, one slew buffer, every signal wire routed again from the kept
-global routes, then threshold-voltage swaps, streamed with run 40's
-layout and timed with the derated views, signed off in full with `signoff
-run signoff/rx_group.toml -D variant=t32 -D partition=r31d --record`
-(configuration of commit 5a516e0, `runs/signoff_rx_group_run47.txt`).
-The project's own checks ran on runs 40 and 47 with the scripts of commit
-5a516e0 (runs record, section 47). Runs 9 to 26 are of the RTL before the turns, and their
-figures are given only where the present layouts have none.
-A clean-checkout `.ci/run` passed at commit a60e5ac in 17.8 minutes
-(and at fb3de72 in 24.6 minutes, run beside a detailed route); later
-commits change only this file and the runs record.
+The RTL changed at commits 246ccb5, 00cb603 and 4b9245e, which mend five
+bugs (see the RTL freeze paragraph below). Bench figures come from the top
+testbench at commit 5f0fd53, on the present RTL, the per-level latency
+figures from the level-latency check at commit 719f7ce, and coverage and
+mutants from `signoff run --only lock,design,bench,coverage,mutants` on
+each level at commit 5f0fd53. No layout of the
+present RTL is routed. Run 53 took the partition through global routing
+with the flow that `make signoff` runs (variant `base`), and run 54 the top
+through global routing on run 53's clock-tree timing views (variant
+`gpv2`); their figures are the flow's own (runs record, section 51). Every
+other layout figure is of the RTL of commit 0278a21, before the mends,
+and names its run in `runs/runs.rst`. Of those, the partition's last
+layout is run 40 (variant `r31`): run 28's routed database with its
+clock tree edited and repaired after routing (run 35, runs record section
+41), then three rounds of threshold-voltage swaps that move no wire (runs
+37, 38 and 40, section 43), signed off with `signoff run
+signoff/rx_phy.toml -D variant=r31 --record` (configuration of commit
+460fc57, `runs/signoff_rx_phy_run40.txt`), and timed at the top through
+views with the constraints' derates (variant `r31d`, section 45). The
+top's last layout is run 47 (variant `t32`): run 42's routed top with four
+clock buffers moved, one slew buffer, every signal wire routed again and
+threshold-voltage swaps, signed off with `signoff run
+signoff/rx_group.toml -D variant=t32 -D partition=r31d --record`
+(configuration of commit 5a516e0, `runs/signoff_rx_group_run47.txt`). The
+own checks ran on runs 40 and 47 with the scripts of commit 5a516e0
+(section 47). The hand-run clock edits of those layouts are not part of
+the flow that `make signoff` runs.
+A clean-checkout `.ci/run` passed at commit a167645 in 27.7 minutes,
+before the testbench checks of 5f0fd53.
 
 | target | limit | result | source | state |
 |---|---|---|---|---|
-| `phy_gbps` (lowest PHY) | >= 103.125 | 103.144 | bench, 4e67a52 | met |
-| `group_gbps` | >= 412.5 | 412.577 | bench, 4e67a52 | met |
-| `phy_latency_cycles` | <= 22 | 22 (design depth 22) | bench, 4e67a52 | met |
-| `top_latency_cycles` | <= 8 | 5 (top pipeline 5) | bench, 4e67a52 | met |
-| lines and branches covered | >= 90% | partition 99.6% / 99.0%, top 98.3% / 97.6% | signoff on runs 40 (partition) and 47 (top) | met |
-| mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | signoff on runs 40 (partition) and 47 (top) | met |
-| partition cells (plan 26,000, ceiling 52,000) | | 77,648 synthesized; signoff `size` passes | run 28 | over plan |
-| top cells of its own logic (plan 16,000) | | 21,614 synthesized | run 31 | over plan |
-| placed setup, slow corner, ideal clocks | about -47 ps or better | partition +10.3 ps (run 28), top +67.8 ps (run 29) | flow reports | met |
-| global route overflow | 0 | 0 at both levels (runs 28 and 31) | flow reports | met |
+| `phy_gbps` (lowest PHY) | >= 103.125 | 103.144 | bench, 5f0fd53 | met |
+| `group_gbps` | >= 412.5 | 412.577 | bench, 5f0fd53 | met |
+| `phy_latency_cycles`, partition alone | <= 22 | 22 (design depth 22), also with the overhead blocks on an odd stream position | level-latency check, 719f7ce | met |
+| `top_latency_cycles`, top alone | <= 8 | 5 (top pipeline 5); a copy of the RTL with four more output registers reads 9 and fails | level-latency check, 719f7ce | met |
+| any block end to end at zero skew | <= 30 | 27, also with the overhead blocks on an odd stream position (46 before the mends); 46 in a phase whose members' overhead blocks lie one block apart (see open items) | bench, 5f0fd53 | met at zero skew |
+| lines and branches covered | >= 90% | partition 99.6% / 99.0% (833 of 836, 297 of 300), top 98.8% / 98.3% (1,227 of 1,242, 474 of 482) | `signoff run --only lock,design,bench,coverage,mutants`, 5f0fd53 | met |
+| mutants caught | 26 of 30, 14 of 20 | partition 27 of 30 and 20 of 20; top 27 of 30 and 18 of 20 | as above | met |
+| partition cells (plan 26,000, ceiling 52,000) | | 74,092 synthesized (run 53; 77,648 in run 28); signoff `size` passed on run 40 | run 53 | over plan |
+| top cells of its own logic (plan 16,000) | | 20,282 synthesized (run 54; 21,614 in run 31) | run 54 | over plan |
+| placed setup, slow corner, ideal clocks | about -47 ps or better | partition +17.9 ps (run 53; run 28 +10.3 ps), top +69.4 ps (run 54; run 29 +67.8 ps) | flow reports | met |
+| global route overflow | 0 | partition 0 at its first route after 20 extra iterations, then congestion at the incremental route after the setup repair (run 53); top 0 (run 54) | flow reports | open |
+| setup at global routing, after the flow's repair | nearly met before a detailed route | partition -192.1 ps at `scan_out[10]`, a budget that only the flow keeps, and TNS -2.34 ns on 362 endpoints, after which the incremental route stopped on congestion (run 53); top -83.9 ps at `u_phy2/pma_valid[4]` (TNS -30.06 ns) and hold -24.1 ps at fast at `pma_*` on run 53's clock-tree views (run 54) | flow reports, runs 53 and 54 | open |
 | partition routed, GDS | clean | run 28 routed with no violation; run 35, after its repair, keeps one metal spacing violation on M4 at memory 0's edge, a stub of `blk_data[63]`'s wire from its port buffer west of the memory (signoff `routing`); run 43 routed the net again and kept it, run 45, which moves the buffer under its pin, stopped in its detailed route, and run 48 moved it and routed with no violation but was not kept for its setup; `drc` and `lvs` pass | signoff on run 40 | open |
 | partition setup, slow corner | >= 0 | -57.3 ps (18 endpoints, TNS -0.30 ns) from the crossbar's group flags into `u_rd.flush_all`, behind long wires that small drivers feed; the `pma_*` inputs meet; run 35 read -90.0 ps on 354 endpoints, run 43, a placement repair with 560 nets routed again, -69.4 ps, and run 48, 191 repeaters with 3,908 nets routed again, -230.6 ps (flow) | signoff on run 40 | open |
 | partition hold | >= 0 | met at every corner in every mode; run 35 read -4.8 ps at fast on one scan input | signoff on run 40 | met |
 | top routed, GDS | clean | after four clock buffers moved and one slew buffer, every signal wire routed again with no violation in seven passes (run 47), its cells swapped to other threshold voltages and streamed with run 40's layout; signoff `routing`, `drc` and `lvs` pass | signoff on run 47 | met |
 | top setup | >= 0 | -46.8 ps at slow at the `pma_*` pins (720 endpoints, TNS -17.96 ns) with run 40's derated views; run 42 read -18.6 ps through views that left the partition's derates out | signoff on run 47 | open |
 | top hold | >= 0 | -12.5 ps at fast at the `pma_*` pins in every mode (118 endpoints, TNS -0.66 ns) with the derated views; met elsewhere; run 42 read hold met through views without the derates | signoff on run 47 | open |
-| port registers within 47.05 ps of the mean clock arrival | every corner | partition all 873, top all 546 of `core_clk` at every corner; run 35 had 5 outside and runs 32 and 36 128 | signoff `clocks` on runs 40 and 47 | met |
+| port registers within 47.05 ps of the mean clock arrival | every corner | partition all 873 on run 40 only after hand-run clock edits, which the flow of `make signoff` does not make (run 28 without them: 105 outside); top all 546 of `core_clk` on run 47 | signoff `clocks` on runs 28, 40 and 47 | open |
 | register clock pin slew | <= 60 ps | partition met; top 7 pins over at typical, up to 97.3 ps (run 42: 45, up to 160.3 ps) | signoff `clocks` on runs 40 and 47 | open |
 | signal slew | <= 320 ps | partition 73 pins over at slow, 47 at typical, 43 at fast (up to 404.2 ps); top met at every corner (run 42: 22, 11 and 22) | signoff `electrical` on runs 40 and 47 | open |
 | flat timing across both levels | >= 0 | setup -57.3 ps slow (TNS -24.87 ns), the partition's own `u_rd.flush_all` paths, and the lane input registers behind `pma_*` at up to -52.1 ps; +57.5 ps fast; hold +15.2 ps slow, -16.7 ps fast (TNS -1.35 ns) at the same registers, within about 5 ps of the top's sign-off with the derated views (runs 40 and 42: -51.2 ps and -18.5 ps, about 30 ps from sign-off through views without the derates) | `scripts/flat_timing.tcl` on runs 40 and 47 | open |
@@ -70,17 +75,54 @@ commits change only this file and the runs record.
 | idle power, standard cells | <= 15% of full load | 8.1% (RTL activity on the final netlists with their typical-corner parasitics); 7.7% on runs 28 and 32 | `scripts/power_ratios.py` on runs 40 and 47 | met, estimate |
 | partial-load power, standard cells | <= 35% of full load | 33.7% (as above); 33.4% on runs 28 and 32 | as above | met, estimate |
 | no memory enabled in idle, enables only on valid accesses | | 0 and 0 on all 24 memories | `scripts/macro_enables.py` on the RTL of 0278a21, with the scripts of 5a516e0 | met in RTL simulation |
-| static drop, partition share at full load | <= 0.4% | 0.38% VDD, 0.38% VSS (run 28 before the clock edits: 0.410% and 0.443%) | signoff `ir` on runs 35 and 40 | met |
+| static drop, partition share at full load | <= 0.4% | 0.38% VDD, 0.38% VSS on runs 35 and 40 only after hand-run clock edits, which the flow of `make signoff` does not make (run 28 without them: 0.410% VDD, 0.443% VSS) | signoff `ir` on runs 28, 35 and 40 | open |
 | static drop, top share at full load | <= 2.0% | 1.64% VDD, 1.51% VSS, with the bumps as sources | signoff `ir` on runs 32, 36, 42 and 47 | met |
 | static drop at 1.25x full load, top | <= 3% | 2.05% VDD, 1.88% VSS (the full-load figure times 1.25, since a static drop is linear in current) | as above | met |
-| bursty line rate with lane skew inside the tolerance, no overflow | no overflow | no overflow and no loss of alignment with lanes 16 to 18 two blocks ahead of lane 19 in every PHY | bench `rates` run, 4e67a52 | met |
-| MBIST of all 24 memories over AHB | passes | passes in RTL simulation and in every gate-level run | bench, 4e67a52; signoff `gatesim` on runs 40 (partition) and 47 (top) | met |
+| bursty line rate with lane skew inside the tolerance, no overflow | no overflow | no overflow and no loss of alignment with lanes 16 to 18 two blocks ahead of lane 19 in every PHY | bench `rates` run, 5f0fd53 | met |
+| bursty line rate from reset, all 20 lanes in one phase | lock and align | every lane locks within 160 blocks and every PHY aligns within four marker periods after (no lane locked before the mends) | bench `rates` run, 5f0fd53 | met |
+| a port's five lanes in one group of five, bursty and after a 128-cycle pause | no overflow | no overflow and no loss of alignment (hundreds of overflows before the mends) | bench `mbist` run, 5f0fd53 | met |
+| MBIST of all 24 memories over AHB | passes | passes in RTL simulation and in every gate-level run | bench, 5f0fd53; signoff `gatesim` on runs 40 (partition) and 47 (top) | met |
 | gate-level runs, synthesized and final netlists | pass | 24 of 24 on each level, from three random starts and all ones | signoff `gatesim` on runs 40 (partition) and 47 (top) | met |
 
 ## What is closed and what is open
 
 Closed:
 
+- Five bugs mended in the RTL, each with a testbench phase that fails on
+  the RTL before the mend and passes after it: the partition's root gate
+  opens on the lanes' input valid registers, so the first byte after a gap
+  reaches the gearbox and bursty valid from reset locks (`rates` run); a
+  group member reads whole pairs from the pair that holds its overhead
+  block, so no word waits for the next row with the overhead blocks on an
+  odd stream position (`fabric_reset` run, 27 cycles end to end, 46
+  before); a slip is judged from an overhead block away from its locked
+  place, so a block with a data header at that place is one miss and no
+  restart (`workload` run); a marker matches on its code bytes alone
+  (`workload` run); and a lane group passes one block to a write port in
+  every cycle, with the port grant choosing between two selections formed
+  ahead of it and the payload read from the lane's staging register
+  (`mbist` run). The reference model and the group core's unit testbench
+  follow the new group word format (interface, section 3.2) and test the
+  miss, the slip and the marker match; the unit slip runs fail with the
+  slip detection tied off.
+- Each level's latency is measured on its own by the level-latency check
+  (`scripts/level_latency.sh`, in CI and in `make own-checks`), which
+  observes the partitions' `blk_*` ports from a file bound into the
+  testbench outside the sign-off testbench, since the sign-off testbench
+  may not reach inside the design. It rejects a copy of the RTL with four
+  more output registers in the packer (top 9 cycles). With one more
+  register the top reads 6, within its limit, and the testbench's pair
+  timing check fails instead. The sign-off testbench sees only the ports:
+  it prints each level's figure as the end-to-end maximum less the other
+  level's depth and holds every block to 30 cycles end to end.
+- `make signoff` runs both levels whatever the partition's verdict and
+  then fails unless each verdict is SIGNOFF PASS, or SIGNOFF OPEN with
+  rows of that level in `signoff/pending` (`scripts/signoff_verdicts.py`,
+  which rejects the case in `tests/cases/signoff_verdicts_bad`). `make
+  handoff` builds both levels' views from a clean checkout, each from its
+  own variant (`PHY_VARIANT`, `GROUP_VARIANT`), the top on the
+  partition's views. The top's static crossing names only the twelve
+  read-data bits that the partition ties to 0.
 - Specification, interface, integration notes and the review table in
   `doc/`, with the second review's cases S1 to S5 settled in the design.
 - Two Murphi models of the lane map and relock protocol (`make murphi`,
@@ -88,29 +130,32 @@ Closed:
   (`python3 -m unittest model.test_rxpcs`).
 - Full-size RTL of both levels in `rtl/`, with `LANES_PER_MATCHER` = 4.
 - The top testbench in `tb/`: 12 runs, all passing, with coverage above
-  90% at both levels. At commit 4e67a52 the 12 runs took 27.6 s together
-  with `tb/run_bench.sh` under a machine load of about 10, within the
-  limit of 40 s. A quiet-machine time has not been taken. Every group
+  90% at both levels. At commit 5f0fd53 the 12 runs took 34.7 s together
+  with `tb/run_bench.sh`, within the limit of 40 s, on a machine with
+  other work running. A quiet-machine time has not been taken. Every group
   word's cycle is checked against the stage table, with each block's wait
   for its matcher turn counted from the core reset. The check fails on a
   copy of the marker engine whose turn count starts at 1 (workload and
   lane_map runs, 42 errors each; runs record, section 34).
 - Surviving mutants: the pair timing check catches five survivors of
-  earlier mutant runs, each shown failing on a copy of the RTL with the
-  mutant applied by hand, and a phase of the `lane_map` run catches lane
-  19's crossbar period count held at 1 (10 errors with the mutant applied
-  by hand). The survivors of the runs on runs 28 and 32 show at no port or
-  register that the specification defines: a lane front end's fill count
-  without its lane reset (only the block-lock search start moves), a lane
-  front end's `in_valid` reset value (reloaded at the first normal edge),
-  an overhead lock's data reset value (loaded with its valid), and the
-  busy terms of the partition gate and of a deskew store (the gate closes
-  a few cycles early with the datapath already empty, or never closes,
-  which changes only power). The first two also leave a register
-  uncleared by the core reset, against the specification's sentence that
-  a core reset clears every core register, with no effect at the ports.
+  earlier mutant runs, a phase of the `lane_map` run catches lane 19's
+  crossbar period count held at 1, and at commit 5f0fd53 markers with a
+  damaged complement byte, a good marker between mismatches and one lane
+  alone beyond the held skew tolerance catch the marker compare held at
+  1, an unlocked lane's miss count kept, and rank 3's issue to the lane
+  stores held at 0; each check was shown failing on a copy of the RTL
+  with its mutant applied by hand. The survivors of the runs at 5f0fd53
+  that show at no port or register that the specification defines: the
+  busy terms of the partition gate and of the lane stores held at 0 or 1
+  (the gate also stays open for every block-locked lane, or never closes,
+  which changes only power), the reset values of a lane's `in_valid` and
+  of an overhead lock's held data bit (reloaded before use), and a lane
+  front end's fill count without its lane reset (the block-lock search
+  starts on another boundary; the specification sets no lock time). The
+  last also leaves a register uncleared by the core reset, against the
+  specification's sentence that a core reset clears every core register.
 - Constraints by mode (`func`, `shift`, `mbist`) for both levels.
-- Both levels routed to GDS on the present RTL: the partition in run 28
+- Both levels routed to GDS on the RTL of commit 0278a21: the partition in run 28
   with no routing violation and in run 35 after its clock edits and
   repair with one, the top in run 31 on run 28's views and again after
   its post-route repair in run 32, with no violation; then both by
@@ -120,10 +165,11 @@ Closed:
   each of runs 28, 32, 35, 40, 42 and 46, and 26 on run 47, among them
   drc, lvs, equiv, gatesim, bench, coverage, mutants, crossings and power
   (runs record, sections 38 to 46).
-- The partition's static drop on run 35: 0.38% on VDD and 0.38% on VSS
-  against its 0.4% share, after the clock edits moved the four clock
-  buffers of the VSS drop's worst point and a clock load beside the VDD
-  drop's, so review finding R7 is met at both levels again.
+- The partition's static drop on run 35 (RTL of 0278a21): 0.38% on VDD
+  and 0.38% on VSS against its 0.4% share, after hand-run clock edits
+  moved the four clock buffers of the VSS drop's worst point and a clock
+  load beside the VDD drop's. The flow of `make signoff` makes no such
+  edit, so review finding R7 is open at the partition (below).
 - The top's static drop (1.64% on VDD, 1.51% on VSS with the bumps as
   sources, 2.05% and 1.88% at 1.25 times full load), review finding R7 at
   the top.
@@ -133,6 +179,12 @@ Closed:
   nets routed again on M4 and M5. On run 28's tree they took the port
   registers outside the 47.05 ps window from 105 to 5 and the latest leaf
   input from 453 to 411 ps at the slow corner (runs record, section 41).
+  The edit files (`flow/rx_phy/eco_clock_r26.tcl`, `eco_clock_r26b.tcl`,
+  `vt_clock_r30.tcl`, `eco_edit_r34.tcl`, `eco_edit_r35.tcl`,
+  `flow/rx_group/eco_clock_t30.tcl`, `eco_clock_t34.tcl`,
+  `vt_clock_t28.tcl`) name cells of runs 28, 35, 42 and 47 by their
+  generated names and run at commit b8391a2 on those databases. The flow
+  of `make signoff` uses none of them.
 - The own checks on runs 40 and 47 (and before on runs 28, 31, 32 and
   42): scan shift through all 33 partition chains and all 148 top chains,
   the four-state reset check, layout targets, clock trees, the memory
@@ -164,7 +216,7 @@ Closed:
   read the SDC once, after the extracted parasitics, so that their port
   budgets are taken against the same reference registers as sign-off's;
   their slack before any change equalled sign-off's on runs 35 and 37.
-- The partition's `clocks` check passes on runs 38 and 40: every port
+- The partition's `clocks` check passes on runs 38 and 40 (RTL of 0278a21, after the hand-run clock edits): every port
   register within 47.05 ps of the mean clock arrival at every corner,
   after one leaf buffer of deskew lane 1 went to SLVT.
 - The partition's timing views carry the constraints' derates on their
@@ -197,11 +249,63 @@ turn counts' ten flops took the partition past 32 chains of 350 flops, so
 the partition declares 33 chains and the top 148 scan ports (0278a21). The
 change called for new layouts of both levels, since runs 9 to 26 are of
 the earlier RTL. Runs 28 and 35 (partition) and 31, 32 and 36 (top) are
-those layouts.
+those layouts. Five bugs, each with a bench case that fails on the RTL
+before it, were mended at 246ccb5 (partition: root gate, marker match,
+crossbar rate), 00cb603 (top: group read start, slip judgement) and
+4b9245e (the crossbar again, after the first form put the port grant
+ahead of 1,312 local registers and run 51's global route started its
+setup repair at -430.2 ps). They call for new layouts of both levels;
+runs 53 and 54 are the first, to global routing.
 
 Open (each sign-off miss has its row and figure in `signoff/pending`):
 
-- Partition setup on run 40: -57.3 ps at the slow corner on 18
+- No layout of the present RTL is routed, so neither level can be signed
+  off on it, and the sign-off misses below are of the layouts of the RTL
+  of commit 0278a21 (runs 40 and 47). Run 53, the partition with the
+  flow of `make signoff`, reached global routing. Its first route had no
+  overflow after 20 extra iterations, with M2 at 61% of its resources,
+  and its setup repair there ended at -192.1 ps on 362 endpoints (TNS
+  -2.34 ns), the worst at a scan output whose budget only the flow keeps.
+  The incremental route after the repair then stopped on congestion
+  (GRT-0116), so the stage wrote no database (runs record, section 51).
+  The partition needs a less congested placement, with repeaters on its
+  long wires, before a detailed route. The first form of the crossbar
+  mend had started that repair at -430.2 ps on 1,378 endpoints and
+  stalled at -246.2 ps (run 51). Run 54, the top on run 53's clock-tree
+  views, reached global routing with no overflow: setup -83.9 ps at
+  `pma_valid` (TNS -30.06 ns) and hold -24.1 ps at `pma_*` at the fast
+  corner, the `pma_*` window below, which moves with each new partition
+  tree.
+- The top's static crossing now names the partition's read-data bits 20
+  to 31 one by one. The `crossings` check, which fails a name that
+  matches nothing, runs only in a full sign-off on a routed top, and has
+  not run on this entry.
+- Where the members' overhead blocks lie one block apart and the group
+  aligns in a period in which they fall in different pairs, the members
+  stay one pair apart, and a word that joins one member's last pair of a
+  row with another's first pair of the next waits for that row: 46 cycles
+  end to end for one block in the mixed-parity phase of the
+  `fabric_reset` run, whose word figures read 22, 5 and 27. That input
+  is one block of skew, outside the zero-skew latency target, and the
+  specification does not yet say which of the two alignments the group
+  takes.
+- Two survivors of the mutant runs at 5f0fd53 have no test yet: a lane
+  store's occupancy that keeps a block issued and read in one cycle (it
+  reports full too early and would give a false overflow, but the runs
+  meet that case at the lane only 0 to 17 times an alignment), and bit 3
+  of the crossbar's round difference held at 0 (it can only reorder
+  writes into two different lane stores by a cycle; the runs meet it for
+  164 cycles of the `lane_map` run with every figure unchanged).
+- The reference model counts a group restart only when the group was
+  aligned, while the RTL also counts a stop from its start state in
+  `GRP_ERRORS`; its committed vectors do not exercise the difference.
+- The word and place checks of the `fabric_reset` run's mixed-parity
+  phase have not been seen to fail on a bad input.
+- The inter-PHY skew case beyond the tolerance delays a member by four
+  cycles more than the tolerance at `pma_*`, so that the matcher turns
+  keep its skew at `blk_*`; skews of one to three cycles beyond the
+  tolerance at `blk_*` are not tested.
+- Partition setup on run 40 (RTL of 0278a21): -57.3 ps at the slow corner on 18
   endpoints (TNS -0.30 ns), from the crossbar's group flags into
   `u_rd.flush_all` and `u_rd.overflow`, the MBIST comparator behind memory
   2's read data and crossbar lane 17. Their largest stages are long wires
@@ -267,10 +371,16 @@ Open (each sign-off miss has its row and figure in `signoff/pending`):
   registers. Its gap to the top's sign-off at `pma_*`, about 30 ps on
   runs 40 and 42, was the views' missing derates, and is about 5 ps now.
 - The top's `levels` check, since the partition is not signed off.
+- The partition's static drop and port registers on the layout that
+  `make signoff` builds: run 28, the last layout without the hand-run
+  clock edits, read 0.410% on VDD and 0.443% on VSS against the 0.4%
+  share, and had 105 of 873 port registers outside the 47.05 ps window
+  (review finding R7 at the partition).
 - `make signoff` (both levels from a clean checkout to GDS and sign-off)
   has not been run end to end. On this machine its detailed routes alone
   (each level's route and the reroute after its repair) take about seven
-  hours, so the stages have been run one by one from saved databases.
+  hours, longer than a working session, so the stages have been run one
+  by one from saved databases.
 - The partition is three times its planned size, and the top's own logic
   1.35 times.
 
@@ -283,15 +393,16 @@ Other targets:
 
 | command | what it does |
 |---|---|
-| `.ci/run` | model tests, own checks on their bad inputs, bench, coverage and mutants on both levels, `rx_phy` through global placement with its checks, top synthesis, `signoff run --early` on both levels |
+| `.ci/run` | model tests, own checks on their bad inputs, bench, coverage and mutants on both levels, the level-latency check, `rx_phy` through global placement with its checks, top synthesis, `signoff run --early` on both levels |
 | `make bench` | builds the top testbench with Verilator and runs every run |
 | `make model` | Python model tests and the Murphi models (needs the rumur package) |
 | `make flow-rx_phy-final`, `make flow-rx_group-final` | the flow of each level to its routed database and GDS |
 | `make flow-LEVEL-eco`, `make flow-LEVEL-eco-clock`, `make flow-LEVEL-eco-edit`, `make flow-LEVEL-vt-swap` | on a level's routed database: the post-route repair; clock-tree edits named in `flow/LEVEL/eco_clock_VARIANT.tcl`; placement edits of other cells named in `flow/LEVEL/eco_edit_VARIANT.tcl` (moves, resizes, and repeaters on nets over a slew threshold); threshold-voltage swaps, with clock-tree swaps named in `flow/LEVEL/vt_clock_VARIANT.tcl` (`VT_CLOCK_NAME` for another variant's file) |
 | `make flow-rx_phy-abstract` | the partition's LEF and Liberty for the top, one corner a session, with the constraints' derates on the inputs' setup and hold values |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then `make own-checks` |
-| `make own-checks` | scan shift, four-state reset, layout targets, clock trees, flat timing, memory enables and power ratios; `PHY_VARIANT`, `GROUP_VARIANT`, `PHY_SIGNOFF` and `GROUP_SIGNOFF` name each level's run and sign-off folder |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then `make own-checks`; fails unless each verdict is PASS, or OPEN with pending rows of its level |
+| `make level-latency` | each level's latency on its own, at the partitions' `blk_*` ports (also in `make own-checks`) |
+| `make own-checks` | scan shift, four-state reset, level latency, layout targets, clock trees, flat timing, memory enables and power ratios; `PHY_VARIANT`, `GROUP_VARIANT`, `PHY_SIGNOFF` and `GROUP_SIGNOFF` name each level's run and sign-off folder |
 | `make bump-sources` | the top's bump feed points for the drop analysis, found on the M9 straps of its routed database |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff` | builds both levels (`PHY_VARIANT`, `GROUP_VARIANT`) and puts GDS, LEF, Liberty, netlist, SPEF and SDC of each in `build/handoff` |
 
 `build/` holds every result and is never committed.
