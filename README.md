@@ -43,8 +43,9 @@ signoff/rx_group.toml -D variant=t32 -D partition=r31d --record`
 own checks ran on runs 40 and 47 with the scripts of commit 5a516e0
 (section 47). The hand-run clock edits of those layouts are not part of
 the flow that `make signoff` runs.
-A clean-checkout `.ci/run` passed at commit a167645 in 27.7 minutes,
-before the testbench checks of 5f0fd53.
+A clean-checkout `.ci/run` passed at commit 7682780 in 23.7 minutes,
+and at a167645 in 27.7 minutes, before the testbench checks of 5f0fd53;
+later commits change only this file.
 
 | target | limit | result | source | state |
 |---|---|---|---|---|
