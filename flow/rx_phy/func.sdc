@@ -94,7 +94,11 @@ set_input_delay  {*}$core_arrival -min 0              [get_ports {scan_in[*]}]
 set test_delay [expr {$flow_sdc ? 0 : 750}]
 set_input_delay  {*}$core_arrival -max $test_delay [get_ports {test_mode scan_en}]
 set_input_delay  {*}$core_arrival -min 0           [get_ports {test_mode scan_en}]
-set_output_delay {*}$core_arrival -max 750 [get_ports {scan_out[*]}]
+# The flow gives scan_out 400 ps: at 750 ps run 53's setup repair ended at
+# -192.1 ps on one chain end, a wire that repair cannot shorten, in a budget
+# that no sign-off mode times at this period (shift mode runs at 10 ns).
+set scan_out_delay [expr {$flow_sdc ? 400 : 750}]
+set_output_delay {*}$core_arrival -max $scan_out_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$core_arrival -min 0   [get_ports {scan_out[*]}]
 
 # ============================================================================
