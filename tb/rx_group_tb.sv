@@ -1026,16 +1026,18 @@ module rx_group_tb;
   // latest lane of every PHY at the spread tolerance, and one lane of PHY 2
   // locking at least a marker period after the others. Second, the same with
   // PHY 2 one block and one byte beyond it, and PHY 0 with a single early
-  // lane as far beyond it. Third, bursty valid at the held tolerance,
-  // with the PHYs apart by up to 111 cycles; then every lane of PHY 0 but
-  // one twelve blocks further back, so that the one lane overflows.
+  // lane as far beyond it, while PHY 1 runs bursty valid at the bursty
+  // tolerance. Third, bursty valid at the held tolerance, with the PHYs
+  // apart by up to 111 cycles; then every lane of PHY 0 but one twelve
+  // blocks further back, so that the one lane overflows.
   //
-  // Covers: lane reorder and skew within a PHY at both stated tolerances and
-  // beyond them (the PHY never aligns or overflows, and never delivers a
-  // wrong block); T5 (alignment on markers of one period at the smallest
-  // AM_PERIOD with a late-locking lane); T6 (no overflow and the latency
-  // limit, counted from the late lane, at the tolerance); bit slips of the
-  // block lock.
+  // Covers: lane reorder and skew within a PHY at the three stated
+  // tolerances and beyond them (the PHY never aligns or overflows, and never
+  // delivers a wrong block); T5 (alignment on markers of one period at the
+  // smallest AM_PERIOD with a late-locking lane); T6 (no overflow and the
+  // latency limit, counted from the late lane, at the tolerance); a lane
+  // store full to its last entry in a cycle that takes and reads a block;
+  // bit slips of the block lock.
   task automatic run_lane_skew();
     real     phy_rate;
     real     group_rate;
@@ -1045,6 +1047,8 @@ module rx_group_tb;
     int      held_bits;
     int      latency;
     int      overflow;
+    int      losses;
+    int      stale;
     int      first;
     int      second;
     int      deadline;
@@ -1109,17 +1113,32 @@ module rx_group_tb;
 
     // Beyond: a late lane on PHY 2, and on PHY 0 one early lane (physical
     // lane 4, logical lane 15) with every other lane late. Each never aligns
-    // or it overflows. The other PHYs stay down, as nothing is measured on
-    // them.
+    // or it overflows. PHY 3 stays down, as nothing is measured on it.
+    //
+    // PHY 1 runs bursty valid meanwhile, with logical lane 0 (physical lane
+    // 11) behind every other lane by the bursty tolerance. The group stays
+    // down, so blk_ready stays high. At the end of each burst the lane stores
+    // reach their last free entry, and on logical lane 18 that happens in a
+    // cycle in which the lane both takes a block and is read, which must
+    // leave its count unchanged. PHY 1 starts in turn 2 of the marker
+    // engines, the phase in which the two coincide.
     stop_traffic();
     tx_lane_skew[2][6] = spread_bits + LANE_SKEW_BEYOND_BITS;
     for (int lane = 0; lane < LANES; lane++) begin
       tx_lane_skew[0][lane] = lane == 4 ? 0 : spread_bits + LANE_SKEW_BEYOND_BITS;
+      tx_lane_skew[1][lane] = tx_lane_map[1][lane] == 0 ? LANE_SKEW_BURST_BLOCKS * BLOCK_BITS : 0;
     end
-    start_plain_traffic(PATTERN_LINE);
+    delay    = '{default: 0};
+    delay[1] = (2 - (cycle - u_score.turn_zero_cycle) % LANES_PER_MATCHER + LANES_PER_MATCHER) % LANES_PER_MATCHER;
+    start_traffic(TEST_AM_PERIOD, TEST_OH_PERIOD, PATTERN_LINE, 1'b1, delay);
+    tx_pattern[1] = PATTERN_BURST;
     for (int phy = 0; phy < PHYS; phy++) begin
-      tx_down[phy] = phy != 0 && phy != 2;
+      tx_down[phy] = phy == 3;
     end
+    stale = 0;
+    read_counter(phy_address(1, REG_OVERFLOW), stale);
+    read_counter(phy_address(1, REG_ALIGN_LOSS), stale);
+
     // A PHY inside the tolerance aligns within a marker period of the fast
     // start's end, so the polls go on for one period more
     beyond_aligned = '{1'b0, 1'b0};
@@ -1139,6 +1158,22 @@ module rx_group_tb;
       expect_that(!beyond_aligned[side] || overflow > 0,
                   $sformatf("PHY %0d aligned and did not overflow beyond the spread lane skew tolerance", 2 * side));
     end
+
+    // PHY 1's lanes hunt for their block boundaries again after the first
+    // stream, so it may align late. Two bursts after its alignment it must
+    // have counted nothing.
+    wait_phy_aligned(1, 1'b1, 4 * marker_period_cycles(), "lane skew at the bursty tolerance: PHY 1 aligned");
+    core_cycles(2 * LINE_PERIOD);
+    overflow = 0;
+    losses   = 0;
+    read_counter(phy_address(1, REG_OVERFLOW), overflow);
+    read_counter(phy_address(1, REG_ALIGN_LOSS), losses);
+    $display("lane skew at the bursty tolerance: PHY 1 counted %0d overflows and %0d losses of alignment", overflow,
+             losses);
+    expect_that(overflow == 0 && losses == 0,
+                $sformatf("lane skew at the bursty tolerance: PHY 1 counted %0d overflows and %0d losses of alignment",
+                          overflow, losses));
+    bus_expect(phy_address(1, REG_PHY_STATUS), 32'h1, 32'h3, "lane skew at the bursty tolerance: PHY_STATUS of PHY 1");
 
     // Bursty valid at the held tolerance, the PHYs' bursts at different
     // phases. A PHY early by as much as the group stores hold, with bursty

@@ -54,6 +54,7 @@ package rx_group_tb_pkg;
   // early lane's block complete in one cycle, and the marker engines' turns
   // decide whether it aligns.
   localparam int  LANE_SKEW_SPREAD_BLOCKS  = 21;
+  localparam int  LANE_SKEW_BURST_BLOCKS   = 19;
   localparam int  LANE_SKEW_HELD_BLOCKS    = 17;
   localparam int  LANE_SKEW_BEYOND_BITS    = BLOCK_BITS + 8;
   localparam int  GROUP_STORE_SKEW_CYCLES  = 156;
@@ -110,10 +111,13 @@ package rx_group_tb_pkg;
   // against lane 10 in one lane group; PHY 1 lane 4 against lane 0, eight
   // blocks early, in one lane group; PHY 2 lane 0 against lane 4 in one lane
   // group; PHY 3 lane 2 in lane group 3 against lane 6, two blocks early, in
-  // lane group 0, also across a marker.
+  // lane group 0, also across a marker. On PHY 1 lane 0's block arrives one
+  // cycle ahead of lane 4's and is kept waiting, as lane 8 on physical lane
+  // 3 takes write port 0 in that cycle, so the two rounds exactly eight apart
+  // are compared.
   localparam int  TIMING_MAP [PHYS][LANES] = '{
     '{0, 1, 2, 7, 14, 4, 3, 18, 5, 9, 6, 11, 12, 13, 10, 8, 16, 17, 15, 19},
-    '{2, 1, 3, 5, 6, 7, 9, 0, 4, 13, 11, 15, 8, 10, 12, 14, 16, 17, 18, 19},
+    '{2, 1, 3, 8, 6, 7, 9, 0, 4, 13, 11, 15, 5, 10, 12, 14, 16, 17, 18, 19},
     '{1, 5, 2, 6, 7, 0, 3, 8, 9, 4, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19},
     '{0, 1, 15, 6, 4, 5, 3, 7, 8, 9, 10, 11, 12, 13, 14, 16, 17, 18, 19, 2}
   };
@@ -122,7 +126,7 @@ package rx_group_tb_pkg;
   // lead in bits
   localparam int  TIMING_LATE [PHYS][LANES] = '{
     '{0, 0, 0, 0, 0, 0, 0, 0, 3, 3, 3, 3, 3, 3, 3, 3, 0, 0, 0, 0},
-    '{0, 0, 0, 0, 1, 1, 1, 1, 4, 4, 4, 4, 0, 0, 0, 0, 0, 0, 0, 0},
+    '{0, 0, 0, 1, 1, 1, 1, 1, 4, 4, 4, 4, 0, 0, 0, 0, 0, 0, 0, 0},
     '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0},
     '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0}
   };

@@ -111,9 +111,15 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/post_global_route.tcl
 export GRT_HOLD_REPAIR         = 1
 
 # The repair's new cells took run 21's incremental detailed route to an
-# untouched pin without access (DRT-1231), so every signal wire is routed
-# again from the kept global routes
+# untouched pin without access (DRT-1231), so a repair routes every signal
+# wire again from the kept global routes
 export ECO_REROUTE             = all
+
+# The partition's detailed route takes over two hours here, and a repair
+# with every wire routed again would take as long, so the stage after the
+# route only extracts and reports, and the swap stage below mends what the
+# route left, moving no wire. Run 55's global-route repair ended at -6.0 ps.
+export ECO_REPAIR              = 0
 
 # Threshold-voltage swaps after the post-route repair (vt_swap_stage.tcl):
 # setup paths to +3 ps, keeping 3 ps of hold: the pma_* inputs' window
