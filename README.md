@@ -21,31 +21,40 @@ bugs (see the RTL freeze paragraph below). Bench figures come from the top
 testbench at commit 5f0fd53, on the present RTL, the per-level latency
 figures from the level-latency check at commit 719f7ce, and coverage and
 mutants from `signoff run --only lock,design,bench,coverage,mutants` on
-each level at commit 5f0fd53. No layout of the
-present RTL is routed. Run 53 took the partition through global routing
-with the flow that `make signoff` runs (variant `base`), and run 54 the top
-through global routing on run 53's clock-tree timing views (variant
-`gpv2`); their figures are the flow's own (runs record, section 51). Every
-other layout figure is of the RTL of commit 0278a21, before the mends,
-and names its run in `runs/runs.rst`. Of those, the partition's last
-layout is run 40 (variant `r31`): run 28's routed database with its
-clock tree edited and repaired after routing (run 35, runs record section
-41), then three rounds of threshold-voltage swaps that move no wire (runs
-37, 38 and 40, section 43), signed off with `signoff run
-signoff/rx_phy.toml -D variant=r31 --record` (configuration of commit
-460fc57, `runs/signoff_rx_phy_run40.txt`), and timed at the top through
-views with the constraints' derates (variant `r31d`, section 45). The
-top's last layout is run 47 (variant `t32`): run 42's routed top with four
-clock buffers moved, one slew buffer, every signal wire routed again and
+each level in the CI run of commit 11c7c06. Run 55 takes the partition of
+the present RTL through the flow that `make signoff` runs (variant
+`base`, flow of commit cff5cd5), to a detailed route that had 72 violations
+left after its 9th iteration and was stopped unfinished, so it wrote no
+database. Run 56 takes the top through
+global routing on run 55's clock-tree timing views (variant `t55`), and
+its detailed route did not finish (runs record, section 52). Their
+figures are the flow's own. Every other layout figure is of the RTL of
+commit 0278a21, before the mends, and names its run in `runs/runs.rst`.
+Of those, the partition's last layout is run 40 (variant `r31`): run 28's
+routed database with its clock tree edited and repaired after routing
+(run 35, runs record section 41), then three rounds of
+threshold-voltage swaps that move no wire (runs 37, 38 and 40, section
+43), signed off with `signoff run signoff/rx_phy.toml -D variant=r31
+--record` (configuration of commit 460fc57,
+`runs/signoff_rx_phy_run40.txt`), and timed at the top through views
+with the constraints' derates (variant `r31d`, section 45). The top's last
+layout is run 47 (variant `t32`): run 42's routed top with four clock
+buffers moved, one slew buffer, every signal wire routed again and
 threshold-voltage swaps, signed off with `signoff run
 signoff/rx_group.toml -D variant=t32 -D partition=r31d --record`
 (configuration of commit 5a516e0, `runs/signoff_rx_group_run47.txt`). The
 own checks ran on runs 40 and 47 with the scripts of commit 5a516e0
 (section 47). The hand-run clock edits of those layouts are not part of
 the flow that `make signoff` runs.
-A clean-checkout `.ci/run` passed at commit 7682780 in 23.7 minutes,
-and at a167645 in 27.7 minutes, before the testbench checks of 5f0fd53;
-later commits change only this file.
+A clean-checkout `.ci/run` passed at commit 11c7c06 in 37.4
+minutes, beside run 55's detailed route; its bench runs took 43 s in
+all there, over the 40 s that the sign-off tool asks for (34.7 s at
+commit 5f0fd53 with other work running; a quiet-machine time has not
+been taken). Later commits change only this file, the runs record and
+its picture of run 55.
+
+Rows whose figures come from runs 47 and earlier are of the layouts of
+the RTL of commit 0278a21, and their states are those layouts' states.
 
 | target | limit | result | source | state |
 |---|---|---|---|---|
@@ -54,19 +63,19 @@ later commits change only this file.
 | `phy_latency_cycles`, partition alone | <= 22 | 22 (design depth 22), also with the overhead blocks on an odd stream position | level-latency check, 719f7ce | met |
 | `top_latency_cycles`, top alone | <= 8 | 5 (top pipeline 5); a copy of the RTL with four more output registers reads 9 and fails | level-latency check, 719f7ce | met |
 | any block end to end at zero skew | <= 30 | 27, also with the overhead blocks on an odd stream position (46 before the mends); 46 in a phase whose members' overhead blocks lie one block apart (see open items) | bench, 5f0fd53 | met at zero skew |
-| lines and branches covered | >= 90% | partition 99.6% / 99.0% (833 of 836, 297 of 300), top 98.8% / 98.3% (1,227 of 1,242, 474 of 482) | `signoff run --only lock,design,bench,coverage,mutants`, 5f0fd53 | met |
-| mutants caught | 26 of 30, 14 of 20 | partition 27 of 30 and 20 of 20; top 27 of 30 and 18 of 20 | as above | met |
-| partition cells (plan 26,000, ceiling 52,000) | | 74,092 synthesized (run 53; 77,648 in run 28); signoff `size` passed on run 40 | run 53 | over plan |
-| top cells of its own logic (plan 16,000) | | 20,282 synthesized (run 54; 21,614 in run 31) | run 54 | over plan |
-| placed setup, slow corner, ideal clocks | about -47 ps or better | partition +17.9 ps (run 53; run 28 +10.3 ps), top +69.4 ps (run 54; run 29 +67.8 ps) | flow reports | met |
-| global route overflow | 0 | partition 0 at its first route after 20 extra iterations, then congestion at the incremental route after the setup repair (run 53); top 0 (run 54) | flow reports | open |
-| setup at global routing, after the flow's repair | nearly met before a detailed route | partition -192.1 ps at `scan_out[10]`, a budget that only the flow keeps, and TNS -2.34 ns on 362 endpoints, after which the incremental route stopped on congestion (run 53); top -83.9 ps at `u_phy2/pma_valid[4]` (TNS -30.06 ns) and hold -24.1 ps at fast at `pma_*` on run 53's clock-tree views (run 54) | flow reports, runs 53 and 54 | open |
-| partition routed, GDS | clean | run 28 routed with no violation; run 35, after its repair, keeps one metal spacing violation on M4 at memory 0's edge, a stub of `blk_data[63]`'s wire from its port buffer west of the memory (signoff `routing`); run 43 routed the net again and kept it, run 45, which moves the buffer under its pin, stopped in its detailed route, and run 48 moved it and routed with no violation but was not kept for its setup; `drc` and `lvs` pass | signoff on run 40 | open |
-| partition setup, slow corner | >= 0 | -57.3 ps (18 endpoints, TNS -0.30 ns) from the crossbar's group flags into `u_rd.flush_all`, behind long wires that small drivers feed; the `pma_*` inputs meet; run 35 read -90.0 ps on 354 endpoints, run 43, a placement repair with 560 nets routed again, -69.4 ps, and run 48, 191 repeaters with 3,908 nets routed again, -230.6 ps (flow) | signoff on run 40 | open |
-| partition hold | >= 0 | met at every corner in every mode; run 35 read -4.8 ps at fast on one scan input | signoff on run 40 | met |
-| top routed, GDS | clean | after four clock buffers moved and one slew buffer, every signal wire routed again with no violation in seven passes (run 47), its cells swapped to other threshold voltages and streamed with run 40's layout; signoff `routing`, `drc` and `lvs` pass | signoff on run 47 | met |
-| top setup | >= 0 | -46.8 ps at slow at the `pma_*` pins (720 endpoints, TNS -17.96 ns) with run 40's derated views; run 42 read -18.6 ps through views that left the partition's derates out | signoff on run 47 | open |
-| top hold | >= 0 | -12.5 ps at fast at the `pma_*` pins in every mode (118 endpoints, TNS -0.66 ns) with the derated views; met elsewhere; run 42 read hold met through views without the derates | signoff on run 47 | open |
+| lines and branches covered | >= 90% | partition 99.6% / 99.0% (833 of 836, 297 of 300), top 98.8% / 98.3% (1,227 of 1,242, 474 of 482) | `signoff run --only lock,design,bench,coverage,mutants` in CI, 11c7c06 | met |
+| mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | as above | met |
+| partition cells (plan 26,000, ceiling 52,000) | | 74,092 synthesized (runs 53 and 55; 77,648 in run 28); signoff `size` passed on run 40 | run 55 | over plan |
+| top cells of its own logic (plan 16,000) | | 20,282 synthesized (runs 54 and 56; 21,614 in run 31) | run 54 | over plan |
+| placed setup, slow corner, ideal clocks | about -47 ps or better | partition +45.0 ps (run 55; run 53 +17.9 ps), top +69.4 ps (run 54, whose placement run 56 keeps) | flow reports | met |
+| global route overflow | 0 | partition 0 after 16 extra iterations of its first route, and 0 after each incremental route (run 55); top 0 (run 56) | flow reports | met |
+| setup at global routing, after the flow's repair | nearly met before a detailed route | partition -6.0 ps (TNS -18.5 ps) with hold +5.0 ps after the hold repair (run 55; run 53 -192.1 ps); top -64.0 ps at `u_phy3/pma_data[105]` and hold -39.8 ps at fast at `u_phy2/pma_data[152]` on run 55's clock-tree views (run 56) | flow reports, runs 55 and 56 | partition met, top open |
+| partition routed, GDS | clean | present RTL: run 55's detailed route stopped unfinished with 72 violations after 9 iterations. RTL of 0278a21: run 28 routed with no violation; run 35, after its repair, keeps one metal spacing violation on M4 at memory 0's edge, a stub of `blk_data[63]`'s wire from its port buffer west of the memory (signoff `routing`); run 43 routed the net again and kept it, run 45, which moves the buffer under its pin, stopped in its detailed route, and run 48 moved it and routed with no violation but was not kept for its setup; `drc` and `lvs` pass | signoff on run 40 | open |
+| partition setup, slow corner | >= 0 | present RTL: -6.0 ps at global routing (run 55, flow). RTL of 0278a21: -57.3 ps (18 endpoints, TNS -0.30 ns) from the crossbar's group flags into `u_rd.flush_all`, behind long wires that small drivers feed; the `pma_*` inputs meet; run 35 read -90.0 ps on 354 endpoints, run 43, a placement repair with 560 nets routed again, -69.4 ps, and run 48, 191 repeaters with 3,908 nets routed again, -230.6 ps (flow) | signoff on run 40 | open |
+| partition hold | >= 0 | present RTL: +5.0 ps at global routing after the hold repair (run 55, flow). RTL of 0278a21: met at every corner in every mode; run 35 read -4.8 ps at fast on one scan input | signoff on run 40 | met |
+| top routed, GDS | clean | present RTL: run 56's detailed route ended by the out-of-memory killer in its first iteration. RTL of 0278a21: after four clock buffers moved and one slew buffer, every signal wire routed again with no violation in seven passes (run 47), its cells swapped to other threshold voltages and streamed with run 40's layout; signoff `routing`, `drc` and `lvs` pass | signoff on run 47 | open |
+| top setup | >= 0 | present RTL: -64.0 ps at global routing (run 56, flow). RTL of 0278a21: -46.8 ps at slow at the `pma_*` pins (720 endpoints, TNS -17.96 ns) with run 40's derated views; run 42 read -18.6 ps through views that left the partition's derates out | signoff on run 47 | open |
+| top hold | >= 0 | present RTL: -39.8 ps at fast at global routing (run 56, flow). RTL of 0278a21: -12.5 ps at fast at the `pma_*` pins in every mode (118 endpoints, TNS -0.66 ns) with the derated views; met elsewhere; run 42 read hold met through views without the derates | signoff on run 47 | open |
 | port registers within 47.05 ps of the mean clock arrival | every corner | partition all 873 on run 40 only after hand-run clock edits, which the flow of `make signoff` does not make (run 28 without them: 105 outside); top all 546 of `core_clk` on run 47 | signoff `clocks` on runs 28, 40 and 47 | open |
 | register clock pin slew | <= 60 ps | partition met; top 7 pins over at typical, up to 97.3 ps (run 42: 45, up to 160.3 ps) | signoff `clocks` on runs 40 and 47 | open |
 | signal slew | <= 320 ps | partition 73 pins over at slow, 47 at typical, 43 at fast (up to 404.2 ps); top met at every corner (run 42: 22, 11 and 22) | signoff `electrical` on runs 40 and 47 | open |
@@ -106,6 +115,15 @@ Closed:
   follow the new group word format (interface, section 3.2) and test the
   miss, the slip and the marker match; the unit slip runs fail with the
   slip detection tied off.
+- The partition's global placement keeps a band at 30% density, 12 um
+  deep, under each memory pair, since the memories block M1 to M4 and
+  every wire out of a pair's channel turns below the pair. Its global
+  route (run 55) then had no overflow after each incremental route, and
+  its setup repair ended at -6.0 ps (TNS -18.5 ps) with hold at +5.0 ps,
+  against -192.1 ps and a stop on congestion without the bands (run 53,
+  runs record, section 52). The flow's `scan_out` budget is 400 ps.
+  Layout picture of run 55 at global routing:
+  `runs/rx_phy_grt_run55.png`.
 - Each level's latency is measured on its own by the level-latency check
   (`scripts/level_latency.sh`, in CI and in `make own-checks`), which
   observes the partitions' `blk_*` ports from a file bound into the
@@ -132,8 +150,10 @@ Closed:
 - Full-size RTL of both levels in `rtl/`, with `LANES_PER_MATCHER` = 4.
 - The top testbench in `tb/`: 12 runs, all passing, with coverage above
   90% at both levels. At commit 5f0fd53 the 12 runs took 34.7 s together
-  with `tb/run_bench.sh`, within the limit of 40 s, on a machine with
-  other work running. A quiet-machine time has not been taken. Every group
+  with `tb/run_bench.sh`, within the 40 s that the sign-off tool asks
+  for, on a machine with other work running; at commit 11c7c06, beside a
+  detailed route, the sign-off bench read 43 s. A quiet-machine time has
+  not been taken. Every group
   word's cycle is checked against the stage table, with each block's wait
   for its matcher turn counted from the core reset. The check fails on a
   copy of the marker engine whose turn count starts at 1 (workload and
@@ -144,8 +164,15 @@ Closed:
   damaged complement byte, a good marker between mismatches and one lane
   alone beyond the held skew tolerance catch the marker compare held at
   1, an unlocked lane's miss count kept, and rank 3's issue to the lane
-  stores held at 0; each check was shown failing on a copy of the RTL
-  with its mutant applied by hand. The survivors of the runs at 5f0fd53
+  stores held at 0; at commit 11c7c06 PHY 1 running bursty valid at the
+  bursty lane skew tolerance, where one lane store takes and gives a block
+  in one cycle at its last free entry, catches that store's full flag set
+  in such a cycle, and a read-order case with two rounds exactly eight
+  apart catches bit 3 of the crossbar's round difference held at 0 (the
+  later block of two is written a cycle late, and its group word leaves a
+  cycle later than its pairs allow); each check was shown failing on a
+  copy of the RTL with its mutant applied by hand. The survivors of the
+  runs at 5f0fd53
   that show at no port or register that the specification defines: the
   busy terms of the partition gate and of the lane stores held at 0 or 1
   (the gate also stays open for every block-locked lane, or never closes,
@@ -256,27 +283,33 @@ crossbar rate), 00cb603 (top: group read start, slip judgement) and
 4b9245e (the crossbar again, after the first form put the port grant
 ahead of 1,312 local registers and run 51's global route started its
 setup repair at -430.2 ps). They call for new layouts of both levels;
-runs 53 and 54 are the first, to global routing.
+runs 53 and 54 took them to global routing, and runs 55 and 56 to a
+detailed route that neither finished.
 
 Open (each sign-off miss has its row and figure in `signoff/pending`):
 
-- No layout of the present RTL is routed, so neither level can be signed
-  off on it, and the sign-off misses below are of the layouts of the RTL
-  of commit 0278a21 (runs 40 and 47). Run 53, the partition with the
-  flow of `make signoff`, reached global routing. Its first route had no
-  overflow after 20 extra iterations, with M2 at 61% of its resources,
-  and its setup repair there ended at -192.1 ps on 362 endpoints (TNS
-  -2.34 ns), the worst at a scan output whose budget only the flow keeps.
-  The incremental route after the repair then stopped on congestion
-  (GRT-0116), so the stage wrote no database (runs record, section 51).
-  The partition needs a less congested placement, with repeaters on its
-  long wires, before a detailed route. The first form of the crossbar
-  mend had started that repair at -430.2 ps on 1,378 endpoints and
-  stalled at -246.2 ps (run 51). Run 54, the top on run 53's clock-tree
-  views, reached global routing with no overflow: setup -83.9 ps at
-  `pma_valid` (TNS -30.06 ns) and hold -24.1 ps at `pma_*` at the fast
-  corner, the `pma_*` window below, which moves with each new partition
-  tree.
+- Neither level of the present RTL is signed off. The partition's run 55,
+  with the flow of `make signoff` (variant `base`), reached its detailed
+  route, which was stopped unfinished with 72 violations left after 9
+  iterations and about three and a half hours, and wrote no database. Its
+  global route had no overflow once a band at 30% density under each
+  memory pair kept cells from the mouths of the pairs' channels, and its
+  setup repair there ended at -6.0 ps (run 53, without the bands, at
+  -192.1 ps, after which its incremental route stopped on congestion).
+  The top's run 56, on run 55's clock-tree views, reached global routing
+  with no overflow, setup -64.0 ps and hold -39.8 ps at fast, both at
+  `pma_*`, the window below. Its detailed route was ended by the
+  machine's out-of-memory killer in its first iteration, beside run 55's
+  route and a CI run, so the top has no routed layout of the present RTL
+  (runs record, section 52). The sign-off misses below of runs 40 and 47
+  are of the RTL of commit 0278a21, and each still needs a run on the
+  present layouts.
+- Run 55's detailed route took over three hours on 10 threads, and a
+  partition route with every wire routed again after a repair would take
+  as long, so the partition's flow now ends with extraction and
+  threshold-voltage swaps after its route, and no repair that moves a
+  cell. `make signoff` still runs a full route of each level, which does
+  not fit in one working session on this machine.
 - The top's static crossing now names the partition's read-data bits 20
   to 31 one by one. The `crossings` check, which fails a name that
   matches nothing, runs only in a full sign-off on a routed top, and has
@@ -290,13 +323,11 @@ Open (each sign-off miss has its row and figure in `signoff/pending`):
   is one block of skew, outside the zero-skew latency target, and the
   specification does not yet say which of the two alignments the group
   takes.
-- Two survivors of the mutant runs at 5f0fd53 have no test yet: a lane
-  store's occupancy that keeps a block issued and read in one cycle (it
-  reports full too early and would give a false overflow, but the runs
-  meet that case at the lane only 0 to 17 times an alignment), and bit 3
-  of the crossbar's round difference held at 0 (it can only reorder
-  writes into two different lane stores by a cycle; the runs meet it for
-  164 cycles of the `lane_map` run with every figure unchanged).
+- The lane-store check of commit 11c7c06 stands at the edge of the
+  bursty skew tolerance, where the store really fills to its last entry,
+  and catches its mutant only when PHY 1 starts in the second turn of the
+  marker engines. A change to how PHY 1 starts in that phase (its turn or
+  its lane map) could leave the mutant uncaught without failing any run.
 - The reference model counts a group restart only when the group was
   aligned, while the RTL also counts a stop from its start state in
   `GRP_ERRORS`; its committed vectors do not exercise the difference.
@@ -378,10 +409,10 @@ Open (each sign-off miss has its row and figure in `signoff/pending`):
   share, and had 105 of 873 port registers outside the 47.05 ps window
   (review finding R7 at the partition).
 - `make signoff` (both levels from a clean checkout to GDS and sign-off)
-  has not been run end to end. On this machine its detailed routes alone
-  (each level's route and the reroute after its repair) take about seven
-  hours, longer than a working session, so the stages have been run one
-  by one from saved databases.
+  has not been run end to end. On this machine the partition's detailed
+  route alone took over three hours beside other work (run 55), and the
+  top's route after its repair still routes every wire again, so the
+  stages have been run one by one from saved databases.
 - The partition is three times its planned size, and the top's own logic
   1.35 times.
 
