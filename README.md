@@ -23,12 +23,12 @@ figures from the level-latency check at commit 719f7ce, and coverage and
 mutants from `signoff run --only lock,design,bench,coverage,mutants` on
 each level in the CI run of commit 11c7c06. Run 55 takes the partition of
 the present RTL through the flow that `make signoff` runs (variant
-`base`, flow of commit cff5cd5), to a detailed route that had 72 violations
-left after its 9th iteration and was stopped unfinished, so it wrote no
-database. Run 56 takes the top through
+`base`, flow of commit cff5cd5, with the post-route stage of commit
+11c7c06) to a routed GDS with no routing violation. Run 56 takes the top through
 global routing on run 55's clock-tree timing views (variant `t55`), and
 its detailed route did not finish (runs record, section 52). Their
-figures are the flow's own. Every other layout figure is of the RTL of
+figures are the flow's own, with the sign-off figures of run 55 named
+where they stand. Every other layout figure is of the RTL of
 commit 0278a21, before the mends, and names its run in `runs/runs.rst`.
 Of those, the partition's last layout is run 40 (variant `r31`): run 28's
 routed database with its clock tree edited and repaired after routing
@@ -51,7 +51,7 @@ minutes, beside run 55's detailed route; its bench runs took 43 s in
 all there, over the 40 s that the sign-off tool asks for (34.7 s at
 commit 5f0fd53 with other work running; a quiet-machine time has not
 been taken). Later commits change only this file, the runs record and
-its picture of run 55.
+its pictures of run 55.
 
 Rows whose figures come from runs 47 and earlier are of the layouts of
 the RTL of commit 0278a21, and their states are those layouts' states.
@@ -70,9 +70,9 @@ the RTL of commit 0278a21, and their states are those layouts' states.
 | placed setup, slow corner, ideal clocks | about -47 ps or better | partition +45.0 ps (run 55; run 53 +17.9 ps), top +69.4 ps (run 54, whose placement run 56 keeps) | flow reports | met |
 | global route overflow | 0 | partition 0 after 16 extra iterations of its first route, and 0 after each incremental route (run 55); top 0 (run 56) | flow reports | met |
 | setup at global routing, after the flow's repair | nearly met before a detailed route | partition -6.0 ps (TNS -18.5 ps) with hold +5.0 ps after the hold repair (run 55; run 53 -192.1 ps); top -64.0 ps at `u_phy3/pma_data[105]` and hold -39.8 ps at fast at `u_phy2/pma_data[152]` on run 55's clock-tree views (run 56) | flow reports, runs 55 and 56 | partition met, top open |
-| partition routed, GDS | clean | present RTL: run 55's detailed route stopped unfinished with 72 violations after 9 iterations. RTL of 0278a21: run 28 routed with no violation; run 35, after its repair, keeps one metal spacing violation on M4 at memory 0's edge, a stub of `blk_data[63]`'s wire from its port buffer west of the memory (signoff `routing`); run 43 routed the net again and kept it, run 45, which moves the buffer under its pin, stopped in its detailed route, and run 48 moved it and routed with no violation but was not kept for its setup; `drc` and `lvs` pass | signoff on run 40 | open |
-| partition setup, slow corner | >= 0 | present RTL: -6.0 ps at global routing (run 55, flow). RTL of 0278a21: -57.3 ps (18 endpoints, TNS -0.30 ns) from the crossbar's group flags into `u_rd.flush_all`, behind long wires that small drivers feed; the `pma_*` inputs meet; run 35 read -90.0 ps on 354 endpoints, run 43, a placement repair with 560 nets routed again, -69.4 ps, and run 48, 191 repeaters with 3,908 nets routed again, -230.6 ps (flow) | signoff on run 40 | open |
-| partition hold | >= 0 | present RTL: +5.0 ps at global routing after the hold repair (run 55, flow). RTL of 0278a21: met at every corner in every mode; run 35 read -4.8 ps at fast on one scan input | signoff on run 40 | met |
+| partition routed, GDS | clean | present RTL: run 55's detailed route left no violation after 15 iterations and 3 hours 13 minutes (flow). RTL of 0278a21: run 28 routed with no violation; run 35, after its repair, keeps one metal spacing violation on M4 at memory 0's edge, a stub of `blk_data[63]`'s wire from its port buffer west of the memory (signoff `routing`); run 43 routed the net again and kept it, run 45, which moves the buffer under its pin, stopped in its detailed route, and run 48 moved it and routed with no violation but was not kept for its setup; `drc` and `lvs` pass | signoff on run 40 | open |
+| partition setup, slow corner | >= 0 | present RTL: -29.3 ps (TNS -90.9 ps) after the route and the swap stage, -67.8 ps before the swaps, from a lane group's `local_round` through the port grant into `port_wdata` (run 55, flow). RTL of 0278a21: -57.3 ps (18 endpoints, TNS -0.30 ns) from the crossbar's group flags into `u_rd.flush_all`, behind long wires that small drivers feed; the `pma_*` inputs meet; run 35 read -90.0 ps on 354 endpoints, run 43, a placement repair with 560 nets routed again, -69.4 ps, and run 48, 191 repeaters with 3,908 nets routed again, -230.6 ps (flow) | signoff on run 40 | open |
+| partition hold | >= 0 | present RTL: +2.6 ps after the swap stage; the flow's final report, which reads one SPEF for both corners, -3.0 ps on 4 endpoints (run 55, flow). RTL of 0278a21: met at every corner in every mode; run 35 read -4.8 ps at fast on one scan input | signoff on run 40 | met |
 | top routed, GDS | clean | present RTL: run 56's detailed route ended by the out-of-memory killer in its first iteration. RTL of 0278a21: after four clock buffers moved and one slew buffer, every signal wire routed again with no violation in seven passes (run 47), its cells swapped to other threshold voltages and streamed with run 40's layout; signoff `routing`, `drc` and `lvs` pass | signoff on run 47 | open |
 | top setup | >= 0 | present RTL: -64.0 ps at global routing (run 56, flow). RTL of 0278a21: -46.8 ps at slow at the `pma_*` pins (720 endpoints, TNS -17.96 ns) with run 40's derated views; run 42 read -18.6 ps through views that left the partition's derates out | signoff on run 47 | open |
 | top hold | >= 0 | present RTL: -39.8 ps at fast at global routing (run 56, flow). RTL of 0278a21: -12.5 ps at fast at the `pma_*` pins in every mode (118 endpoints, TNS -0.66 ns) with the derated views; met elsewhere; run 42 read hold met through views without the derates | signoff on run 47 | open |
@@ -122,8 +122,8 @@ Closed:
   its setup repair ended at -6.0 ps (TNS -18.5 ps) with hold at +5.0 ps,
   against -192.1 ps and a stop on congestion without the bands (run 53,
   runs record, section 52). The flow's `scan_out` budget is 400 ps.
-  Layout picture of run 55 at global routing:
-  `runs/rx_phy_grt_run55.png`.
+  Layout pictures of run 55 at global routing and routed:
+  `runs/rx_phy_grt_run55.png`, `runs/rx_phy_final_run55.png`.
 - Each level's latency is measured on its own by the level-latency check
   (`scripts/level_latency.sh`, in CI and in `make own-checks`), which
   observes the partitions' `blk_*` ports from a file bound into the
@@ -283,15 +283,16 @@ crossbar rate), 00cb603 (top: group read start, slip judgement) and
 4b9245e (the crossbar again, after the first form put the port grant
 ahead of 1,312 local registers and run 51's global route started its
 setup repair at -430.2 ps). They call for new layouts of both levels;
-runs 53 and 54 took them to global routing, and runs 55 and 56 to a
-detailed route that neither finished.
+runs 53 and 54 took them to global routing, run 55 routed the partition,
+and run 56's detailed route of the top did not finish.
 
 Open (each sign-off miss has its row and figure in `signoff/pending`):
 
 - Neither level of the present RTL is signed off. The partition's run 55,
-  with the flow of `make signoff` (variant `base`), reached its detailed
-  route, which was stopped unfinished with 72 violations left after 9
-  iterations and about three and a half hours, and wrote no database. Its
+  with the flow of `make signoff` (variant `base`), routed with no
+  violation in 3 hours 13 minutes and ended at -29.3 ps of setup (TNS
+  -90.9 ps) and +2.6 ps of hold after the swap stage, the worst path from
+  a lane group's `local_round` through the write port's grant. Its
   global route had no overflow once a band at 30% density under each
   memory pair kept cells from the mouths of the pairs' channels, and its
   setup repair there ended at -6.0 ps (run 53, without the bands, at
@@ -304,7 +305,7 @@ Open (each sign-off miss has its row and figure in `signoff/pending`):
   (runs record, section 52). The sign-off misses below of runs 40 and 47
   are of the RTL of commit 0278a21, and each still needs a run on the
   present layouts.
-- Run 55's detailed route took over three hours on 10 threads, and a
+- Run 55's detailed route took 3 hours 13 minutes on 10 threads, and a
   partition route with every wire routed again after a repair would take
   as long, so the partition's flow now ends with extraction and
   threshold-voltage swaps after its route, and no repair that moves a
