@@ -27,8 +27,10 @@ the present RTL through the flow that `make signoff` runs (variant
 11c7c06) to a routed GDS with no routing violation. Run 56 takes the top through
 global routing on run 55's clock-tree timing views (variant `t55`), and
 its detailed route did not finish (runs record, section 52). Their
-figures are the flow's own, with the sign-off figures of run 55 named
-where they stand. Every other layout figure is of the RTL of
+figures are the flow's own, except where a row names sign-off on run 55:
+`signoff run signoff/rx_phy.toml -D variant=base --only` with the layout
+and timing checks, at commit 7158f1b (`runs/signoff_rx_phy_run55.txt`,
+runs record section 52); gatesim and rtl did not run on it. Every other layout figure is of the RTL of
 commit 0278a21, before the mends, and names its run in `runs/runs.rst`.
 Of those, the partition's last layout is run 40 (variant `r31`): run 28's
 routed database with its clock tree edited and repaired after routing
@@ -65,27 +67,27 @@ the RTL of commit 0278a21, and their states are those layouts' states.
 | any block end to end at zero skew | <= 30 | 27, also with the overhead blocks on an odd stream position (46 before the mends); 46 in a phase whose members' overhead blocks lie one block apart (see open items) | bench, 5f0fd53 | met at zero skew |
 | lines and branches covered | >= 90% | partition 99.6% / 99.0% (833 of 836, 297 of 300), top 98.8% / 98.3% (1,227 of 1,242, 474 of 482) | `signoff run --only lock,design,bench,coverage,mutants` in CI, 11c7c06 | met |
 | mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | as above | met |
-| partition cells (plan 26,000, ceiling 52,000) | | 74,092 synthesized (runs 53 and 55; 77,648 in run 28); signoff `size` passed on run 40 | run 55 | over plan |
+| partition cells (plan 26,000, ceiling 52,000) | | 74,092 synthesized (runs 53 and 55; 77,648 in run 28); signoff `size` passed on run 55 | run 55 | over plan |
 | top cells of its own logic (plan 16,000) | | 20,282 synthesized (runs 54 and 56; 21,614 in run 31) | run 54 | over plan |
 | placed setup, slow corner, ideal clocks | about -47 ps or better | partition +45.0 ps (run 55; run 53 +17.9 ps), top +69.4 ps (run 54, whose placement run 56 keeps) | flow reports | met |
 | global route overflow | 0 | partition 0 after 16 extra iterations of its first route, and 0 after each incremental route (run 55); top 0 (run 56) | flow reports | met |
 | setup at global routing, after the flow's repair | nearly met before a detailed route | partition -6.0 ps (TNS -18.5 ps) with hold +5.0 ps after the hold repair (run 55; run 53 -192.1 ps); top -64.0 ps at `u_phy3/pma_data[105]` and hold -39.8 ps at fast at `u_phy2/pma_data[152]` on run 55's clock-tree views (run 56) | flow reports, runs 55 and 56 | partition met, top open |
-| partition routed, GDS | clean | present RTL: run 55's detailed route left no violation after 15 iterations and 3 hours 13 minutes (flow). RTL of 0278a21: run 28 routed with no violation; run 35, after its repair, keeps one metal spacing violation on M4 at memory 0's edge, a stub of `blk_data[63]`'s wire from its port buffer west of the memory (signoff `routing`); run 43 routed the net again and kept it, run 45, which moves the buffer under its pin, stopped in its detailed route, and run 48 moved it and routed with no violation but was not kept for its setup; `drc` and `lvs` pass | signoff on run 40 | open |
-| partition setup, slow corner | >= 0 | present RTL: -29.3 ps (TNS -90.9 ps) after the route and the swap stage, -67.8 ps before the swaps, from a lane group's `local_round` through the port grant into `port_wdata` (run 55, flow). RTL of 0278a21: -57.3 ps (18 endpoints, TNS -0.30 ns) from the crossbar's group flags into `u_rd.flush_all`, behind long wires that small drivers feed; the `pma_*` inputs meet; run 35 read -90.0 ps on 354 endpoints, run 43, a placement repair with 560 nets routed again, -69.4 ps, and run 48, 191 repeaters with 3,908 nets routed again, -230.6 ps (flow) | signoff on run 40 | open |
-| partition hold | >= 0 | present RTL: +2.6 ps after the swap stage; the flow's final report, which reads one SPEF for both corners, -3.0 ps on 4 endpoints (run 55, flow). RTL of 0278a21: met at every corner in every mode; run 35 read -4.8 ps at fast on one scan input | signoff on run 40 | met |
+| partition routed, GDS | clean | present RTL: run 55 routed with no violation after 15 iterations (3 h 13 min); signoff `routing`, `drc` and `lvs` pass. RTL of 0278a21: run 28 routed with no violation, run 35 after its repair kept one M4 spacing violation | signoff on run 55 | met |
+| partition setup, slow corner | >= 0 | present RTL: -29.3 ps in func and mbist (6 of 20,753 endpoints, TNS -0.091 ns) from memory 2's read data into the MBIST comparator, after the swap stage (the route read -67.8 ps, flow). RTL of 0278a21: -57.3 ps on run 40 | signoff on run 55 | open |
+| partition hold | >= 0 | met at every corner in every mode (run 55; also run 40) | signoff on run 55 | met |
 | top routed, GDS | clean | present RTL: run 56's detailed route ended by the out-of-memory killer in its first iteration. RTL of 0278a21: after four clock buffers moved and one slew buffer, every signal wire routed again with no violation in seven passes (run 47), its cells swapped to other threshold voltages and streamed with run 40's layout; signoff `routing`, `drc` and `lvs` pass | signoff on run 47 | open |
 | top setup | >= 0 | present RTL: -64.0 ps at global routing (run 56, flow). RTL of 0278a21: -46.8 ps at slow at the `pma_*` pins (720 endpoints, TNS -17.96 ns) with run 40's derated views; run 42 read -18.6 ps through views that left the partition's derates out | signoff on run 47 | open |
 | top hold | >= 0 | present RTL: -39.8 ps at fast at global routing (run 56, flow). RTL of 0278a21: -12.5 ps at fast at the `pma_*` pins in every mode (118 endpoints, TNS -0.66 ns) with the derated views; met elsewhere; run 42 read hold met through views without the derates | signoff on run 47 | open |
-| port registers within 47.05 ps of the mean clock arrival | every corner | partition all 873 on run 40 only after hand-run clock edits, which the flow of `make signoff` does not make (run 28 without them: 105 outside); top all 546 of `core_clk` on run 47 | signoff `clocks` on runs 28, 40 and 47 | open |
-| register clock pin slew | <= 60 ps | partition met; top 7 pins over at typical, up to 97.3 ps (run 42: 45, up to 160.3 ps) | signoff `clocks` on runs 40 and 47 | open |
-| signal slew | <= 320 ps | partition 73 pins over at slow, 47 at typical, 43 at fast (up to 404.2 ps); top met at every corner (run 42: 22, 11 and 22) | signoff `electrical` on runs 40 and 47 | open |
+| port registers within 47.05 ps of the mean clock arrival | every corner | partition 81 of 873 outside on run 55, the layout that `make signoff` builds, worst 73.0 ps at slow (run 28: 105; run 40 all, after hand-run clock edits); top all 546 of `core_clk` on run 47 | signoff `clocks` on runs 55 and 47 | open |
+| register clock pin slew | <= 60 ps | partition met on run 55 (worst 26.4 ps); top 7 pins over at typical, up to 97.3 ps on run 47 | signoff `clocks` on runs 55 and 47 | open |
+| signal slew | <= 320 ps | partition 52 pins over at slow, 38 at typical, 50 at fast (up to 390.6 ps) on run 55 (run 40: 73, 47 and 43); top met at every corner on run 47 | signoff `electrical` on runs 55 and 47 | open |
 | flat timing across both levels | >= 0 | setup -57.3 ps slow (TNS -24.87 ns), the partition's own `u_rd.flush_all` paths, and the lane input registers behind `pma_*` at up to -52.1 ps; +57.5 ps fast; hold +15.2 ps slow, -16.7 ps fast (TNS -1.35 ns) at the same registers, within about 5 ps of the top's sign-off with the derated views (runs 40 and 42: -51.2 ps and -18.5 ps, about 30 ps from sign-off through views without the derates) | `scripts/flat_timing.tcl` on runs 40 and 47 | open |
 | SLVT share | <= 25% | 14.8% (`rx_phy`), 9.1% (top's own cells); 13.8% and 7.8% before the swaps | `scripts/check_layout_targets.py` on runs 40 and 47 | met |
 | flops behind clock gates | >= 90% | 95.7% of 11,215 (`rx_phy`), 95.8% of the group's 49,576 | `scripts/check_layout_targets.py` on runs 40 and 47 | met |
 | idle power, standard cells | <= 15% of full load | 8.1% (RTL activity on the final netlists with their typical-corner parasitics); 7.7% on runs 28 and 32 | `scripts/power_ratios.py` on runs 40 and 47 | met, estimate |
 | partial-load power, standard cells | <= 35% of full load | 33.7% (as above); 33.4% on runs 28 and 32 | as above | met, estimate |
 | no memory enabled in idle, enables only on valid accesses | | 0 and 0 on all 24 memories | `scripts/macro_enables.py` on the RTL of 0278a21, with the scripts of 5a516e0 | met in RTL simulation |
-| static drop, partition share at full load | <= 0.4% | 0.38% VDD, 0.38% VSS on runs 35 and 40 only after hand-run clock edits, which the flow of `make signoff` does not make (run 28 without them: 0.410% VDD, 0.443% VSS) | signoff `ir` on runs 28, 35 and 40 | open |
+| static drop, partition share at full load | <= 0.4% | 0.340% VDD, 0.304% VSS on run 55, the layout that `make signoff` builds (run 28: 0.410% and 0.443%) | signoff `ir` on run 55 | met |
 | static drop, top share at full load | <= 2.0% | 1.64% VDD, 1.51% VSS, with the bumps as sources | signoff `ir` on runs 32, 36, 42 and 47 | met |
 | static drop at 1.25x full load, top | <= 3% | 2.05% VDD, 1.88% VSS (the full-load figure times 1.25, since a static drop is linear in current) | as above | met |
 | bursty line rate with lane skew inside the tolerance, no overflow | no overflow | no overflow and no loss of alignment with lanes 16 to 18 two blocks ahead of lane 19 in every PHY | bench `rates` run, 5f0fd53 | met |
@@ -197,7 +199,8 @@ Closed:
   and 0.38% on VSS against its 0.4% share, after hand-run clock edits
   moved the four clock buffers of the VSS drop's worst point and a clock
   load beside the VDD drop's. The flow of `make signoff` makes no such
-  edit, so review finding R7 is open at the partition (below).
+  edit. On the present RTL its layout (run 55) reads 0.340% on VDD and
+  0.304% on VSS, which meets review finding R7 at the partition.
 - The top's static drop (1.64% on VDD, 1.51% on VSS with the bumps as
   sources, 2.05% and 1.88% at 1.25 times full load), review finding R7 at
   the top.
@@ -404,11 +407,11 @@ Open (each sign-off miss has its row and figure in `signoff/pending`):
   registers. Its gap to the top's sign-off at `pma_*`, about 30 ps on
   runs 40 and 42, was the views' missing derates, and is about 5 ps now.
 - The top's `levels` check, since the partition is not signed off.
-- The partition's static drop and port registers on the layout that
-  `make signoff` builds: run 28, the last layout without the hand-run
-  clock edits, read 0.410% on VDD and 0.443% on VSS against the 0.4%
-  share, and had 105 of 873 port registers outside the 47.05 ps window
-  (review finding R7 at the partition).
+- The partition's port registers on the layout that `make signoff`
+  builds: run 55 has 81 of 873 outside the 47.05 ps window (run 28: 105).
+  Its static drop is within the share on run 55 (0.340% on VDD, 0.304% on
+  VSS), which closes review finding R7 at the partition for the present
+  layout.
 - `make signoff` (both levels from a clean checkout to GDS and sign-off)
   has not been run end to end. On this machine the partition's detailed
   route alone took over three hours beside other work (run 55), and the
