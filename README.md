@@ -48,12 +48,11 @@ signoff/rx_group.toml -D variant=t32 -D partition=r31d --record`
 own checks ran on runs 40 and 47 with the scripts of commit 5a516e0
 (section 47). The hand-run clock edits of those layouts are not part of
 the flow that `make signoff` runs.
-A clean-checkout `.ci/run` passed at commit 11c7c06 in 37.4
-minutes, beside run 55's detailed route; its bench runs took 43 s in
-all there, over the 40 s that the sign-off tool asks for (34.7 s at
-commit 5f0fd53 with other work running; a quiet-machine time has not
-been taken). Later commits change only this file, the runs record and
-its pictures of run 55.
+A clean-checkout `.ci/run` passed at commit 8b27797 in 23.6 minutes on
+an otherwise idle machine, where the sign-off tool did not note the bench
+runs as over its 40 s, and at 11c7c06 in 37.4 minutes beside run 55's
+detailed route, where the bench runs took 43 s in all. Later commits
+change only this file.
 
 Rows whose figures come from runs 47 and earlier are of the layouts of
 the RTL of commit 0278a21, and their states are those layouts' states.
