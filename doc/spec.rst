@@ -268,6 +268,16 @@ alignment begins with the block before it. The overhead blocks of all members
 leave in that first word, and in later periods in one word or, where their
 parities differ, in two neighbouring words (interface, section 3.2).
 
+With ``OH_PERIOD`` odd, the parity of the overhead position alternates from
+frame to frame. Members whose overhead blocks lie one block apart therefore
+share a pair in every other frame and fall in neighbouring pairs in the
+others. The group keeps the pairing of the frame in which it aligns. Aligned
+in a frame of the second kind, the members stay one pair apart, and a word
+that joins one member's last pair of a row with another's first pair of the
+next waits for that row, up to 46 cycles end to end. The latency limits of
+section 9 apply at zero skew, where every member's overhead block has the
+same position and no word waits for another row.
+
 The skew between members is measured between the cycles in which the first
 and the last member present their overhead block at ``blk_*``. The group
 stores alone hold 157 cycles (147.7 ns, about 231 blocks) while keeping

@@ -106,6 +106,11 @@ export PARTITION_CLOCK_DELAY_TCL = $(FLOW_DIR)/scripts/partition_clock_delay.tcl
 # the kept global routes.
 export ECO_REROUTE     = all
 
+# A repair with every wire routed again costs a second detailed route
+# (107 minutes in run 47), so the stage after the route only extracts and
+# reports, and the swap stage mends what the route left, moving no wire
+export ECO_REPAIR      = 0
+
 # The partition's own layout joins the merge, the memory model has none
 export ADDITIONAL_GDS  = $(PARTITION_DIR)/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
