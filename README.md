@@ -23,7 +23,14 @@ views (runs record, sections 52 and 53). The partition was signed off in
 full with `signoff run signoff/rx_phy.toml -D variant=base --record`
 (configuration of commit 04f5f02, `runs/signoff_rx_phy_run55_full.txt`):
 SIGNOFF OPEN, with 25 checks passed and three open rows in
-`signoff/pending`. The top's run 57 is routed with no violation; its post-route stage, GDS and sign-off had not run at this commit, so its figures are the flow's own at global routing. Bench figures come from the top
+`signoff/pending`. The top has no finished layout of the present RTL:
+run 57 reached a detailed route with no violation, but its database was
+lost with the build folder before its post-route stage, so its figures
+are the flow's own up to global routing. The top's last finished layout
+is run 47, of the RTL of commit 0278a21, which lacks two of the mends
+below: there, an overhead block with a data sync header at its locked
+place restarts the whole group, and with the overhead blocks on an odd
+stream position a block takes up to 46 cycles end to end. Bench figures come from the top
 testbench at commit 5f0fd53 and equal those of the partition's sign-off
 bench at fe8375c; coverage and mutants from `signoff run --only
 lock,design,bench,coverage,mutants` on each level in the clean-checkout CI
@@ -56,16 +63,17 @@ on the present RTL. The top's own checks, flat timing and the power ratios need 
 | partition signal slew | <= 320 ps | 52 pins over at slow, 38 at typical, 50 at fast (up to 390.6 ps) | signoff `electrical` on run 55 | open |
 | static drop, partition share at full load | <= 0.4% | 0.340% VDD, 0.304% VSS | signoff `ir` on run 55 | met |
 | partition gate-level runs and MBIST | pass | 24 of 24 on the synthesized and final netlists, MBIST of its four memories among them | signoff `gatesim` on run 55 | met |
-| top routed | clean | no violation after 5 iterations (3 h 7 min) | flow, run 57 | met in the flow, not signed off |
-| top setup and hold, extracted | >= 0 | not yet read: the post-route stage had not run | | open |
-| SLVT share | <= 25% | partition 13.0% of 73,227 cells; top not yet read on run 57 | `scripts/check_layout_targets.py` | met |
-| flops behind clock gates | >= 90% | partition 95.3% of 10,207; top not yet read on run 57 | `scripts/check_layout_targets.py` | met |
+| top routed | clean | run 57: no violation after 5 iterations (3 h 7 min); its database was lost before extraction, GDS and sign-off | flow, run 57 | open |
+| top setup and hold, extracted | >= 0 | not read on a layout of the present RTL | | open |
+| top static drop at 1.25 times full-load power | <= 3% per rail | not measured: only the top's sign-off measures it, and it has not run on a layout of the present RTL | | open |
+| SLVT share | <= 25% | partition 13.0% of 73,227 cells; the top's own cells not read on a layout of the present RTL | `scripts/check_layout_targets.py` | partition met, top open |
+| flops behind clock gates, whole group | >= 90% | partition 95.3% of 10,207; the group's share also counts the top's own flops (about 4,600 in earlier layouts) and has not been read on a layout of the present RTL; were those all ungated, it would be about 86% | `scripts/check_layout_targets.py` | open |
 | no memory enabled in idle, enables only on valid accesses | | 0 and 0 on all 24 memories | `scripts/macro_enables.py` on the present RTL | met in RTL simulation |
 | idle and partial-load power, standard cells | <= 15% and <= 35% of full load | not run on the present layouts | `scripts/power_ratios.py` | open |
 | bursty line rate with lane skew inside the tolerance, no overflow | no overflow | no overflow and no loss of alignment with lanes 16 to 18 two blocks ahead of lane 19 in every PHY | bench `rates` run | met |
 | bursty line rate from reset, all 20 lanes in one phase | lock and align | every lane locks within 160 blocks and every PHY aligns within four marker periods after | bench `rates` run | met |
 | a port's five lanes in one group of five, bursty and after a 128-cycle pause | no overflow | no overflow and no loss of alignment | bench `mbist` run | met |
-| MBIST of all 24 memories over AHB | passes | passes in RTL simulation and in the partition's gate-level runs; the top's gate-level runs have not run on run 57 | bench | met |
+| MBIST of all 24 memories over AHB, simulated on the final netlist | passes | passes in RTL simulation and in the partition's gate-level runs on run 55's synthesized and final netlists; no simulation of the group's final netlist, which holds the top's eight memories and its MBIST control, has run | bench, signoff `gatesim` on run 55 | open |
 
 ## What is closed and what is open
 
@@ -129,12 +137,18 @@ Closed:
 
 Open (each sign-off miss has its row and figure in `signoff/pending`):
 
-- Neither level is signed off. The top's run 57 is routed with no
-  violation, but its post-route stage (extraction and threshold-voltage
-  swaps), GDS, sign-off and own checks had not run at this commit. At
-  global routing it read -97.0 ps of setup at `u_phy2/pma_valid[19]`
-  (721 endpoints, TNS -56.4 ns) with hold at +4.5 ps, the `pma_*` window
-  below.
+- Neither level is signed off. The top has no finished layout of the
+  present RTL: run 57's routed database was lost before its post-route
+  stage (extraction and threshold-voltage swaps), GDS, sign-off and own
+  checks, and the top must be built again from synthesis on the
+  partition's final views. At global routing run 57 read -97.0 ps of
+  setup at `u_phy2/pma_valid[19]` (721 endpoints, TNS -56.4 ns) with
+  hold at +4.5 ps, the `pma_*` window below. The top's last finished
+  layout, run 47, is of the RTL of commit 0278a21 and lacks the mends
+  of the group's slip judgement and of the group deskew's pair reads.
+- The group's MBIST on its final netlist, its static drop at 1.25 times
+  full-load power, its share of flops behind clock gates and its SLVT
+  share: each needs a finished top layout of the present RTL.
 - The partition's setup: -29.3 ps on 6 endpoints, from memory 2's read
   data over a long wire into the MBIST comparator. Its 52 slew misses
   are at the far ends of long wires too. A repair after routing with
