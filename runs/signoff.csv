@@ -62,15 +62,15 @@ rx_phy,bench_phy_gbps,103.144
 rx_phy,bench_phy_latency_cycles,22
 rx_phy,bench_skew_phy_latency_cycles,22
 rx_phy,bench_top_latency_cycles,5
-rx_phy,cell_area_um2,10499.9
+rx_phy,cell_area_um2,10486.2
 rx_phy,core_area_um2,20977.7
 rx_phy,die_area_um2,21170.2
 rx_phy,excepted_endpoints,132
 rx_phy,exceptions,10
-rx_phy,hold_slack_ns,0.002344
+rx_phy,hold_slack_ns,0.003285
 rx_phy,period_ns,0.941
-rx_phy,power_mw,56.7594
-rx_phy,setup_slack_ns,-0.029286
+rx_phy,power_mw,56.6333
+rx_phy,setup_slack_ns,-0.02566
 rx_phy,synth_cells,74088
 rx_phy,timed_endpoints,62796
-rx_phy,wire_length_um,582410
+rx_phy,wire_length_um,575854

@@ -12,21 +12,23 @@ times. The top `rx_group` holds the four partitions, the overhead lock and
 group deskew of the four PHYs in eight memories, the packer that delivers
 eight blocks a cycle, and an AHB-Lite slave. The design is not signed off.
 
-![rx_phy in run 55, routed: the four memories in two facing pairs along the north edge, the lane front ends in the south band](runs/rx_phy_final_run55.png)
+![rx_phy in run 58, routed: the four memories in two facing pairs along the north edge, the lane front ends in the south band](runs/rx_phy_final_run58.png)
 
 ## Targets and results
 
 The RTL is that of commit 4b9245e, which ends the mends of five bugs.
 Both levels' layouts come from the flow that `make signoff` runs (variant
-`base`): run 55 is the partition, run 57 the top on run 55's final timing
-views (runs record, sections 52 and 53). The partition was signed off in
+`base`): run 58 is the partition, and run 59 the top on run 58's final
+timing views (runs record, section 54). The partition was signed off in
 full with `signoff run signoff/rx_phy.toml -D variant=base --record`
-(configuration of commit 04f5f02, `runs/signoff_rx_phy_run55_full.txt`):
+(configuration of commit 1b1d91c, `runs/signoff_rx_phy_run58_full.txt`):
 SIGNOFF OPEN, with 25 checks passed and three open rows in
 `signoff/pending`. The top has no finished layout of the present RTL:
-run 57 reached a detailed route with no violation, but its database was
-lost with the build folder before its post-route stage, so its figures
-are the flow's own up to global routing. The top's last finished layout
+run 59 had reached its global route at this commit, and the top's figures
+below are the flow's own. An earlier top of the present RTL, run 57 (on
+the views of run 55, an earlier partition layout of the same RTL), was
+routed with no violation, but its database was lost with the build
+folder before its post-route stage. The top's last finished layout
 is run 47, of the RTL of commit 0278a21, which lacks two of the mends
 below: there, an overhead block with a data sync header at its locked
 place restarts the whole group, and with the overhead blocks on an odd
@@ -38,7 +40,7 @@ run at commit 3d45a7f (passed in 31.2 minutes beside run 57's detailed
 route, where the bench runs took 41 s and 43 s against the tool's 40 s);
 the per-level latency from the level-latency check at commit 719f7ce. The
 partition's own checks (scan shift, four-state reset, layout targets) ran
-on run 55 with the scripts of commit fe8375c, and the memory-enable check
+on run 58 with the scripts of commit 1b1d91c, and the memory-enable check
 on the present RTL. The top's own checks, flat timing and the power ratios need the top's sign-off and have not run on the present layouts.
 
 | target | limit | result | source | state |
@@ -50,30 +52,30 @@ on the present RTL. The top's own checks, flat timing and the power ratios need 
 | any block end to end at zero skew | <= 30 | 27, also with the overhead blocks on an odd stream position; 46 at one block of skew where the members' overhead blocks fall in different pairs (specification, section 4.2) | bench | met at zero skew |
 | lines and branches covered | >= 90% | partition 99.6% / 99.0% (833 of 836, 297 of 300), top 98.8% / 98.3% (1,227 of 1,242, 474 of 482) | CI, 3d45a7f | met |
 | mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | CI, 3d45a7f | met |
-| partition cells (plan 26,000, ceiling 52,000) | | 74,088 synthesized; signoff `size` passes | run 55 | over plan |
-| top cells of its own logic (plan 16,000) | | 20,282 synthesized | run 57 | over plan |
-| placed setup, slow corner, ideal clocks | about -47 ps or better | partition +45.0 ps, top +71.2 ps | flow, runs 55 and 57 | met |
-| global route overflow | 0 | partition 0 after 16 extra iterations, top 0 after 9 | flow, runs 55 and 57 | met |
-| setup at global routing, after the flow's repair | nearly met before a detailed route | partition -6.0 ps with hold +5.0 ps; top -97.0 ps at `u_phy2/pma_valid[19]` with hold +4.5 ps | flow, runs 55 and 57 | partition met, top open |
-| partition routed, GDS | clean | no violation after 15 iterations; signoff `routing`, `drc` and `lvs` pass | signoff on run 55 | met |
-| partition setup, slow corner | >= 0 | -29.3 ps in func and mbist, 6 of 20,753 endpoints (TNS -0.091 ns), from memory 2's read data into the MBIST comparator | signoff on run 55 | open |
-| partition hold | >= 0 | met at every corner in every mode (+2.3 ps) | signoff on run 55 | met |
-| partition port registers within 47.05 ps of the mean clock arrival | every corner | 81 of 873 outside, worst 73.0 ps at slow | signoff `clocks` on run 55 | open |
-| partition register clock pin slew | <= 60 ps | worst 26.4 ps | signoff `clocks` on run 55 | met |
-| partition signal slew | <= 320 ps | 52 pins over at slow, 38 at typical, 50 at fast (up to 390.6 ps) | signoff `electrical` on run 55 | open |
-| static drop, partition share at full load | <= 0.4% | 0.340% VDD, 0.304% VSS | signoff `ir` on run 55 | met |
-| partition gate-level runs and MBIST | pass | 24 of 24 on the synthesized and final netlists, MBIST of its four memories among them | signoff `gatesim` on run 55 | met |
+| partition cells (plan 26,000, ceiling 52,000) | | 74,088 synthesized; signoff `size` passes | signoff on run 58 | over plan |
+| top cells of its own logic (plan 16,000) | | 20,282 synthesized | flow, run 59 | over plan |
+| placed setup, slow corner, ideal clocks | about -47 ps or better | partition +32.1 ps, top +79.0 ps | flow, runs 58 and 59 | met |
+| global route overflow | 0 | partition 0 after 14 extra iterations; top 0 after 9 in run 57 | flow, runs 58 and 57 | met |
+| setup at global routing, after the flow's repair | nearly met before a detailed route | partition -13.7 ps with hold +1.1 ps; top -97.0 ps at `u_phy2/pma_valid[19]` with hold +4.5 ps in run 57 | flow, runs 58 and 57 | partition met, top open |
+| partition routed, GDS | clean | no violation after 9 iterations; signoff `routing`, `drc` and `lvs` pass | signoff on run 58 | met |
+| partition setup, slow corner | >= 0 | -25.7 ps in func and mbist, 4 of 20,753 endpoints (TNS -0.050 ns), between two bits of a crossbar lane group's `local_round` | signoff on run 58 | open |
+| partition hold | >= 0 | met at every corner in every mode (+3.3 ps) | signoff on run 58 | met |
+| partition port registers within 47.05 ps of the mean clock arrival | every corner | 41 of 873 outside, worst 100.3 ps at slow | signoff `clocks` on run 58 | open |
+| partition register clock pin slew | <= 60 ps | worst 26.9 ps | signoff `clocks` on run 58 | met |
+| partition signal slew | <= 320 ps | 70 pins over at slow, 65 at typical, 64 at fast (up to 433.8 ps) | signoff `electrical` on run 58 | open |
+| static drop, partition share at full load | <= 0.4% | 0.347% VDD, 0.381% VSS | signoff `ir` on run 58 | met |
+| partition gate-level runs and MBIST | pass | 24 of 24 on the synthesized and final netlists, MBIST of its four memories among them | signoff `gatesim` on run 58 | met |
 | top routed | clean | run 57: no violation after 5 iterations (3 h 7 min); its database was lost before extraction, GDS and sign-off | flow, run 57 | open |
 | top setup and hold, extracted | >= 0 | not read on a layout of the present RTL | | open |
 | top static drop at 1.25 times full-load power | <= 3% per rail | not measured: only the top's sign-off measures it, and it has not run on a layout of the present RTL | | open |
-| SLVT share | <= 25% | partition 13.0% of 73,227 cells; the top's own cells not read on a layout of the present RTL | `scripts/check_layout_targets.py` | partition met, top open |
-| flops behind clock gates, whole group | >= 90% | partition 95.3% of 10,207; the group's share also counts the top's own flops (about 4,600 in earlier layouts) and has not been read on a layout of the present RTL; were those all ungated, it would be about 86% | `scripts/check_layout_targets.py` | open |
+| SLVT share | <= 25% | partition 12.9% of 73,088 cells (run 58); the top's own cells not read on a layout of the present RTL | `scripts/check_layout_targets.py` | partition met, top open |
+| flops behind clock gates, whole group | >= 90% | partition 95.3% of 10,207 (run 58); the group's share also counts the top's own flops (about 4,600 in earlier layouts) and has not been read on a layout of the present RTL; were those all ungated, it would be about 86% | `scripts/check_layout_targets.py` | open |
 | no memory enabled in idle, enables only on valid accesses | | 0 and 0 on all 24 memories | `scripts/macro_enables.py` on the present RTL | met in RTL simulation |
 | idle and partial-load power, standard cells | <= 15% and <= 35% of full load | not run on the present layouts | `scripts/power_ratios.py` | open |
 | bursty line rate with lane skew inside the tolerance, no overflow | no overflow | no overflow and no loss of alignment with lanes 16 to 18 two blocks ahead of lane 19 in every PHY | bench `rates` run | met |
 | bursty line rate from reset, all 20 lanes in one phase | lock and align | every lane locks within 160 blocks and every PHY aligns within four marker periods after | bench `rates` run | met |
 | a port's five lanes in one group of five, bursty and after a 128-cycle pause | no overflow | no overflow and no loss of alignment | bench `mbist` run | met |
-| MBIST of all 24 memories over AHB, simulated on the final netlist | passes | passes in RTL simulation and in the partition's gate-level runs on run 55's synthesized and final netlists; no simulation of the group's final netlist, which holds the top's eight memories and its MBIST control, has run | bench, signoff `gatesim` on run 55 | open |
+| MBIST of all 24 memories over AHB, simulated on the final netlist | passes | passes in RTL simulation and in the partition's gate-level runs on run 58's synthesized and final netlists; no simulation of the group's final netlist, which holds the top's eight memories and its MBIST control, has run | bench, signoff `gatesim` on run 58 | open |
 
 ## What is closed and what is open
 
@@ -92,7 +94,7 @@ Closed:
   lane group passes one block to a write port in every cycle (`mbist`
   run). The reference model and the group core's unit testbench follow the
   new group word format (interface, section 3.2).
-- The partition of the present RTL, run 55, from the flow that `make
+- The partition of the present RTL, run 58, from the flow that `make
   signoff` runs: routed with no violation, signed off in full with 25
   checks passed (bench, coverage, mutants, gatesim, rtl, equiv,
   crossings, drc, lvs, routing, ir, power among them) and its static drop
@@ -138,27 +140,31 @@ Closed:
 Open (each sign-off miss has its row and figure in `signoff/pending`):
 
 - Neither level is signed off. The top has no finished layout of the
-  present RTL: run 57's routed database was lost before its post-route
-  stage (extraction and threshold-voltage swaps), GDS, sign-off and own
-  checks, and the top must be built again from synthesis on the
-  partition's final views. At global routing run 57 read -97.0 ps of
-  setup at `u_phy2/pma_valid[19]` (721 endpoints, TNS -56.4 ns) with
-  hold at +4.5 ps, the `pma_*` window below. The top's last finished
+  present RTL: run 59, on run 58's views, had not reached its detailed
+  route at this commit, so its post-route stage, GDS, sign-off and own
+  checks have not run. On run 55's views, run 57 read -97.0 ps of setup
+  at `u_phy2/pma_valid[19]` (721 endpoints, TNS -56.4 ns) with hold at
+  +4.5 ps at global routing, the `pma_*` window below. The top's last finished
   layout, run 47, is of the RTL of commit 0278a21 and lacks the mends
   of the group's slip judgement and of the group deskew's pair reads.
 - The group's MBIST on its final netlist, its static drop at 1.25 times
   full-load power, its share of flops behind clock gates and its SLVT
   share: each needs a finished top layout of the present RTL.
-- The partition's setup: -29.3 ps on 6 endpoints, from memory 2's read
-  data over a long wire into the MBIST comparator. Its 52 slew misses
-  are at the far ends of long wires too. A repair after routing with
+- The partition's setup: -25.7 ps on 4 endpoints, between two bits of a
+  crossbar lane group's `local_round`, over two long wires (178 ps into
+  `_076603_`, the partition's worst slew pin, and 107 ps into the
+  endpoint). Its 70 slew misses are at the far ends of long wires too. A repair after routing with
   repeaters on those wires (runs 43 and 48, earlier RTL) routed the
   changed nets again around fixed ones, longer than before, and lost
   setup, so these need a new placement with the repeaters in it and a
   new route.
-- The partition's port registers: 81 of 873 outside the 47.05 ps window
-  at every corner, worst 73.0 ps late (`occupancy` registers of the lane
-  stores).
+- The partition's port registers: 41 of 873 outside the 47.05 ps window
+  at every corner, worst 100.3 ps late (a lane store's `read_pointer`).
+- The partition's layout does not repeat from its inputs: run 58 took
+  run 55's RTL, configuration and thread counts and gave the same
+  synthesized netlist, but its tree needed 2,116 hold buffers against
+  2,353, and its figures differ (setup -25.7 ps against -29.3 ps, 70 slew
+  pins against 52, 41 port registers outside the window against 81).
 - The `pma_*` window at the top. The input delay counts from a top
   register at the top's mean clock arrival (about 770 ps at the slow
   corner), the lane input registers inside the partitions are clocked
@@ -173,8 +179,8 @@ Open (each sign-off miss has its row and figure in `signoff/pending`):
 - The top's `levels` check, since the partition is not signed off.
 - `make signoff` has not been run end to end in one go: the stages were
   run one by one in the order that it runs them, from saved databases.
-  The partition's detailed route took 3 hours 13 minutes and the top's
-  3 hours 7 minutes on this machine.
+  The partition's detailed route took 2 hours 10 minutes (run 58) and the
+  top's 3 hours 7 minutes (run 57) on this machine.
 - The lane-store check of commit 11c7c06 catches its mutant only when
   PHY 1 starts in the second turn of the marker engines; a change to how
   PHY 1 starts in that phase could leave the mutant uncaught without
