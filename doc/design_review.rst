@@ -108,4 +108,5 @@ on the earlier RTL (top run 24, partition run 25). On the turn RTL the
 top's drop (run 32) meets its share, and the partition's met it again in
 run 35 (0.38% on VDD and on VSS), after run 28 had read 0.410% and
 0.443%. On the mended RTL the partition's layout from the flow of
-``make signoff`` (run 55) reads 0.340% on VDD and 0.304% on VSS.
+``make signoff`` (run 58) reads 0.347% on VDD and 0.381% on VSS; the
+top's drop has not been measured on a layout of the mended RTL.

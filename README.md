@@ -24,8 +24,8 @@ full with `signoff run signoff/rx_phy.toml -D variant=base --record`
 (configuration of commit 1b1d91c, `runs/signoff_rx_phy_run58_full.txt`):
 SIGNOFF OPEN, with 25 checks passed and three open rows in
 `signoff/pending`. The top has no finished layout of the present RTL:
-run 59 had reached its global route at this commit, and the top's figures
-below are the flow's own. An earlier top of the present RTL, run 57 (on
+run 59 ended at its global route, and the top's figures below are the
+flow's own. An earlier top of the present RTL, run 57 (on
 the views of run 55, an earlier partition layout of the same RTL), was
 routed with no violation, but its database was lost with the build
 folder before its post-route stage. The top's last finished layout
@@ -55,8 +55,8 @@ on the present RTL. The top's own checks, flat timing and the power ratios need 
 | partition cells (plan 26,000, ceiling 52,000) | | 74,088 synthesized; signoff `size` passes | signoff on run 58 | over plan |
 | top cells of its own logic (plan 16,000) | | 20,282 synthesized | flow, run 59 | over plan |
 | placed setup, slow corner, ideal clocks | about -47 ps or better | partition +32.1 ps, top +79.0 ps | flow, runs 58 and 59 | met |
-| global route overflow | 0 | partition 0 after 14 extra iterations; top 0 after 9 in run 57 | flow, runs 58 and 57 | met |
-| setup at global routing, after the flow's repair | nearly met before a detailed route | partition -13.7 ps with hold +1.1 ps; top -97.0 ps at `u_phy2/pma_valid[19]` with hold +4.5 ps in run 57 | flow, runs 58 and 57 | partition met, top open |
+| global route overflow | 0 | partition 0 after 14 extra iterations, top 0 after 11 | flow, runs 58 and 59 | met |
+| setup at global routing, after the flow's repair | nearly met before a detailed route | partition -13.7 ps with hold +1.1 ps; top -36.9 ps at `u_phy1/pma_valid[12]` (497 endpoints) with hold -10.9 ps at `u_phy0/pma_valid[18]` | flow, runs 58 and 59 | partition met, top open |
 | partition routed, GDS | clean | no violation after 9 iterations; signoff `routing`, `drc` and `lvs` pass | signoff on run 58 | met |
 | partition setup, slow corner | >= 0 | -25.7 ps in func and mbist, 4 of 20,753 endpoints (TNS -0.050 ns), between two bits of a crossbar lane group's `local_round` | signoff on run 58 | open |
 | partition hold | >= 0 | met at every corner in every mode (+3.3 ps) | signoff on run 58 | met |
@@ -140,11 +140,11 @@ Closed:
 Open (each sign-off miss has its row and figure in `signoff/pending`):
 
 - Neither level is signed off. The top has no finished layout of the
-  present RTL: run 59, on run 58's views, had not reached its detailed
-  route at this commit, so its post-route stage, GDS, sign-off and own
-  checks have not run. On run 55's views, run 57 read -97.0 ps of setup
-  at `u_phy2/pma_valid[19]` (721 endpoints, TNS -56.4 ns) with hold at
-  +4.5 ps at global routing, the `pma_*` window below. The top's last finished
+  present RTL: run 59, on run 58's views, ended at its global route,
+  so its detailed route, post-route stage, GDS, sign-off and own checks
+  have not run. At global routing it read -36.9 ps of setup at
+  `u_phy1/pma_valid[12]` (497 endpoints, TNS -7.53 ns) and -10.9 ps of
+  hold at `u_phy0/pma_valid[18]`, both at the `pma_*` window below. The top's last finished
   layout, run 47, is of the RTL of commit 0278a21 and lacks the mends
   of the group's slip judgement and of the group deskew's pair reads.
 - The group's MBIST on its final netlist, its static drop at 1.25 times
@@ -173,9 +173,11 @@ Open (each sign-off miss has its row and figure in `signoff/pending`):
   delay with a reference pin. The 5% derates therefore take about 75 ps
   of the slow corner's window and 45 ps of the fast corner's, and a hold
   buffer costs about twice its fast-corner delay at the slow corner. On
-  run 57's global route the windows fall 26 to 83 ps short by partition,
-  the most where the clock pin is reached over long wires (runs record,
-  section 53). It closes only with less insertion delay at both levels.
+  run 57's global route (run 55's views) the windows fell 26 to 83 ps
+  short by partition, the most where the clock pin is reached over long
+  wires (runs record, section 53); on run 59's, setup reads -36.9 ps and
+  hold -10.9 ps there. It closes only with less insertion delay at both
+  levels.
 - The top's `levels` check, since the partition is not signed off.
 - `make signoff` has not been run end to end in one go: the stages were
   run one by one in the order that it runs them, from saved databases.
