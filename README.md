@@ -36,8 +36,8 @@ stream position a block takes up to 46 cycles end to end. Bench figures come fro
 testbench at commit 5f0fd53 and equal those of the partition's sign-off
 bench at fe8375c; coverage and mutants from `signoff run --only
 lock,design,bench,coverage,mutants` on each level in the clean-checkout CI
-run at commit 3d45a7f (passed in 31.2 minutes beside run 57's detailed
-route, where the bench runs took 41 s and 43 s against the tool's 40 s);
+run at commit 7f56ff1 (passed in 25.4 minutes, the same figures as at
+commit 3d45a7f);
 the per-level latency from the level-latency check at commit 719f7ce. The
 partition's own checks (scan shift, four-state reset, layout targets) ran
 on run 58 with the scripts of commit 1b1d91c, and the memory-enable check
@@ -50,8 +50,8 @@ on the present RTL. The top's own checks, flat timing and the power ratios need 
 | `phy_latency_cycles`, partition alone | <= 22 | 22 (design depth 22), also with the overhead blocks on an odd stream position | level-latency check | met |
 | `top_latency_cycles`, top alone | <= 8 | 5 (top pipeline 5); a copy of the RTL with four more output registers reads 9 and fails | level-latency check | met |
 | any block end to end at zero skew | <= 30 | 27, also with the overhead blocks on an odd stream position; 46 at one block of skew where the members' overhead blocks fall in different pairs (specification, section 4.2) | bench | met at zero skew |
-| lines and branches covered | >= 90% | partition 99.6% / 99.0% (833 of 836, 297 of 300), top 98.8% / 98.3% (1,227 of 1,242, 474 of 482) | CI, 3d45a7f | met |
-| mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | CI, 3d45a7f | met |
+| lines and branches covered | >= 90% | partition 99.6% / 99.0% (833 of 836, 297 of 300), top 98.8% / 98.3% (1,227 of 1,242, 474 of 482) | CI, 7f56ff1 | met |
+| mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | CI, 7f56ff1 | met |
 | partition cells (plan 26,000, ceiling 52,000) | | 74,088 synthesized; signoff `size` passes | signoff on run 58 | over plan |
 | top cells of its own logic (plan 16,000) | | 20,282 synthesized | flow, run 59 | over plan |
 | placed setup, slow corner, ideal clocks | about -47 ps or better | partition +32.1 ps, top +79.0 ps | flow, runs 58 and 59 | met |
